@@ -5,10 +5,12 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 
-# The extraction must reach the timer (-for_timing), or the view is written from a layout without
-# wires: its clock-to-output arcs and clock tree paths then come out 110 to 170 ps short at the slow corner.
+# The timer sees the extracted wires only once they are read back as SPEF. Without them the view's
+# clock-to-output arcs and clock tree paths came out 110 to 170 ps short at the slow corner.
 read_db $build/final.odb
-extract_parasitics -for_timing -ext_model_file $env(PLATFORM)/rcx_patterns.rules
+extract_parasitics -ext_model_file $env(PLATFORM)/rcx_patterns.rules
+write_spef $build/abstract_$corner.spef
+read_spef $build/abstract_$corner.spef
 set ::clock_tree_built 1
 read_sdc $env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
