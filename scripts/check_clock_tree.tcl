@@ -65,14 +65,15 @@ proc arrival {pin clock corner} {
     list $early $late
 }
 
-proc late_arrival {pin clock corner} {
-    lindex [arrival $pin $clock $corner] 1
+proc mid_arrival {pin clock corner} {
+    lassign [arrival $pin $clock $corner] early late
+    expr {($early + $late) / 2}
 }
 
-proc mean_late_arrival {pins clock corner} {
+proc mean_arrival {pins clock corner} {
     set sum 0.0
     foreach pin $pins {
-        set sum [expr {$sum + [late_arrival $pin $clock $corner]}]
+        set sum [expr {$sum + [mid_arrival $pin $clock $corner]}]
     }
     expr {$sum / [llength $pins]}
 }
@@ -130,24 +131,15 @@ foreach corner $corners {
     }
 }
 
-# The partition's flip-flops must still see the latency that its timing view states, since the
-# top balances its own registers against that view.
+# The timing view states the earliest and latest clock arrival over every register and macro of the
+# partition, from a timer without on-chip variation. The built tree is measured the same way, so a
+# view written from another layout, or without its wires, shows as a difference.
+unset_timing_derate
 if {$level eq "alpm_partition"} {
-    set flops [flop_clock_pins core_clk]
     set slew [get_property [get_ports core_clk] slew_max_rise]
     foreach corner $corners {
         set view $views/alpm_partition_$corner.lib
-        set earliest ""
-        set latest ""
-        foreach pin $flops {
-            lassign [arrival $pin core_clk $corner] early late
-            if {$earliest eq "" || $early < $earliest} {
-                set earliest $early
-            }
-            if {$latest eq "" || $late > $latest} {
-                set latest $late
-            }
-        }
+        lassign [latency_range core_clk $corner] earliest latest
         foreach {kind measured} [list min $earliest max $latest] {
             set stated [view_latency $view $kind $slew]
             set difference [expr {$measured - $stated}]
@@ -157,8 +149,9 @@ if {$level eq "alpm_partition"} {
     }
 }
 
-# Taps of core_clk at the top: each partition's clock pin plus its view's latency, the index
-# macros' clock pins, and the top's own flip-flops.
+# Taps of core_clk at the top, without on-chip variation: each partition's clock pin plus the midpoint
+# of its view's earliest and latest latency (the centre of its registers, which the tree is balanced
+# to), the index macros' clock pins and the top's own flip-flops.
 if {$level eq "alpm_top"} {
     set partitions [get_cells -filter "ref_name == alpm_partition" *]
     set memories [get_cells -filter "ref_name == fakeram_256x64" *]
@@ -174,11 +167,11 @@ if {$level eq "alpm_top"} {
         foreach partition $partitions {
             set pin [get_pins [get_full_name $partition]/core_clk]
             set slew [get_property $pin slew_max_rise]
-            dict set taps [get_full_name $partition] \
-                [expr {[late_arrival $pin core_clk $corner] + [view_latency $view max $slew]}]
+            set inside [expr {([view_latency $view min $slew] + [view_latency $view max $slew]) / 2}]
+            dict set taps [get_full_name $partition] [expr {[mid_arrival $pin core_clk $corner] + $inside}]
         }
-        dict set taps index_macros [mean_late_arrival [get_pins -of_objects $memories -filter "is_clock"] core_clk $corner]
-        dict set taps flip_flops [mean_late_arrival $flops core_clk $corner]
+        dict set taps index_macros [mean_arrival [get_pins -of_objects $memories -filter "is_clock"] core_clk $corner]
+        dict set taps flip_flops [mean_arrival $flops core_clk $corner]
         set arrivals [dict values $taps]
         set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
         dict for {tap arrival} $taps {

@@ -101,8 +101,10 @@ proc rise_arrival {pin corner} {
     expr {($early + $late) / 2}
 }
 
-# Each macro joins the nearest net of the ungated tree, through buffers of its own beside its
-# clock pin, which are added until the pin is within half a buffer of the registers' mean arrival.
+# Each macro joins the nearest net of the ungated tree that is early enough for it, through buffers
+# of its own beside its clock pin, which are added until the pin is within half a buffer of the
+# registers' mean arrival. The nearest net alone clocked one macro 80 ps after the registers, and
+# the partition's timing view then gave the top a latest latency 75 ps above any register.
 set ungated [ungated_nets [$block findNet core_clk]]
 if {![llength $ungated]} {
     error "cts: no net of the ungated tree found"
@@ -111,12 +113,16 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 set target [mean_clock_arrival core_clk slow]
 set buffer BUFx4_ASAP7_75t_R
+set one_buffer 40.0
 dict for {iterm old_net} $macro_clocks {
     set macro [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     foreach pair $ungated {
         lassign $pair net driver
+        if {[rise_arrival [get_pins [$driver getName]/Y] slow] > $target - $one_buffer} {
+            continue
+        }
         foreach load [$net getITerms] {
             lassign [$load getAvgXY] found x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -124,6 +130,9 @@ dict for {iterm old_net} $macro_clocks {
                 set best [list $distance $net]
             }
         }
+    }
+    if {$best eq ""} {
+        error "cts: no net of the ungated tree is early enough for $macro"
     }
     lassign $best distance net
     $iterm connect $net
