@@ -68,7 +68,7 @@ export LEVEL THREADS PLATFORM TECH_LEF SETRC TRACKS SDC_HELPER CORNERS
 export CELL_LIBS CELL_LEFS MACRO_LIBS MACRO_LEFS RTL_FILES
 export SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
 export SDC_FUNC SDC_SHIFT
-export BUILD_LEVEL
+export BUILD_LEVEL STAGES
 
 .PHONY: kit synth floorplan pdn place cts route final gds abstract scan-shift signoff ci ci-level check-flow eqcheck early \
 	withdrawn clean-level FORCE
@@ -107,7 +107,7 @@ pdn: $(BUILD_LEVEL)/pdn.odb
 place: $(BUILD_LEVEL)/place.odb
 
 $(BUILD_LEVEL)/floorplan.stamp: $(BUILD_LEVEL)/synth.v FORCE
-	$(call stamp,$< $(SDC_FUNC) $(STAGES)/floorplan.tcl $(STAGES)/scan_swap.tcl flow/common/views.tcl $(MACRO_LEFS),$(PNR_DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(SDC_FUNC) $(STAGES)/floorplan.tcl flow/common/scan_swap.tcl flow/common/views.tcl $(MACRO_LEFS),$(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/floorplan.odb: $(BUILD_LEVEL)/floorplan.stamp
 	$(call PNR_STAGE,floorplan)
@@ -138,7 +138,7 @@ $(BUILD_LEVEL)/cts.odb: $(BUILD_LEVEL)/cts.stamp
 	$(call PNR_STAGE,cts)
 
 $(BUILD_LEVEL)/route.stamp: $(BUILD_LEVEL)/cts.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) $(STAGES)/route.tcl flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) flow/common/route.tcl $(STAGES)/route_settings.tcl flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/route.odb: $(BUILD_LEVEL)/route.stamp
 	$(call PNR_STAGE,route)
@@ -148,7 +148,7 @@ ECO ?= 0
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,route)
 
 $(BUILD_LEVEL)/eco.stamp: $(BUILD_LEVEL)/route.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) $(STAGES)/eco.tcl flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) flow/common/eco.tcl $(STAGES)/route_settings.tcl flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/eco.odb: $(BUILD_LEVEL)/eco.stamp
 	$(call PNR_STAGE,eco)

@@ -1,6 +1,7 @@
 # Every flop becomes a scan flop of the same drive and threshold. SDFH has only QN, as DFFHQN has.
-# The reset synchronizers are DFFASRHQN cells with an asynchronous reset, which no scan flop has,
-# so they keep their cells and stay out of the chains.
+# The top's reset synchronizers are DFFASRHQN cells with an asynchronous reset, which no scan flop
+# has, so they keep their cells and stay out of the chains. The partition holds none, since its reset
+# arrives synchronized from the top.
 set scan_enable [$block findNet scan_en]
 set swapped 0
 set kept 0

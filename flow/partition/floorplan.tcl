@@ -112,7 +112,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 # scan flops before the grid and placement
-source flow/partition/scan_swap.tcl
+source flow/common/scan_swap.tcl
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

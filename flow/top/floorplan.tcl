@@ -178,7 +178,7 @@ set_io_pin_constraint -pin_names $west_ports -region [format "left:%.3f-%.3f" [e
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0.5 -min_distance 1 -min_distance_in_tracks
 
 # scan flops before the grid and placement
-source flow/top/scan_swap.tcl
+source flow/common/scan_swap.tcl
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def
