@@ -191,14 +191,14 @@ proc partition_latency {corner slew} {
     set channel [open $path]
     set text [read $channel]
     close $channel
-    regexp {lu_table_template\(template_2\) \{[^\}]*index_1\("([^"]*)"\)} $text -> index
-    set index [split $index ,]
     set sum 0.0
     foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set pattern [format {pin\("core_clk"\).*?timing_type : %s;\s*cell_rise\(template_2\) \{\s*values\("([^"]*)"\)} $kind]
-        if {![regexp $pattern $text -> values]} {
+        set pattern [format {pin\("core_clk"\).*?timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $kind]
+        if {![regexp $pattern $text -> template values]} {
             error "cts: no $kind in $path"
         }
+        regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"\)} $template] $text -> index
+        set index [split $index ,]
         set values [split $values ,]
         set value [lindex $values end]
         for {set i 0} {$i < [llength $index] - 1} {incr i} {
