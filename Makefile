@@ -181,8 +181,11 @@ ABSTRACT_CORNERS := slow typical fast
 ABSTRACT_SDC := $(BUILD_LEVEL)/abstract.sdc
 abstract: $(BUILD_LEVEL)/$(LEVEL).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD_LEVEL)/$(LEVEL)_$(corner).lib)
 
-$(BUILD_LEVEL)/$(LEVEL).lef: $(BUILD_LEVEL)/final.def flow/common/abstract_lef.tcl
-	$(PNR_RUN) -log $(BUILD_LEVEL)/abstract_lef.log flow/common/abstract_lef.tcl > /dev/null \
+# a level with an outline of its own shapes its LEF in its own script
+ABSTRACT_LEF_SCRIPT := $(or $(wildcard $(STAGES)/abstract_lef.tcl),flow/common/abstract_lef.tcl)
+
+$(BUILD_LEVEL)/$(LEVEL).lef: $(BUILD_LEVEL)/final.def $(ABSTRACT_LEF_SCRIPT)
+	$(PNR_RUN) -log $(BUILD_LEVEL)/abstract_lef.log $(ABSTRACT_LEF_SCRIPT) > /dev/null \
 		|| { tail -n 30 $(BUILD_LEVEL)/abstract_lef.log; exit 1; }
 
 # The views leave the clock port's driver out, which would otherwise enter every arc.
