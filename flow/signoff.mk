@@ -11,7 +11,7 @@ SIGNOFF_MEMORY := fakeram_256x64
 # top's list holds the partition's abstract and flat timing must read its netlist instead.
 CHECK_ENV = MEMORY_LEFS="$(call memory_view,$(SIGNOFF_MEMORY),2)" MEMORY_LIBS="$(call memory_view,$(SIGNOFF_MEMORY),3)"
 
-.PHONY: signoff-levels signoff-runs signoff-checks flat-timing clock-tree ir-share figures withdrawn-all
+.PHONY: signoff-levels signoff-runs signoff-checks flat-timing clock-tree ir-share figures withdrawn-all notch
 
 signoff:
 	$(MAKE) signoff-levels
@@ -35,7 +35,7 @@ signoff-runs:
 signoff-checks:
 	@mkdir -p $(CHECKS_OUT)
 	status=0; \
-	for check in scan-shift flat-timing clock-tree ir-share figures withdrawn-all; do \
+	for check in scan-shift flat-timing clock-tree ir-share figures withdrawn-all notch; do \
 		$(MAKE) --no-print-directory LEVEL=alpm_partition $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=alpm_top top-scan-shift || { echo "signoff: top-scan-shift FAIL"; status=1; }; \
@@ -76,3 +76,11 @@ figures:
 
 withdrawn-all:
 	sh scripts/check_withdrawn_all.sh $(BUILD)
+
+# nothing of the top in the notch, which is left to the neighbouring block
+NOTCH_DEF ?= $(BUILD)/alpm_top/final.def
+NOTCH_GDS ?= $(BUILD)/alpm_top/final.gds
+
+notch:
+	$(PYTHON_EXE) scripts/check_notch.py --def $(NOTCH_DEF) --gds $(NOTCH_GDS) --top alpm_top --tech $(LAYER_TECH) \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(call memory_view,$(SIGNOFF_MEMORY),2) $(BUILD)/alpm_partition/alpm_partition.lef
