@@ -12,6 +12,7 @@ PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
 
 # equivalence: a job file made from tools/eqcheck_job.yaml
 EQUIV_RUN = eqcheck --config
+EQUIV_CHECK = sh $(TOOLS)/eqcheck.sh
 EQUIV_REFERENCE = gatesyn ref
 
 # log lines that fail a checked run: an SDC object that matches nothing
