@@ -70,7 +70,7 @@ export SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
 export SDC_FUNC SDC_SHIFT
 export BUILD_LEVEL STAGES
 
-.PHONY: kit synth floorplan pdn place cts route final gds abstract scan-shift signoff ci ci-level check-flow eqcheck early \
+.PHONY: kit synth floorplan pdn place cts route final gds abstract scan-shift signoff ci ci-level check-flow equivalence early \
 	withdrawn clean-level FORCE
 .DELETE_ON_ERROR:
 
@@ -209,7 +209,7 @@ $(BUILD_LEVEL)/reports/scan_shift.txt: $(BUILD_LEVEL)/final.def scripts/scan_shi
 ci:
 	sh scripts/ci.sh
 
-ci-level: check-flow eqcheck early check-floorplan check-slvt
+ci-level: check-flow equivalence early check-floorplan check-slvt
 
 # floorplan, scan and SLVT targets held on the placed layout of a level
 PLACED_DEF ?= $(BUILD_LEVEL)/place.def
@@ -232,8 +232,8 @@ check-flow: $(BUILD_LEVEL)/place.odb
 		$(BUILD_LEVEL)/place.log $(BUILD_LEVEL)/check_place.log
 	sh scripts/check_withdrawn_macro.sh $(BUILD_LEVEL)/synth.v $(BUILD_LEVEL)/place.v $(BUILD_LEVEL)/place.def
 
-eqcheck: $(BUILD_LEVEL)/place.odb
-	sh $(TOOLS)/eqcheck.sh $(LEVEL) $(BUILD_LEVEL) "$(RTL_FILES)"
+equivalence: $(BUILD_LEVEL)/place.odb
+	$(EQUIV_CHECK) $(LEVEL) $(BUILD_LEVEL) "$(RTL_FILES)"
 
 early: $(BUILD_LEVEL)/place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD_LEVEL)/place.def
