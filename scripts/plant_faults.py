@@ -1,0 +1,445 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+WITHDRAWN = "fakeram_256x128"
+MEMORY = "fakeram_256x64"
+
+
+# trees
+def fresh(path):
+    if path.is_symlink() or path.is_file():
+        path.unlink()
+    elif path.exists():
+        shutil.rmtree(path)
+    path.mkdir(parents=True)
+    return path
+
+
+def link(source, target):
+    if not source.is_file():
+        raise FileNotFoundError(f"{source} is missing")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.symlink_to(source.resolve())
+
+
+def copy_kit(build, root):
+    # Paths in the memory list are made absolute, so no run can write into the signed-off kit.
+    kit = root / "kit"
+    kit.mkdir(parents=True, exist_ok=True)
+    checkout = build.absolute().parent
+    lines = []
+    for line in (build / "kit" / "memories.tsv").read_text().splitlines():
+        fields = line.split("\t")
+        if not line.startswith("#"):
+            fields = [str(checkout / field) if "/" in field and not field.startswith("/") else field for field in fields]
+        lines.append("\t".join(fields))
+    (kit / "memories.tsv").write_text("\n".join(lines) + "\n")
+
+
+def replace_file(target, text):
+    if target.is_symlink():
+        target.unlink()
+    target.write_text(text)
+
+
+def run(command, cwd, log, timeout):
+    # A check's make starts afresh, without the flags or overrides of a make that runs this script.
+    environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    started = time.time()
+    process = subprocess.Popen(command, cwd=cwd, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               text=True, start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=timeout)
+        status = process.returncode
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        output, _ = process.communicate()
+        status = "timeout"
+    log.write_text(" ".join(command) + "\n" + output)
+    return status, output, time.time() - started
+
+
+def make(*arguments):
+    return ["make", "--no-print-directory", *arguments]
+
+
+# faults
+# the middle scan flip-flop's scan input tied low, which cuts its chain there
+def cut_scan_chain(netlist):
+    text = netlist.read_text()
+    flops = [match for match in re.finditer(r"^ *(SDFHx\d_ASAP7_75t_\w+) (\S+) +\(", text, re.M)]
+    if not flops:
+        raise ValueError(f"no scan flip-flop in {netlist}")
+    flop = flops[len(flops) // 2]
+    end = text.index(");", flop.end())
+    cell = text[flop.start():end]
+    cut = re.sub(r"\.SI\([^)]*\)", ".SI(1'b0)", cell)
+    if cut == cell:
+        raise ValueError(f"{flop.group(2)} has no SI connection")
+    replace_file(netlist, text[:flop.start()] + cut + text[end:])
+    return f"SI of {flop.group(2)} tied to 0"
+
+
+def rename_memory_in_def(path):
+    text = path.read_text()
+    pattern = re.compile(rf"^(\s*- \S+ ){MEMORY}( )", re.M)
+    match = pattern.search(text)
+    if not match:
+        raise ValueError(f"no {MEMORY} in {path}")
+    replace_file(path, text[:match.start()] + match.group(1) + WITHDRAWN + match.group(2) + text[match.end():])
+    return f"{match.group(1).strip()[2:]} made a {WITHDRAWN} in {path.name}"
+
+
+def rename_memory_in_gds(path):
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(str(path))
+    cell = layout.cell(MEMORY)
+    if cell is None:
+        raise ValueError(f"no {MEMORY} cell in {path}")
+    layout.rename_cell(cell.cell_index(), WITHDRAWN)
+    path.unlink()
+    layout.write(str(path))
+    return f"cell {MEMORY} renamed {WITHDRAWN} in {path.name}"
+
+
+def move_macro(path, name, dx):
+    text = path.read_text()
+    pattern = re.compile(rf"^(\s*- {re.escape(name)} \S+ \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))", re.M)
+    match = pattern.search(text)
+    if not match:
+        raise ValueError(f"{name} is not placed in {path}")
+    x = int(match.group(2)) + dx
+    replace_file(path, text[:match.start()] + f"{match.group(1)}{x} {match.group(3)}{match.group(4)}" + text[match.end():])
+    return f"{name} moved {dx / 1000:+.3f} um in x"
+
+
+# RVT cells swapped for their SLVT twins until SLVT is just over the share
+def raise_slvt(path, share):
+    text = path.read_text()
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS", start)
+    section = text[start:end]
+    masters = re.findall(r"^\s*- \S+ (\S+)", section, re.M)
+    logic = [master for master in masters if not re.match(r"(TAPCELL|FILLER|DECAP)", master)]
+    count = {flavor: sum(master.endswith(f"_ASAP7_75t_{flavor}") for master in logic) for flavor in ("R", "L", "SL")}
+    cells = sum(count.values())
+    needed = int(share / 100 * cells) + 1 - count["SL"]
+    if needed <= 0 or needed > count["R"]:
+        raise ValueError(f"cannot reach {share}% SLVT with {count} in {path}")
+    swapped = 0
+
+    def swap(match):
+        nonlocal swapped
+        if swapped >= needed:
+            return match.group(0)
+        swapped += 1
+        return f"{match.group(1)}_ASAP7_75t_SL "
+
+    section = re.sub(r"^(\s*- \S+ (?!TAPCELL|FILLER|DECAP)\S+?)_ASAP7_75t_R ", swap, section, flags=re.M)
+    replace_file(path, text[:start] + section + text[end:])
+    return f"{swapped} RVT cells swapped for SLVT"
+
+
+def raise_ir_drop(path, net, drop):
+    report = json.loads(path.read_text())
+    for item in report["checks"]["ir"]["items"]:
+        if item["name"] == f"drop/{net}":
+            item["text"] = re.sub(r"^-?[0-9.]+ %", f"{drop} %", item["text"])
+            replace_file(path, json.dumps(report, indent=1))
+            return f"{net} drop raised to {drop}% in {path.parent.name}'s report"
+    raise ValueError(f"no drop/{net} item in {path}")
+
+
+def tighten_clock(path, clock, period):
+    text = path.read_text()
+    pattern = re.compile(rf"(create_clock -name {clock} -period )\S+")
+    if not pattern.search(text):
+        raise ValueError(f"no {clock} in {path}")
+    replace_file(path, pattern.sub(rf"\g<1>{period}", text, count=1))
+    return f"{clock} period {period} ps in {path.name}"
+
+
+# checks
+class Check:
+    slow = False
+
+    def __init__(self, build):
+        self.build = build
+
+
+class ScanShift(Check):
+    name = "scan-shift"
+    passes = r"^scan shift: PASS.*"
+    faults = {"cut_chain": r"^.*scan shift: FAIL.*"}
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        link(self.build / "alpm_partition/final.v", root / "alpm_partition/final.v")
+        (root / "alpm_partition/reports").mkdir(parents=True)
+
+    def plant(self, root, fault):
+        return cut_scan_chain(root / "alpm_partition/final.v")
+
+    def command(self, root):
+        return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/final.def", "scan-shift"), "."
+
+
+class TopScanShift(Check):
+    name = "top-scan-shift"
+    slow = True
+    passes = r"^scan shift: PASS.*"
+    faults = {"cut_chain": r"^.*scan shift: FAIL.*"}
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        for level in ("alpm_top", "alpm_partition"):
+            link(self.build / level / "final.v", root / level / "final.v")
+        link(self.build / "alpm_top/reports/scan_chains.txt", root / "alpm_top/reports/scan_chains.txt")
+
+    def plant(self, root, fault):
+        return cut_scan_chain(root / "alpm_top/final.v")
+
+    def command(self, root):
+        return make(f"BUILD={root}", "LEVEL=alpm_top", "-o", f"{root}/alpm_top/final.def",
+                    "-o", f"{root}/alpm_partition/final.def", "top-scan-shift"), "."
+
+
+# The check takes its constraints from the checkout, so it runs in a copy of the project whose
+# constraints folder can be changed.
+class FlatTiming(Check):
+    name = "flat-timing"
+    passes = r"^flat_timing: setup func slow worst slack .* PASS"
+    faults = {
+        "missing_spef": r"^flat_timing: input .*alpm_top/parasitics/SS\.spef missing FAIL",
+        "tight_clock": r"^flat_timing: setup func slow worst slack -.* FAIL",
+    }
+
+    def tree(self, root):
+        checkout = Path.cwd()
+        for name in ("Makefile", "tools", "flow", "scripts", "rtl", "tb"):
+            (root / name).symlink_to(checkout / name)
+        (root / "constraints").mkdir()
+        for sdc in (checkout / "constraints").iterdir():
+            link(sdc, root / "constraints" / sdc.name)
+        copy_kit(self.build, root / "build")
+        for level in ("alpm_top", "alpm_partition"):
+            run_folder = self.build / "signoff" / level
+            link(run_folder / "layout/final.v", root / "build/signoff" / level / "layout/final.v")
+            for corner in ("SS", "FF"):
+                link(run_folder / f"parasitics/{corner}.spef", root / "build/signoff" / level / f"parasitics/{corner}.spef")
+            for report in (run_folder / "timing").rglob("*.rpt"):
+                link(report, root / "build/signoff" / level / report.relative_to(run_folder))
+
+    def plant(self, root, fault):
+        if fault == "missing_spef":
+            (root / "build/signoff/alpm_top/parasitics/SS.spef").unlink()
+            return "the top's slow-corner SPEF left out"
+        sdc = root / "constraints/alpm_top_func.sdc"
+        return tighten_clock(sdc, "core_clk", 900)
+
+    def command(self, root):
+        return make("BUILD=build", "flat-timing"), str(root)
+
+
+class IrShare(Check):
+    name = "ir-share"
+    passes = r"^check_ir_share: drop/VDD partition and top .* PASS"
+    faults = {"partition_drop": r"^check_ir_share: alpm_partition drop/VDD drop 1\.200% \(limit 1\.0%\) FAIL"}
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        for level in ("alpm_partition", "alpm_top"):
+            target = root / "signoff" / level / "report.json"
+            target.parent.mkdir(parents=True)
+            shutil.copyfile(self.build / "signoff" / level / "report.json", target)
+
+    def plant(self, root, fault):
+        return raise_ir_drop(root / "signoff/alpm_partition/report.json", "VDD", 1.2)
+
+    def command(self, root):
+        return make(f"BUILD={root}", "ir-share"), "."
+
+
+class Withdrawn(Check):
+    name = "withdrawn"
+    passes = r"^check_withdrawn_macro: 3 files clean of .*"
+    faults = {"def_macro": rf"^check_withdrawn_macro: .*final\.def names {WITHDRAWN} on 1 lines"}
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        for name in ("final.v", "final.def", "final.gds"):
+            link(self.build / "alpm_partition" / name, root / "alpm_partition" / name)
+
+    def plant(self, root, fault):
+        return rename_memory_in_def(root / "alpm_partition/final.def")
+
+    def command(self, root):
+        return make(f"BUILD={root}", "LEVEL=alpm_partition", "withdrawn"), "."
+
+
+class WithdrawnAll(Check):
+    name = "withdrawn-all"
+    passes = r"^check_withdrawn_macro: 16 files clean of .*"
+    faults = {
+        "gds_cell": rf"^check_withdrawn_all: .*alpm_partition/final\.gds names {WITHDRAWN} FAIL",
+        "missing_file": r"^check_withdrawn_all: .*alpm_top/place\.v missing FAIL",
+    }
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        for level in ("alpm_partition", "alpm_top"):
+            for name in ("synth.v", "place.v", "place.def", "final.v", "final.def", "final.gds"):
+                link(self.build / level / name, root / level / name)
+        for corner in ("slow", "typical", "fast"):
+            link(self.build / f"alpm_partition/alpm_partition_{corner}.lib", root / f"alpm_partition/alpm_partition_{corner}.lib")
+        link(self.build / "alpm_partition/alpm_partition.lef", root / "alpm_partition/alpm_partition.lef")
+
+    def plant(self, root, fault):
+        if fault == "missing_file":
+            (root / "alpm_top/place.v").unlink()
+            return "the top's place.v left out"
+        gds = root / "alpm_partition/final.gds"
+        shutil.copyfile(gds.resolve(), gds.with_suffix(".copy"))
+        gds.unlink()
+        gds.with_suffix(".copy").rename(gds)
+        return rename_memory_in_gds(gds)
+
+    def command(self, root):
+        return make(f"BUILD={root}", "withdrawn-all"), "."
+
+
+class Floorplan(Check):
+    name = "floorplan"
+    passes = r"^check_floorplan: alpm_partition clean"
+    faults = {"macro_off_column": r"^FAIL macros in two columns flush with the core: .*loose: .*"}
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        for stage in ("floorplan", "place"):
+            link(self.build / f"alpm_partition/{stage}.def", root / f"alpm_partition/{stage}.def")
+
+    def plant(self, root, fault):
+        return move_macro(root / "alpm_partition/place.def", r"u_bucket_memory.g_macro\[2\].u_sram.u_macro", -2160)
+
+    def command(self, root):
+        return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/place.odb", "check-floorplan"), "."
+
+
+class Slvt(Check):
+    name = "slvt"
+    passes = r"^PASS alpm_partition SLVT share: .*"
+    faults = {"slvt_share": r"^FAIL alpm_partition SLVT share: 25\.\d% .*"}
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        link(self.build / "alpm_partition/place.def", root / "alpm_partition/place.def")
+
+    def plant(self, root, fault):
+        return raise_slvt(root / "alpm_partition/place.def", 25.0)
+
+    def command(self, root):
+        return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/place.odb", "check-slvt"), "."
+
+
+CHECKS = [ScanShift, TopScanShift, FlatTiming, IrShare, Withdrawn, WithdrawnAll, Floorplan, Slvt]
+
+
+def first_line(pattern, output):
+    match = re.search(pattern, output, re.M)
+    return match.group(0).strip() if match else None
+
+
+def failure_line(output):
+    for line in output.splitlines():
+        if "FAIL" in line and not re.match(r"\s*(grep|make|status)", line) and "grep " not in line:
+            return line.strip()
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build", type=Path)
+    parser.add_argument("--out", default="build/faults", type=Path)
+    parser.add_argument("--cases", default="", help="checks to run, comma-separated, or 'all'; the quick ones by default")
+    parser.add_argument("--inert", default="", help="CHECK:FAULT pairs left unplanted, to show that a missed fault fails this run")
+    parser.add_argument("--timeout", default=3600, type=int)
+    arguments = parser.parse_args()
+
+    names = [name for name in arguments.cases.split(",") if name]
+    known = [check.name for check in CHECKS]
+    unknown = [name for name in names if name not in known + ["all"]]
+    if unknown:
+        sys.exit(f"plant_faults: unknown checks {unknown}, known {known} FAIL")
+    if "all" in names:
+        selected = CHECKS
+    elif names:
+        selected = [check for check in CHECKS if check.name in names]
+    else:
+        selected = [check for check in CHECKS if not check.slow]
+    inert = {pair for pair in arguments.inert.split(",") if pair}
+
+    failures = 0
+    caught = 0
+    summary = []
+    for check_class in selected:
+        check = check_class(arguments.build)
+        for fault, says in [(None, check.passes)] + list(check.faults.items()):
+            label = fault or "clean"
+            root = fresh(arguments.out / check.name / label)
+            planted = "clean copy"
+            try:
+                check.tree(root)
+                if fault and f"{check.name}:{fault}" in inert:
+                    planted = "fault left out on request"
+                elif fault:
+                    planted = check.plant(root, fault)
+            except (OSError, ValueError) as error:
+                print(f"plant_faults: {check.name} {label}: cannot plant ({error}) FAIL", flush=True)
+                failures += 1
+                continue
+            command, cwd = check.command(root)
+            status, output, seconds = run(command, cwd, root / "check.log", arguments.timeout)
+            line = first_line(says, output)
+            fail_line = failure_line(output)
+            if fault is None:
+                good = status == 0 and line is not None
+                verdict = "passes" if good else f"does not pass on the clean copy (exit {status})"
+            else:
+                good = status not in (0, "timeout") and line is not None
+                if status == 0:
+                    verdict = "passes on its fault"
+                elif status == "timeout":
+                    verdict = "timed out"
+                elif line is None:
+                    verdict = f"fails for another reason (exit {status}: {fail_line or output.strip()[-200:]})"
+                else:
+                    verdict = f"fails (exit {status})"
+                    caught += 1
+            failures += not good
+            lines = [text for text in output.splitlines() if text.strip()]
+            shown = line or fail_line or (lines[-1].strip() if lines else "no output")
+            print(f"plant_faults: {check.name} {label}: {planted}; {verdict} in {seconds:.0f} s: {shown} "
+                  f"{'PASS' if good else 'FAIL'}", flush=True)
+            summary.append({"check": check.name, "case": label, "planted": planted, "exit": status,
+                            "line": shown, "seconds": round(seconds), "good": good, "log": str(root / "check.log")})
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    (arguments.out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    verdict = "FAIL" if failures or not summary else "PASS"
+    print(f"plant_faults: {caught} faults caught, {failures} runs wrong {verdict}")
+    return 1 if verdict == "FAIL" else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
