@@ -8,6 +8,13 @@ that pass through the bucket macros rest on their typical-only view and are esti
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level, as written by
 ``signoff run --record``.
 
+A routed run's row is printed from its own reports by ``scripts/run_row.py``, for example
+``python3 scripts/run_row.py --run t-signoff-3 --level alpm_top --record top_signoff.rst``. It
+reads the sign-off report and timing table of the run and the routing stage's reports of the level,
+and fails when one of them is missing. Overflow counts the tracks by which global routing exceeds
+the capacity left after the layer adjustment. A figure that an older run did not record is marked
+so. The commit is given where the run record names it.
+
 .. list-table::
    :header-rows: 1
 
@@ -20,6 +27,7 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - overflow
      - DRC
      - area (um²)
+     - commit
      - record
    * - p-synth-1
      - alpm_partition
@@ -30,6 +38,7 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - n/a
      - n/a
      - 1,396 cells, 2,809 macros
+     - not recorded
      - ``partition_first_synthesis.rst``
    * - p-place-1
      - alpm_partition
@@ -40,6 +49,7 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - 0
      - not run
      - 1,665 cells, 2,809 macros
+     - not recorded
      - ``partition_first_placement.rst``
    * - p-route-1
      - alpm_partition
@@ -49,7 +59,8 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - +8.2
      - 0
      - 0 router violations, decks not run
-     - not read
+     - not recorded
+     - not recorded
      - ``partition_first_route.rst``
    * - p-route-2
      - alpm_partition
@@ -59,7 +70,8 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - +4.0
      - 0
      - 0, decks pass
-     - not read
+     - not recorded
+     - not recorded
      - ``partition_first_route.rst``
    * - p-route-3
      - alpm_partition
@@ -70,16 +82,18 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - 0
      - 0, decks pass
      - 1,801 cells, 2,809 macros
+     - not recorded
      - ``partition_first_route.rst``
    * - t-place-1
      - alpm_top
      - global placement
      - -22.0 (estimate)
      - -240.6
-     - not read
+     - not recorded
      - 628 tracks
      - not run
      - 3,151 cells, 4 macros, 4 partitions
+     - not recorded
      - ``top_first_placement.rst``
    * - t-place-2
      - alpm_top
@@ -90,6 +104,7 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - 0
      - not run
      - 3,139 cells, 4 macros, 4 partitions
+     - not recorded
      - ``top_first_placement.rst``
    * - t-place-3
      - alpm_top
@@ -100,26 +115,29 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - 0
      - not run
      - 3,147 cells, 4 macros, 4 partitions
+     - not recorded
      - ``top_first_placement.rst``
    * - t-route-1
      - alpm_top
      - detailed routing, stopped
-     - not read
-     - not read
-     - not read
+     - not recorded
+     - not recorded
+     - not recorded
      - 0
      - no pin access on partition 3
-     - not read
+     - not recorded
+     - not recorded
      - ``top_first_route.rst``
    * - t-route-2
      - alpm_top
      - detailed routing
-     - not read
-     - not read
-     - not read
+     - not recorded
+     - not recorded
+     - not recorded
      - 0
      - 98 router violations
-     - not read
+     - not recorded
+     - not recorded
      - ``top_first_route.rst``
    * - t-route-3
      - alpm_top
@@ -129,7 +147,8 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - +9.4
      - 0
      - 0
-     - not read
+     - not recorded
+     - not recorded
      - ``top_first_route.rst``
    * - t-route-4
      - alpm_top
@@ -140,26 +159,29 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - 0
      - 0
      - 24,184 cells
+     - not recorded
      - ``top_first_route.rst``
    * - t-route-5
      - alpm_top
      - routing, sign-off IR drop
-     - not read
-     - not read
-     - not read
+     - not recorded
+     - not recorded
+     - not recorded
      - 0
      - 0
-     - not read
+     - not recorded
+     - not recorded
      - ``top_first_route.rst``
    * - t-route-6
      - alpm_top
      - routing, sign-off IR drop
-     - not read
-     - not read
-     - not read
+     - not recorded
+     - not recorded
+     - not recorded
      - 0
      - 0
-     - not read
+     - not recorded
+     - not recorded
      - ``top_first_route.rst``
    * - t-route-7
      - alpm_top
@@ -170,6 +192,7 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - 0
      - 0 router, decks fail (grid via stacks)
      - 25,345 cells, 3,981 um²
+     - not recorded
      - ``top_first_route.rst``
    * - t-route-8
      - alpm_top
@@ -179,7 +202,8 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - +9.5
      - 0
      - 0 router, decks stopped partway, IR drop fails (VSS 2.02%)
-     - not read
+     - not recorded
+     - not recorded
      - ``top_grid_stacks.rst``
    * - t-route-9
      - alpm_top
@@ -189,7 +213,8 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - +9.1
      - 0
      - 0 router, decks fail on M4.S.2 inside the partition (6)
-     - not read
+     - not recorded
+     - not recorded
      - ``top_grid_stacks.rst``
    * - p-signoff-1
      - alpm_partition
@@ -200,6 +225,7 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - 0
      - 0 router, 0 deck markers beyond the stock rules
      - 8,677 logic cells, 1,812 um² of cells, core 8,351 um²
+     - 4232655
      - ``partition_signoff.rst``
    * - p-signoff-2
      - alpm_partition
@@ -210,6 +236,7 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - 0
      - 0 router, 0 deck markers beyond the stock rules
      - 8,677 logic cells, 1,811 um² of cells, core 8,351 um²
+     - 0a1bf85
      - ``partition_signoff.rst``
    * - t-signoff-1
      - alpm_top
@@ -219,17 +246,19 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - +9.1
      - 0
      - M4.S.2 6 markers inside a partition
-     - not read
+     - not recorded
+     - not recorded
      - ``top_signoff.rst``
    * - t-signoff-2
      - alpm_top
      - sign-off, stopped on a port buffer
-     - not read
+     - not recorded
      - 0
-     - not read
+     - not recorded
      - 0
-     - not read
-     - not read
+     - not recorded
+     - not recorded
+     - not recorded
      - ``top_signoff.rst``
    * - t-signoff-3
      - alpm_top
@@ -237,7 +266,8 @@ that pass through the bucket macros rest on their typical-only view and are esti
      - 0 (worst +99.7, sign-off)
      - 0
      - +7.6
-     - 0
-     - 0 router, 0 deck markers beyond the stock rules
+     - 23 tracks over the adjusted capacity
+     - 0 router, 0 deck markers beyond the stock rules, 1 left in the route stage's own report
      - 17,453 logic cells, 3,912 um² of cells, die 63,437 um²
+     - 55daf72
      - ``top_signoff.rst``
