@@ -170,6 +170,96 @@ def tighten_clock(path, clock, period):
     return f"{clock} period {period} ps in {path.name}"
 
 
+def notch_box(text):
+    # the hard placement blockage that reaches the die's north-east corner, as the notch check finds it
+    die = [int(value) for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M).groups()]
+    for found in re.finditer(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+        box = [int(value) for value in found.groups()]
+        if box[2:] == die[2:]:
+            return box
+    raise ValueError("no notch blockage")
+
+
+def def_units(text):
+    return int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+
+
+# The routes of the named nets are taken out of a DEF copy, and every shape of the GDS copy's top cell
+# that reaches into the notch is deleted, which gives the notch check a layout it must pass.
+def clear_notch(def_path, gds_path, nets, top):
+    import klayout.db
+
+    text = def_path.read_text()
+    for net in nets:
+        pattern = re.compile(rf"^(\s*- {re.escape(net)} [^\n]*?)\n\s*\+ ROUTED .*?;", re.M | re.S)
+        text, count = pattern.subn(r"\1 ;", text, count=1)
+        if not count:
+            raise ValueError(f"no routed net {net} in {def_path}")
+    units = def_units(text)
+    box = [value / units for value in notch_box(text)]
+    replace_file(def_path, text)
+
+    layout = klayout.db.Layout()
+    layout.read(str(gds_path))
+    cell = layout.cell(top)
+    notch = klayout.db.DBox(*box).to_itype(layout.dbu).enlarged(-1, -1)
+    removed = 0
+    for instance in list(cell.each_overlapping_inst(notch)):
+        if not (instance.bbox() & notch).empty():
+            instance.delete()
+            removed += 1
+    for index in layout.layer_indexes():
+        shapes = cell.shapes(index)
+        for shape in list(shapes.each_overlapping(notch)):
+            if not (shape.bbox() & notch).empty() and not shape.is_text():
+                shapes.erase(shape)
+                removed += 1
+    gds_path.unlink()
+    layout.write(str(gds_path))
+    return removed
+
+
+def notch_middle(text):
+    x0, y0, x1, y1 = notch_box(text)
+    return (x0 + x1) // 2 // 54 * 54, (y0 + y1) // 2 // 270 * 270
+
+
+# a buffer placed in the notch, as a component of the DEF and an instance of the kit's cell in the GDS
+def place_cell_in_notch(def_path, gds_path, top):
+    import klayout.db
+
+    text = def_path.read_text()
+    x, y = notch_middle(text)
+    units = def_units(text)
+    master = "BUFx2_ASAP7_75t_R"
+    count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+    text = text.replace(f"\nCOMPONENTS {count} ;\n",
+                        f"\nCOMPONENTS {count + 1} ;\n    - planted_buffer {master} + PLACED ( {x} {y} ) N ;\n", 1)
+    replace_file(def_path, text)
+
+    layout = klayout.db.Layout()
+    layout.read(str(gds_path))
+    cell = layout.cell(master)
+    if cell is None:
+        raise ValueError(f"no {master} in {gds_path}")
+    layout.cell(top).insert(klayout.db.DCellInstArray(cell.cell_index(), klayout.db.DTrans(x / units, y / units)))
+    gds_path.unlink()
+    layout.write(str(gds_path))
+    return f"a {master} placed at ({x / units:.3f}, {y / units:.3f}) um in the DEF and the GDS"
+
+
+# a 2 um M4 wire of a new net across the notch's middle, in the DEF alone
+def route_wire_in_notch(def_path):
+    text = def_path.read_text()
+    x, y = notch_middle(text)
+    units = def_units(text)
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+    text = text.replace(f"\nNETS {count} ;\n",
+                        f"\nNETS {count + 1} ;\n    - planted_wire + USE SIGNAL\n      + ROUTED M4 ( {x} {y} ) ( {x + 2 * units} * ) ;\n", 1)
+    replace_file(def_path, text)
+    return f"an M4 wire at ({x / units:.3f}, {y / units:.3f}) um in the DEF"
+
+
 # checks
 class Check:
     slow = False
@@ -352,7 +442,36 @@ class Slvt(Check):
         return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/place.odb", "check-slvt"), "."
 
 
-CHECKS = [ScanShift, TopScanShift, FlatTiming, IrShare, Withdrawn, WithdrawnAll, Floorplan, Slvt]
+# The signed-off top holds two nets in the notch (the pending list's notch row), so the clean copy is
+# the top with those routes taken out.
+class Notch(Check):
+    name = "notch"
+    passes = r"^check_notch: alpm_top DEF 0 GDS 0 shapes in the notch PASS"
+    faults = {
+        "cell_in_notch": r"^check_notch: alpm_top DEF \d+ GDS [1-9]\d* shapes in the notch FAIL",
+        "wire_in_notch": r"^check_notch: alpm_top DEF [1-9]\d* GDS \d+ shapes in the notch FAIL",
+    }
+    nets = ("net3870", "_06781_")
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        link(self.build / "alpm_partition/alpm_partition.lef", root / "alpm_partition/alpm_partition.lef")
+        for name in ("final.def", "final.gds"):
+            target = root / "alpm_top" / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copyfile(self.build / "alpm_top" / name, target)
+        clear_notch(root / "alpm_top/final.def", root / "alpm_top/final.gds", self.nets, "alpm_top")
+
+    def plant(self, root, fault):
+        if fault == "wire_in_notch":
+            return route_wire_in_notch(root / "alpm_top/final.def")
+        return place_cell_in_notch(root / "alpm_top/final.def", root / "alpm_top/final.gds", "alpm_top")
+
+    def command(self, root):
+        return make(f"BUILD={root}", "notch"), "."
+
+
+CHECKS = [ScanShift, TopScanShift, FlatTiming, IrShare, Withdrawn, WithdrawnAll, Floorplan, Slvt, Notch]
 
 
 def first_line(pattern, output):
