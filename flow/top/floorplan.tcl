@@ -57,8 +57,9 @@ set core [list 0 0 $die_width 0 $die_width $core_notch_y $notch_x $core_notch_y 
 
 # The router takes the notch of an L-shaped die for an obstruction and flags every pin on its edge
 # with a short and an end-of-line space. The die is therefore the bounding box and the core keeps
-# the L. The notch is blocked for placement and on every layer, 0.2 um clear of its vertical edge,
-# so the pins there keep their end-of-line space.
+# the L. The notch is blocked for placement and on every layer. The key pins end on the notch's
+# edge in M4, so M4 alone is blocked 0.072 um clear of it, the spacing that M4 keeps to wide metal,
+# and no wire can reach past the edge.
 initialize_floorplan -die_area [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] -core_area $core -site asap7sc7p5t
 source $env(TRACKS)
 create_blockage -region [list $notch_x $notch_y $die_width $die_height]
@@ -78,10 +79,10 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
 }
-set notch_clearance 0.2
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer [ord::microns_to_dbu [expr {$notch_x + $notch_clearance}]] \
+        set clearance [expr {[$layer getName] eq "M4" ? 0.072 : 0.0}]
+        odb::dbObstruction_create $block $layer [ord::microns_to_dbu [expr {$notch_x + $clearance}]] \
             [ord::microns_to_dbu $notch_y] [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]
     }
 }
