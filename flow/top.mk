@@ -35,9 +35,8 @@ TOP_SCAN_SHIFT := $(BUILD)/alpm_top/reports/scan_shift_chains.txt
 .PHONY: top-scan-shift
 top-scan-shift: $(TOP_SCAN_SHIFT)
 
-$(TOP_SCAN_SHIFT): $(BUILD)/alpm_top/final.def $(BUILD)/alpm_partition/final.def scripts/scan_shift_top.sh tb/alpm_top_scan_shift_tb.sv
-	sh scripts/scan_shift_top.sh $(BUILD)/alpm_top/final.v $(BUILD)/alpm_partition/final.v \
-		$(BUILD)/alpm_top/reports/scan_chains.txt $(BUILD)/alpm_top/scan_shift "$(CELL_MODELS) tb/fakeram_256x64.sv" \
-		> $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+$(TOP_SCAN_SHIFT): $(BUILD)/alpm_top/final.def $(PARTITION_VIEWS)/final.def scripts/scan_shift.sh tb/alpm_scan_shift_tb.sv
+	sh scripts/scan_shift.sh alpm_top $(BUILD)/alpm_top/final.v $(BUILD)/alpm_top/scan_shift "$(CELL_MODELS) tb/fakeram_256x64.sv" \
+		$(PARTITION_VIEWS)/final.v $(BUILD)/alpm_top/reports/scan_chains.txt > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	mv $@.log $@
 	tail -n 12 $@
