@@ -47,7 +47,8 @@ The total macro area is unchanged, since the new macro is the old one's
 height halved at the same width. The count doubles, so a bucket read now
 spans four macros, each with its own row register beside it, and the index
 read selects one of four macros where it selected one of two words. The
-lookup keeps its latency of 9 edges (Specification, Lookup pipeline). The
+lookup keeps its latency of 9 edges (Specification, Lookup pipeline), which
+the testbench measured in the top's sign-off run t-signoff-3. The
 extra macro edges cost the halos and channels between them, which the
 floorplan derives (Specification, Floorplan). No netlist, DEF or GDS of
 either level holds the 256x128 macro (the withdrawn-macro check, Top,
