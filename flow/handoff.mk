@@ -1,0 +1,53 @@
+# hand-off to chip integration: each level's views under $(BUILD)/handoff/LEVEL, from the routed
+# layout, its abstracts and the sign-off run of that layout
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := alpm_partition alpm_top
+HANDOFF_MODES := func shift
+HANDOFF_RUN = $(BUILD)/signoff/$(LEVEL)
+HANDOFF_DIR = $(HANDOFF)/$(LEVEL)
+
+.PHONY: handoff handoff-level handoff-sdc
+
+handoff:
+	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff-level || exit 1; done
+
+# The hand-off SDC is the working constraints evaluated on the routed database and written out
+# plainly, so that it sources nothing from the sign-off command's installation.
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(BUILD_LEVEL)/handoff_$(mode).sdc)
+
+# It is written by the timer that signs off, since the router's own timer passes a clock through a
+# clock gate whose test enable is held at 1 in shift mode and could pick a reference pin there.
+$(BUILD_LEVEL)/handoff_%.sdc: $(HANDOFF_RUN)/layout/final.def constraints/$(LEVEL)_%.sdc flow/common/handoff_sdc.tcl flow/common/corners.tcl
+	CORNERS="slow typical fast" MODE_SDC=constraints/$(LEVEL)_$*.sdc HANDOFF_SDC=$@ LAYOUT_DEF=$< PARASITICS=$(HANDOFF_RUN)/parasitics \
+		openroad -no_init -no_splash -exit -threads $(THREADS) flow/common/handoff_sdc.tcl > $(BUILD_LEVEL)/handoff_$*.log 2>&1 \
+		|| { tail -n 30 $(BUILD_LEVEL)/handoff_$*.log; exit 1; }
+	! grep -n -E '^[^#]*(source|/opt/|mean_arrival)' $@
+
+# The views are those that make signoff built and the sign-off run read: none is rebuilt here, and
+# each must be at least as new as the routed DEF that the run's report names.
+handoff-level: handoff-sdc
+	@mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/*
+	def_hash=$$(sha256sum $(BUILD_LEVEL)/final.def | cut -c1-64); \
+	$(PYTHON_EXE) -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+		sys.exit(0 if any(path.endswith(sys.argv[2]) and digest == sys.argv[3] for path, digest in inputs.items()) \
+		else sys.argv[1] + ": sign-off run of another layout")' $(HANDOFF_RUN)/report.json $(LEVEL)/final.def $$def_hash
+	grep -q '"verdict": "PASS"' $(HANDOFF_RUN)/report.json || { echo "handoff: $(HANDOFF_RUN) did not pass"; exit 1; }
+	set -e; copy() { test -s $$1; ! test $(BUILD_LEVEL)/final.def -nt $$1; cp $$1 $(HANDOFF_DIR)/$$2; }; \
+	copy $(BUILD_LEVEL)/final.gds $(LEVEL).gds; \
+	copy $(BUILD_LEVEL)/$(LEVEL).lef $(LEVEL).lef; \
+	for corner in slow typical fast; do copy $(BUILD_LEVEL)/$(LEVEL)_$$corner.lib $(LEVEL)_$$corner.lib; done; \
+	copy $(HANDOFF_RUN)/layout/final.v $(LEVEL).v; \
+	copy $(HANDOFF_RUN)/layout/final.pg.v $(LEVEL).pg.v; \
+	for corner in SS TT FF; do copy $(HANDOFF_RUN)/parasitics/$$corner.spef $(LEVEL)_$$corner.spef; done; \
+	for mode in $(HANDOFF_MODES); do copy $(BUILD_LEVEL)/handoff_$$mode.sdc $(LEVEL)_$$mode.sdc; done
+	sh scripts/check_withdrawn_macro.sh $(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL).pg.v $(HANDOFF_DIR)/$(LEVEL).gds
+	LEVEL=$(LEVEL) LEF=$(HANDOFF_DIR)/$(LEVEL).lef DEF=$(BUILD_LEVEL)/final.def \
+		openroad -no_init -no_splash -exit scripts/check_abstract_lef.tcl > $(BUILD_LEVEL)/handoff_lef.log 2>&1; \
+		status=$$?; grep '^check_abstract_lef:' $(BUILD_LEVEL)/handoff_lef.log || tail -n 20 $(BUILD_LEVEL)/handoff_lef.log; exit $$status
+	LEVEL=$(LEVEL) HANDOFF_DIR=$(HANDOFF_DIR) RUN=$(HANDOFF_RUN) sh scripts/check_handoff_timing.sh \
+		> $(BUILD_LEVEL)/handoff_timing.txt; status=$$?; cat $(BUILD_LEVEL)/handoff_timing.txt; exit $$status
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
+		echo "sign-off $(HANDOFF_RUN)/report.json"; cd $(HANDOFF_DIR) && sha256sum $(LEVEL)*; } > $(HANDOFF_DIR)/manifest.txt
+	cat $(HANDOFF_DIR)/manifest.txt
