@@ -18,7 +18,7 @@ set sta_gated_clock_checks_enabled 1
 read_spef $env(SPEF)
 
 proc worst {kind args} {
-    set paths [find_timing_paths -path_delay $kind -group_path_count 1 {*}$args]
+    set paths [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack {*}$args]
     if {![llength $paths]} {
         return none
     }
