@@ -132,50 +132,284 @@ must meet.
      - leave 1.1 ns before the next ``mgmt_clk`` edge
      - west edge
 
+The budgets count from the mean clock arrival at the slice's own registers,
+as the sign-off reads them. The chip's tree must bring the neighbouring
+registers' clock to that time, which lies this far behind the clock pins.
+
+.. list-table:: Mean register clock arrival behind the clock pin (ps, t-signoff-3 and p-signoff-2)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, top
+     - 372.1
+     - 260.1
+     - 196.7
+   * - ``mgmt_clk``, top
+     - 242.9
+     - 168.1
+     - 125.9
+   * - ``core_clk``, partition
+     - 262.9
+     - 182.1
+     - 137.2
+
+The timing views carry this latency in their arcs, so the chip times them
+from the clock at the slice's pins and adds none for the slice.
+
+Outline and notch
+-----------------
+
+The slice's outline is an L, a rectangular bounding box less a notch at its
+north-east corner, where the parser's output stage is placed. The figures
+are those of the top's floorplan stage of t-signoff-3.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - bounding box
+     - 262.224 x 241.92 um
+   * - notch
+     - x 174.798 to 262.224, y 120.96 to 241.92 (87.426 x 120.96 um)
+   * - footprint, the L
+     - 52,862.2 um²
+   * - partition ``alpm_partition``
+     - 81.648 x 112.32 um, rectangular
+
+The routed database's die is the bounding box, because the router takes the
+notch of an L-shaped die for an obstruction (Specification, Floorplan). The
+notch is blocked there for placement and on every routing layer, and the
+GDS boundary (``DIEAREA``, 235/0) is the box. The LEF describes the L. Its
+``SIZE`` is the bounding box, and since the kit's technology LEF defines no
+``OVERLAP`` layer (it stands commented out), the footprint is given by
+obstructions alone: on each layer that the slice occupies (the threshold
+implants, M1 to M9 and Pad) one rectangle covers the band south of the notch
+at full width and one the part west of it. The notch carries none, so a
+neighbouring block can be placed and routed there. A placer that takes
+``SIZE`` as the footprint will report the neighbour as an overlap, which
+must be waived.
+
+The routed top reaches into the notch in one place. The notch's routing
+obstruction stands 0.2 um clear of its west edge, to keep the end-of-line
+space of the key pins, and the router ran two nets through that strip
+(``net3870`` on M4 and M5 to partition 2's ``scan_in[2]``, and a via of
+``_06781_``). Six shapes lie up to 0.101 um inside the notch between y 120.96
+and 126.0 um. ``make notch`` (``scripts/check_notch.py``) finds them in the
+DEF and the GDS and fails, and the LEF keeps each as an obstruction of its
+own, so that the neighbour sees them. They remain until the top is routed
+again with the strip closed.
+
+Pins
+----
+
+.. list-table:: Pins of ``alpm_top`` (LEF of t-signoff-3)
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - layer
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - the notch's vertical edge, at its inner corner
+     - M4
+   * - ``key_*``, ``key_ready``
+     - 46
+     - the notch's vertical edge, facing the parser
+     - M4
+   * - ``res_*``
+     - 21
+     - south edge, x 88.6 to 89.8
+     - M5, M7
+   * - ``cfg_*``, ``rsp_*``, ``mgmt_clk``, ``mgmt_rst_n``, ``scan_*``
+     - 156
+     - west edge, y 233.28 to 241.92
+     - M4, M6
+   * - ``VDD``, ``VSS``
+     - 2
+     - grid ends on the die's edges
+     - M1, M2, M8
+
+The pins on the notch's edge end exactly on it (x 174.798), inside the
+bounding box. The supply pins that the LEF lists are only the ends of the
+grid's rails and M8 straps. The supply enters from above, through the
+micro-bumps below.
+
+Scan
+----
+
+Shift mode runs both clocks at 100 MHz with ``scan_en`` and ``scan_mode``
+held at 1. ``scan_in[k]`` feeds chain ``k``, which leaves at
+``scan_out[k]``. Every stage inverts, since the scan flip-flop drives its
+inverted output, so a chain of odd length returns the pattern inverted.
+
+.. list-table:: Scan chains (scan shift check after t-signoff-3)
+   :header-rows: 1
+
+   * - chains
+     - content
+     - flip-flops
+   * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
+     - partition ``p`` = 0 to 3: its chains 0 and 1 for chain ``2p``, its
+       chains 2 and 3 for chain ``2p + 1``, a lockup latch, then 639 or 640
+       of the top's ``core_clk`` flip-flops
+     - 1,994, 1,991, 1,993, 1,992, 1,993, 1,992, 1,993, 1,992
+   * - 8
+     - the top's ``mgmt_clk`` flip-flops
+     - 762
+
+The partition's four chains hold 677, 677, 677 and 675 flip-flops
+(p-signoff-2). The shift simulation passed 3,548 bits through every chain of
+the routed top with the partitions' routed netlist inside.
+
+Supply and IR drop
+------------------
+
+VDD and VSS are fed through micro-bumps, 16 um pads on a 43.2 um grid with
+the two nets alternating as on a checkerboard, 12 of each over the L. Each
+pad lands on two of the 3.2 um M9 straps of its net. The feed points stand
+in the top's sign-off configuration, printed from the routed DEF by
+``scripts/bump_sources.py``, and the chip's bump map must keep them. No bump
+stands over the notch.
+
+The static IR-drop limit of 2.5% per rail is shared out as 1.0% inside a
+partition and 1.5% at the top, since the two drops add. Each SRAM macro is
+assumed to draw 6 mW, because the kit gives the memories no power model.
+
+.. list-table:: Static IR drop, worst rail
+   :header-rows: 1
+
+   * - level
+     - share
+     - drop
+     - run
+   * - partition
+     - 1.0%
+     - 0.24% (1.66 mV)
+     - p-signoff-2
+   * - top
+     - 1.5%
+     - 1.33% (VSS, 9.34 mV, at index macro 1)
+     - t-signoff-3
+   * - both, added
+     - 2.5%
+     - 1.57%
+     - ``make ir-share`` after t-signoff-3
+
+Memory list
+-----------
+
+The memory list is built by the kit set-up script ``flow/kit/setup.tcl``,
+which ``make kit`` runs as ``tclsh flow/kit/setup.tcl PLATFORM build/kit``.
+It lists every ``CLASS BLOCK`` macro in the platform's LEF folder, with the
+Liberty view where the platform holds one for that cell and the GDS where
+one exists, and writes ``build/kit/memories.tsv`` with links to the views.
+From the installed ASAP7 set it lists 17 memories (the ``fakeram7_*``,
+``fakeram_*`` and ``fakeregfile_*`` shapes), all without GDS. The 256x128
+shape (``fakeram_256x128``) is removed from the set before the list is
+written, and the script fails if the list names it, so no step sees it.
+Every stage takes its macro views from the list by name, and the slice uses
+``fakeram_256x64`` alone.
+
+``scripts/check_withdrawn_macro.sh`` counts the lines that name the 256x128
+shape in the files given, and fails on any. ``make withdrawn-all``
+(``scripts/check_withdrawn_all.sh``) runs it over the synthesized, placed
+and routed netlists, DEFs and GDS of both levels and the partition's
+abstracts, and found no instance in any of 16 files after t-signoff-3.
+``make handoff`` runs it again over the hand-off netlists and GDS.
+
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from a clean checkout, the partition
-first, and then runs the sign-off command at each level. The views stand in
-``build/<level>/`` (``build/alpm_partition/`` and ``build/alpm_top/``),
-except the parasitics, which the sign-off command extracts, and the
-constraints, which are kept in the repository.
+``make handoff`` collects the views of each level under
+``build/handoff/<level>/`` after ``make signoff``. It rebuilds nothing but
+the SDC, takes the netlists and parasitics from the sign-off run of the
+same layout (it compares the routed DEF with the one that the run's report
+names), and refuses a run that did not pass. It then reads the LEF back, times
+the netlist and parasitics under the hand-off SDC and the working
+constraints, reads the top's timing views back in a wrapper, and writes a
+manifest with the commit and the checksums. The table gives the views of the
+present hand-off. A later clean run replaces the runs in the caption and in
+the last column.
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off views (present hand-off: t-signoff-3 at 55daf72 and p-signoff-2 at 0a1bf85, collected by handoff-1 at e68296b)
    :header-rows: 1
 
    * - view
      - file
-     - level
-   * - GDS, the routed layout
-     - ``build/<level>/final.gds``
-     - both
-   * - DEF, the routed database
-     - ``build/<level>/final.def``
-     - both
-   * - netlist, the routed netlist in Verilog
-     - ``build/<level>/final.v``
-     - both
-   * - LEF, the abstract with pins and routing blockages
-     - ``build/alpm_partition/alpm_partition.lef``
-     - partition
-   * - Liberty, one timing model a corner
-     - ``build/alpm_partition/alpm_partition_slow.lib``,
-       ``alpm_partition_typical.lib``, ``alpm_partition_fast.lib``
-     - partition
-   * - SPEF, one a corner (``SS``, ``TT``, ``FF``)
-     - ``build/signoff/<level>/parasitics/SS.spef`` and the others
-     - both
+     - made by
+     - run
+   * - GDS
+     - ``<level>.gds``
+     - ``make gds``, the routed DEF merged with the cells' layout
+     - t-signoff-3, p-signoff-2
+   * - LEF
+     - ``<level>.lef``
+     - ``make abstract``, ``flow/common/abstract_lef.tcl`` and, for the
+       top, ``flow/top/abstract_lef.tcl``
+     - handoff-1 (top), p-signoff-2
+   * - Liberty, one a corner
+     - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``make abstract``, ``flow/common/abstract_lib.tcl``, one corner a
+       session on the extracted wires
+     - handoff-1 (top), p-signoff-2
+   * - netlist, without and with supply pins
+     - ``<level>.v``, ``<level>.pg.v``
+     - the sign-off run's export of the routed layout
+     - t-signoff-3, p-signoff-2
+   * - SPEF, one a corner
+     - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - the sign-off run's extraction
+     - t-signoff-3, p-signoff-2
    * - SDC, one a mode
-     - ``constraints/<level>_func.sdc``, ``constraints/<level>_shift.sdc``
-     - both
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - ``make handoff``, ``flow/common/handoff_sdc.tcl``
+     - handoff-1
 
-The partition's abstract and timing views are written by ``make abstract``
-from its routed database, and the top reads them. ``make signoff`` writes no
-abstract of the top.
+Every view rests on the memories' typical-only timing view, which stands in
+at every corner with a 10% derate, and on the assumed 6 mW a macro, so
+timing, power and IR drop through the macros are estimates. The top's views
+rest on the partition's views in turn. The kit has no layout for
+``fakeram_256x64``, so the GDS holds it as an empty cell, which the chip's
+merge must fill. ASAP7 has one set of extraction rules, so the three SPEF
+files hold the same extraction.
 
-The memory list (``build/kit/memories.tsv``, written by ``make kit``) is
-built from the installed ASAP7 memories less the withdrawn 256x128 macro,
-and every step takes its macro views from that list, so that macro appears
-in no netlist, abstract or layout of either level. The slice uses the 256x64
-macro alone.
+The hand-off SDC is the working constraints of the mode, evaluated by the
+sign-off helper on the routed layout with every corner loaded and written
+out by the timer: clocks, uncertainty, derates, case analysis, exceptions,
+loads, drivers, and each port delay as a number from the register clock pin
+that the helper chose for it (``-reference_pin``). It sources nothing, and
+one file serves every corner. The constraints' comments give the reasons
+for each exception. In shift mode the scan enable holds every clock gate's
+test enable at 1, and a plain timer passes no clock through such a gate, so
+it times only the ungated registers there, whatever the SDC.
+
+The timing views hold the slice's clock latency in their arcs. A chip that
+times them must move each port budget by the latency of the budget's
+reference register, late for setup and early for hold, as the wrapper check
+does (343.4 and 400.7 ps for ``core_clk`` at SS, handoff-1).
+
+.. list-table:: Hand-off checks (handoff-1)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - LEF read back alone, against the routed DEF
+     - both levels: ``SIZE`` equals the die, every pin present with its
+       shapes, obstructions cover the footprint on every layer; top: 6
+       obstruction shapes in the notch, at most 0.101 um deep, none inside
+       the DEF's routing blockage
+   * - hand-off SDC against the working constraints, same netlist and
+       parasitics, every mode and corner
+     - slacks within 1.2 ps at the top and 5.0 ps at the partition (shift,
+       SS), against a limit of 6 ps; the SDC also reads without the sign-off
+       command's installation
+   * - top's timing views in a wrapper against the top's sign-off port
+       slacks
+     - inputs within 4.2 ps on the optimistic side (stream inputs' hold,
+       SS), against a limit of 5 ps; outputs 17 to 60 ps pessimistic (Top,
+       timing views and hand-off)

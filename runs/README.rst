@@ -271,3 +271,14 @@ so. The commit is given where the run record names it.
      - 17,453 logic cells, 3,912 um² of cells, die 63,437 um²
      - 55daf72
      - ``top_signoff.rst``
+   * - handoff-1
+     - both
+     - hand-off views of t-signoff-3 and p-signoff-2, top's LEF and timing views
+     - as t-signoff-3 (views at most 4.2 ps optimistic)
+     - 0
+     - as t-signoff-3
+     - n/a
+     - notch check fails: 6 shapes up to 0.101 um into the notch
+     - as t-signoff-3
+     - e68296b
+     - ``top_views.rst``

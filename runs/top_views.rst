@@ -1,0 +1,182 @@
+Top, timing views and hand-off (handoff-1)
+==========================================
+
+The top's LEF and its three timing views were written from the routed layout of t-signoff-3
+(commit 55daf72), and ``make handoff`` collected both levels' views, with the partition's from
+p-signoff-2. The layouts and sign-off outputs were copied into a scratch build folder, so that
+neither signed-off database was touched. Every timing figure through a macro rests on the
+memories' typical-only view and is an estimate.
+
+Views
+-----
+
+``make abstract`` at the top wrote one Liberty view a corner, each in a session of its own, from
+the top's constraints without ``set_driving_cell`` and with the extraction read back as SPEF.
+Each view was then read in a wrapper that instantiates ``alpm_top``, under the hand-off SDC at the
+wrapper's ports (``scripts/check_top_views.tcl``). Outside the view each port delay is moved by
+its reference register's latency at that corner, late for setup and early for hold, since the
+budgets count from that register. The slacks are set against the top's own sign-off figures at
+each corner (``timing/func/CORNER/sta.tsv`` of t-signoff-3), worst per port group::
+
+    check_top_views: SS key_inputs setup view 0.1473 sign-off 0.1537 difference -6.4 ps PASS
+    check_top_views: SS key_inputs hold view 0.0563 sign-off 0.0551 difference +1.2 ps PASS
+    check_top_views: SS result_outputs hold view 0.0626 sign-off 0.1230 difference -60.4 ps PASS
+    check_top_views: SS stream_inputs hold view 0.0422 sign-off 0.0380 difference +4.2 ps PASS
+
+.. list-table:: View against sign-off, slack difference (ps, negative where the view is pessimistic)
+   :header-rows: 1
+
+   * - port group
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - key inputs
+     - -6.4
+     - +1.2
+     - -5.2
+     - +0.4
+     - -3.9
+     - -0.2
+   * - result outputs and ``key_ready``
+     - -53.6
+     - -60.4
+     - -34.9
+     - -41.3
+     - -27.4
+     - -31.1
+   * - stream inputs
+     - -19.1
+     - +4.2
+     - -12.7
+     - +3.1
+     - -9.1
+     - +1.9
+   * - stream outputs
+     - -51.3
+     - -30.3
+     - -34.9
+     - -24.1
+     - -25.1
+     - -17.7
+
+The views are optimistic by at most 4.2 ps, on the stream inputs' hold at SS, and the check allows
+5 ps. The outputs read 17 to 60 ps pessimistic. Their clock-to-output arcs came out the same with
+and without the derates in the writing session, so the top's 5% derate applies to them in the
+wrapper on top of the path, which sign-off derates only once. The input arcs carry the derate.
+That is on the safe side for the chip, and it is left as it is.
+
+A first comparison used the registers' mean arrival for both checks, and the inputs read up to
+30 ps optimistic in hold at SS. Sign-off takes the reference register's late arrival for setup
+and its early one for hold (343.4 and 400.7 ps at SS for ``core_clk``), and once the wrapper did
+the same the inputs agreed. A view written from constraints without the derates, taken as a bad
+input, failed the check::
+
+    check_top_views: SS key_inputs setup view 0.1781 sign-off 0.1537 difference +24.4 ps FAIL
+    check_top_views: SS stream_inputs setup view 0.6064 sign-off 0.5773 difference +29.2 ps FAIL
+
+Hand-off SDC
+------------
+
+The hand-off SDC is the working constraints evaluated on the routed layout with every corner
+loaded and written out by the timer. The first version was written in the router's session. In
+the partition's shift mode it named a register behind a clock gate as the reference pin, and the
+sign-off timer, which passes no clock through a gate whose test enable is held at 1, then left
+every port unconstrained (``input_setup none``). The SDC is now written by the sign-off timer from
+the sign-off run's DEF and parasitics.
+
+Each level's netlist and parasitics were then timed at every corner and mode, once under the
+working constraints with the sign-off helper and once under the hand-off SDC alone
+(``scripts/check_handoff_timing.sh``):
+
+.. list-table:: Largest slack difference, hand-off SDC against working constraints (ps)
+   :header-rows: 1
+
+   * - level
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - partition
+     - 0.7
+     - 0.1
+     - 0.5
+     - 5.0
+     - 3.1
+     - 2.0
+   * - top
+     - 0.9
+     - 0.6
+     - 0.5
+     - 1.2
+     - 0.5
+     - 0.5
+
+The check allows 6 ps. The hand-off keeps one reference register for all three corners, while the
+working constraints take the one nearest each corner's mean. The 5.0 ps in the partition's shift
+mode at SS is in hold (29.1 against 34.1 ps), on the pessimistic side. In functional mode the
+working constraints give sign-off's own slacks (top: setup 99.7 ps at SS, hold 7.6 ps at FF;
+partition: 52.7 and 12.1 ps). In shift mode this timer, unlike sign-off, passes no clock through
+a clock gate whose test enable is held at 1, so both sessions time only the ungated registers
+there, and the partition's shift hold reads 34.1 ps against sign-off's 16.1 ps.
+
+In a session whose mount namespace hid ``/opt/signoff``, the top's hand-off SDC read cleanly and
+gave the same slacks (setup 99.7, hold 35.3 ps at SS), while the working constraints stopped at
+``couldn't read file "/opt/signoff/sdc.tcl"``. The hand-off SDC with its reference pins removed,
+taken as a bad input, moved the port slacks by up to 399.9 ps at SS (input hold -287.1 against
++38.0 ps), far beyond the limit.
+
+LEF and notch
+-------------
+
+``flow/top/abstract_lef.tcl`` cuts the obstructions of the top's abstract to the L and keeps each
+routed shape in the notch as an obstruction of its own. Read back alone against the routed DEF::
+
+    check_abstract_lef: alpm_top SIZE 262.224 x 241.920, die 262.224 x 241.920
+    check_abstract_lef: 227 pins, DEF 227
+    check_abstract_lef: notch 87.426 x 120.960 um at (174.798, 120.960), footprint 52862.2 um2, 6 obstruction shapes in the notch, deepest 0.101 um
+    check_abstract_lef: alpm_top obstructions on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad PASS
+
+The LEF that the router writes, with every layer blocked over the whole box, failed it on each
+layer (16 obstructions in the notch, ten of them inside the DEF's routing blockage).
+
+``make notch`` found six shapes of the routed top in the notch, in both the DEF and the GDS. Two
+nets, ``net3870`` (partition 2's ``scan_in[2]``) and ``_06781_`` (``update_data[24]``), run on M4
+and M5 in the 0.2 um strip that the floorplan leaves between the notch edge and its routing
+obstruction, up to 0.101 um past the edge between y 120.96 and 126.0 um. A copy of the DEF and GDS
+with one M3 wire added at (200, 200) gave seven of each, and a copy with the six shapes removed
+passed:
+
+.. list-table:: Notch check
+   :header-rows: 1
+
+   * - layout
+     - DEF shapes
+     - GDS shapes
+     - result
+   * - t-signoff-3
+     - 6
+     - 6
+     - FAIL
+   * - with one M3 wire added
+     - 7
+     - 7
+     - FAIL
+   * - with the six shapes removed
+     - 0
+     - 0
+     - PASS
+
+The shapes stay in the pending list until the top is routed again with the strip closed, which
+was not tried.
+
+Not run
+-------
+
+``make handoff`` ran on copies of the signed-off layouts, not after a whole ``make signoff`` from
+a clean checkout. The chip-level use of the views (a placement with the neighbouring block in the
+notch) was not tried.
