@@ -379,11 +379,12 @@ merge must fill. ASAP7 has one set of extraction rules, so the three SPEF
 files hold the same extraction.
 
 The hand-off SDC is the working constraints of the mode, evaluated by the
-sign-off helper on the routed layout with every corner loaded and written
-out by the timer: clocks, uncertainty, derates, case analysis, exceptions,
-loads, drivers, and each port delay as a number from the register clock pin
-that the helper chose for it (``-reference_pin``). It sources nothing, and
-one file serves every corner. The constraints' comments give the reasons
+sign-off command's SDC procedures on the routed layout with every corner
+loaded and written out by the timer: clocks, uncertainty, derates, case
+analysis, exceptions, loads, drivers, and each port delay as a number from
+the register clock pin that the procedures chose for it
+(``-reference_pin``). It sources nothing, and one file serves every
+corner. The constraints' comments give the reasons
 for each exception. In shift mode the scan enable holds every clock gate's
 test enable at 1, and a plain timer passes no clock through such a gate, so
 it times only the ungated registers there, whatever the SDC.

@@ -88,8 +88,8 @@ every port unconstrained (``input_setup none``). The SDC is now written by the s
 the sign-off run's DEF and parasitics.
 
 Each level's netlist and parasitics were then timed at every corner and mode, once under the
-working constraints with the sign-off helper and once under the hand-off SDC alone
-(``scripts/check_handoff_timing.sh``):
+working constraints with the sign-off command's SDC procedures and once under the hand-off SDC
+alone (``scripts/check_handoff_timing.sh``):
 
 .. list-table:: Largest slack difference, hand-off SDC against working constraints (ps)
    :header-rows: 1

@@ -6,7 +6,8 @@ read_verilog $env(NETLIST)
 link_design $env(LEVEL)
 read_spef $env(SPEF)
 
-# The working constraints take the port budgets from the sign-off helper, once the tree is built.
+# The working constraints take the port budgets from the sign-off command's SDC procedures, once
+# the tree is built.
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 foreach clock [all_clocks] {

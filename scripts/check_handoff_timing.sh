@@ -1,7 +1,7 @@
 #!/bin/sh
 # Times a level's hand-off netlist and parasitics at each corner and mode, once under the working
-# constraints with the sign-off helper and once under the hand-off SDC alone, and compares the
-# slacks. The hand-off SDC keeps one reference pin for every corner, while the working constraints
+# constraints with the sign-off command's SDC procedures and once under the hand-off SDC alone, and
+# compares the slacks. The hand-off SDC keeps one reference pin for every corner, while the working constraints
 # take the register nearest each corner's mean, so the two may differ by that register's distance
 # from the mean. The difference is held to 6 ps. At the top the timing views are also read back in
 # a wrapper (scripts/check_top_views.tcl).

@@ -7,8 +7,9 @@ foreach {corner name} {slow SS typical TT fast FF} {
 }
 
 # The working constraints place the port budgets at the registers' mean clock arrival through the
-# sign-off helper. Evaluated here on the built tree, with every corner loaded, they keep the register
-# nearest the mean at all corners as each budget's reference pin, and the file written stands alone.
+# sign-off command's SDC procedures. Evaluated here on the built tree, with every corner loaded, they
+# keep the register nearest the mean at all corners as each budget's reference pin, and the file
+# written stands alone.
 set ::clock_tree_built 1
 read_sdc $env(MODE_SDC)
 set_propagated_clock [all_clocks]
