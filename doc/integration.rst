@@ -201,7 +201,8 @@ space of the key pins, and the router ran two nets through that strip
 and 126.0 um. ``make notch`` (``scripts/check_notch.py``) finds them in the
 DEF and the GDS and fails, and the LEF keeps each as an obstruction of its
 own, so that the neighbour sees them. They remain until the top is routed
-again with the strip closed.
+again with the strip closed to other nets, which must still leave the key
+pins their end-of-line space.
 
 Pins
 ----

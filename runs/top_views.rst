@@ -171,8 +171,9 @@ passed:
      - 0
      - PASS
 
-The shapes stay in the pending list until the top is routed again with the strip closed, which
-was not tried.
+The shapes stay in the pending list. Closing the strip to other nets while keeping the key pins'
+end-of-line space, for example with an obstruction flush with the edge on every layer but M4,
+needs the top routed again and was not tried.
 
 Not run
 -------
