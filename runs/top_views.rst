@@ -148,8 +148,8 @@ layer (16 obstructions in the notch, ten of them inside the DEF's routing blocka
 nets, ``net3870`` (partition 2's ``scan_in[2]``) and ``_06781_`` (``update_data[24]``), run on M4
 and M5 in the 0.2 um strip that the floorplan leaves between the notch edge and its routing
 obstruction, up to 0.101 um past the edge between y 120.96 and 126.0 um. A copy of the DEF and GDS
-with one M3 wire added at (200, 200) gave seven of each, and a copy with the six shapes removed
-passed:
+with one M3 wire added at (200, 200) gave seven of each, one with an inverter placed there was
+caught by its outline and pins, and a copy with the six shapes removed passed:
 
 .. list-table:: Notch check
    :header-rows: 1
@@ -165,6 +165,10 @@ passed:
    * - with one M3 wire added
      - 7
      - 7
+     - FAIL
+   * - with the six shapes removed and an inverter placed at (200.016, 200.07)
+     - 10
+     - 52
      - FAIL
    * - with the six shapes removed
      - 0

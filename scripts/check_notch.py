@@ -30,7 +30,8 @@ print(f"check_notch: notch x {notch_box.left:.3f} to {notch_box.right:.3f}, y {n
 
 
 def intruders(layout, skip):
-    # every shape, cell outline or instance whose area reaches into the notch, edges aside
+    # every shape or cell outline that reaches into the notch, edges aside; the skipped layers hold
+    # the die's outline and the notch's own blockage, and count only inside cells
     top = layout.cell(arguments.top)
     if top is None:
         sys.exit(f"check_notch: FAIL no cell {arguments.top}")
@@ -38,13 +39,14 @@ def intruders(layout, skip):
     found = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.name in skip or (info.layer, info.datatype) in skip:
-            continue
+        outline = info.name in skip or (info.layer, info.datatype) in skip
         shapes = db.RecursiveShapeIterator(layout, top, index, search, True)
         shapes.shape_flags = db.Shapes.SAll - db.Shapes.STexts
         while not shapes.at_end():
             box = shapes.shape().dbbox().transformed(shapes.dtrans())
-            if (box & notch_box).area() > 0:
+            if outline and shapes.cell_index() == top.cell_index():
+                pass
+            elif (box & notch_box).area() > 0:
                 owner = shapes.cell().name if shapes.cell_index() != top.cell_index() else "wire"
                 found.append((info.to_s(), owner, box))
             shapes.next()
@@ -65,6 +67,8 @@ technology.load(arguments.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = arguments.lef
 options.lefdef_config.read_lef_with_def = False
+# Cells take their LEF views here, so that a cell placed in the notch shows its outline and pins.
+options.lefdef_config.macro_resolution_mode = 1
 
 # DEF: the die outline and the notch's own blockage are no content
 routed = db.Layout()
