@@ -200,9 +200,10 @@ space of the key pins, and the router ran two nets through that strip
 ``_06781_``). Six shapes lie up to 0.101 um inside the notch between y 120.96
 and 126.0 um. ``make notch`` (``scripts/check_notch.py``) finds them in the
 DEF and the GDS and fails, and the LEF keeps each as an obstruction of its
-own, so that the neighbour sees them. They remain until the top is routed
-again with the strip closed to other nets, which must still leave the key
-pins their end-of-line space.
+own, so that the neighbour sees them. The floorplan now blocks the notch
+from its edge on every layer, and M4 0.072 um clear of it (commit b6fd773),
+so a top routed from it holds none. The present hand-off is of t-signoff-3,
+routed before that change.
 
 Pins
 ----

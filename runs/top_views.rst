@@ -175,9 +175,9 @@ caught by its outline and pins, and a copy with the six shapes removed passed:
      - 0
      - PASS
 
-The shapes stay in the pending list. Closing the strip to other nets while keeping the key pins'
-end-of-line space, for example with an obstruction flush with the edge on every layer but M4,
-needs the top routed again and was not tried.
+The shapes stay in the pending list until a sign-off run of the top routed from the floorplan of
+commit b6fd773, which blocks the notch from its edge and M4 0.072 um clear of it. That layout was
+not part of this run.
 
 Not run
 -------
