@@ -82,10 +82,11 @@ Hand-off SDC
 
 The hand-off SDC is the working constraints evaluated on the routed layout with every corner
 loaded and written out by the timer. The first version was written in the router's session. In
-the partition's shift mode it named a register behind a clock gate as the reference pin, and the
-sign-off timer, which passes no clock through a gate whose test enable is held at 1, then left
-every port unconstrained (``input_setup none``). The SDC is now written by the sign-off timer from
-the sign-off run's DEF and parasitics.
+the partition's shift mode it named a reference register (``u_sort.entries_q[191]``) at which the
+sign-off timer found no clock, and that timer then left every port unconstrained
+(``input_setup none``). The two timers differ at clock gates whose test enable is held at 1, which
+the sign-off timer passes no clock through. The SDC is now written by the sign-off timer from the
+sign-off run's DEF and parasitics.
 
 Each level's netlist and parasitics were then timed at every corner and mode, once under the
 working constraints with the sign-off command's SDC procedures and once under the hand-off SDC
