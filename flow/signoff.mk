@@ -3,7 +3,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_OUT := $(SIGNOFF_OUT)/project
 PARTITION_ECO ?= $(ECO)
-TOP_ECO ?= $(ECO)
+TOP_ECO ?= 1
 SIGNOFF_CLEAN ?= 0
 SIGNOFF_MEMORY := fakeram_256x64
 

@@ -5,6 +5,11 @@ alpm_top_MEMORIES := fakeram_256x64
 alpm_top_RTL := rtl/alpm_pkg.sv $(filter-out rtl/alpm_pkg.sv $(PARTITION_ONLY),$(sort $(wildcard rtl/*.sv)))
 alpm_top_STAGES := flow/top
 
+# The top's clock taps are sized on its routed wires, so its layout comes from the ECO stage.
+ifeq ($(LEVEL),alpm_top)
+ECO ?= 1
+endif
+
 # slow-corner abstract of the placed or routed partition
 PARTITION_VIEWS ?= $(BUILD)/alpm_partition
 PARTITION_LEF ?= $(PARTITION_VIEWS)/alpm_partition.lef

@@ -18,7 +18,9 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # parasitics of the routed wires at each corner
-extract_parasitics {*}$extract_options -ext_model_file $env(PLATFORM)/rcx_patterns.rules
+extract_parasitics -ext_model_file $env(PLATFORM)/rcx_patterns.rules
+write_spef $build/eco_routed.spef
+read_spef $build/eco_routed.spef
 report_worst_slack -max > $reports/eco_worst_before.txt
 report_worst_slack -min >> $reports/eco_worst_before.txt
 
@@ -43,6 +45,11 @@ set before [net_pins $block]
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# a level's own edits on the routed wires, ahead of the repairs
+if {[file exists $env(STAGES)/eco_clock.tcl]} {
+    source $env(STAGES)/eco_clock.tcl
 }
 
 # Slew repair where the level asks for it, then hold buffers and sizing on the violations alone.
@@ -98,6 +105,8 @@ write_db $build/eco.odb
 write_def $build/eco.def
 write_verilog $build/eco.v
 
-extract_parasitics {*}$extract_options -ext_model_file $env(PLATFORM)/rcx_patterns.rules
+extract_parasitics -ext_model_file $env(PLATFORM)/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
 report_worst_slack -max > $reports/eco_worst.txt
 report_worst_slack -min >> $reports/eco_worst.txt

@@ -46,7 +46,9 @@ write_def $build/route.def
 write_verilog $build/route.v
 
 # timing on extracted wires at both corners
-extract_parasitics {*}$extract_options -ext_model_file $env(PLATFORM)/rcx_patterns.rules
+extract_parasitics -ext_model_file $env(PLATFORM)/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
 report_worst_slack -max > $reports/route_worst.txt
 report_worst_slack -min >> $reports/route_worst.txt
 foreach corner $corners {

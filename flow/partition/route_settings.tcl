@@ -4,7 +4,6 @@ set top_layer M6
 set clock_layers M2-M6
 set repair_dont_use {}
 set route_hold_margin 15
-set extract_options {}
 set report_route_skew 1
 
 # eco on the routed database

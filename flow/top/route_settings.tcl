@@ -4,7 +4,6 @@ set top_layer M7
 set clock_layers M4-M7
 set repair_dont_use {*_ASAP7_75t_SL}
 set route_hold_margin 8
-set extract_options {-for_timing}
 set report_route_skew 0
 
 # eco on the routed database
