@@ -41,9 +41,10 @@ Review of the plan
      - high
      - The compare width is ``max(0, r - p)``. A lane marks a negative width
        as a copy, which matches on valid alone.
-     - case copies (key whose only match is a copy), ``directed`` run (keys
-       whose only match is a copy), partition testbench (copies under random
-       pivot lengths at the partition's ports)
+     - case copies (key whose only match is a copy), case lanes (a copy in
+       each lane of a bucket in partition 0 as the only match of its key),
+       ``directed`` run (keys whose only match is a copy), partition
+       testbench (copies under random pivot lengths at the partition's ports)
    * - Five commands have passed the configuration FIFO. A management reset
        alone clears the write pointer while the read side keeps 5, so the
        core replays old commands. A core reset alone likewise replays

@@ -2,7 +2,7 @@
 from pathlib import Path
 
 from alpm_model import (
-    DELETE, EPOCH, INSERT, STATUS_NAMES, WORDS, AlpmModel, command_beat, epoch_beat,
+    DELETE, EPOCH, INSERT, STATUS_NAMES, WORDS, AlpmModel, command_beat, epoch_beat, mask,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -677,10 +677,141 @@ def table_full():
     case.write()
 
 
+def lane_of(case, vrf, dst, partition, lane):
+    found, index, _ = case.model.lookup(vrf, address(dst))
+    bits = case.model.lane_bits
+    if not found or index >> (bits + 8) != partition or index & ((1 << bits) - 1) != lane:
+        raise SystemExit(f"{case.name}: key vrf {vrf} {dst} reaches {index:#x}, expected partition {partition} "
+                         f"lane {lane}")
+
+
+# lane sequences that together put every ordered pair of lanes side by side
+def lane_orders(lanes, hits):
+    uncovered = {(first, second) for first in range(lanes) for second in range(lanes) if first != second}
+    orders = []
+    while uncovered:
+        best = None
+        for start in range(lanes):
+            order = [start]
+            while len(order) < hits:
+                options = [lane for lane in range(lanes) if lane not in order]
+                order.append(max(options, key=lambda lane: ((order[-1], lane) in uncovered, -lane)))
+            gain = sum(pair in uncovered for pair in zip(order, order[1:]))
+            if best is None or gain > best[0]:
+                best = (gain, order)
+        orders.append(best[1])
+        uncovered -= set(zip(best[1], best[1][1:]))
+    return orders
+
+
+def lanes():
+    case = CaseFile("lanes")
+
+    # buckets are taken lowest row first, so three other words move the next pivot's bucket to partition 0
+    case.label("bucket in partition 0 with one route under a /19 pivot")
+    case.insert(7, "70.5.1.0/24")
+    for route in ["80.0.0.0/24", "90.0.0.0/24", "100.0.0.0/24"]:
+        case.insert(7, route)
+    for number in range(16, 44, 4):
+        case.insert(7, f"70.{number}.1.0/24")
+    case.insert(7, "70.5.3.0/24")
+    case.delete(7, "70.5.3.0/24")
+    for number in range(16, 40, 4):
+        case.delete(7, f"70.{number}.1.0/24")
+    lane_of(case, 7, "70.5.1.1", 0, 0)
+
+    case.label("copy in each lane, the only match of its key")
+    for length, prefix in [(12, "70.0.0.0"), (13, "70.0.0.0"), (14, "70.4.0.0"), (15, "70.4.0.0"),
+                           (16, "70.5.0.0"), (17, "70.5.0.0"), (18, "70.5.0.0")]:
+        case.insert(7, f"{prefix}/{length}")
+        case.hit(7, "70.5.9.9", length)
+        case.hit(7, "70.5.30.201", length)
+        lane_of(case, 7, "70.5.9.9", 0, length - 11)
+    case.delete(7, "70.5.0.0/18")
+    case.insert(7, "70.5.2.0/24")
+    case.delete(7, "70.5.1.0/24")
+    case.insert(7, "70.5.0.0/18")
+    case.hit(7, "70.5.9.9", 18)
+    case.hit(7, "70.5.31.255", 18)
+    case.hit(7, "70.5.2.2", 24)
+    lane_of(case, 7, "70.5.9.9", 0, 0)
+    case.hit(7, "70.6.0.1", 14)
+    case.hit(7, "70.40.1.1", 24)
+
+    # the key's last 21 bits are ones, so a copy compared like a route misses at any of them
+    case.label("copy of a /10 under a /11 pivot, walked through the lanes of a bucket in partition 0")
+    case.insert(5, "70.1.0.0/16")
+    for route in ["80.0.0.0/24", "90.0.0.0/24"]:
+        case.insert(5, route)
+    for route in ["70.17.0.0/16", "70.32.0.0/16", "70.36.0.0/16", "70.40.0.0/16", "70.44.0.0/16",
+                  "70.48.0.0/16", "70.52.0.0/16"]:
+        case.insert(5, route)
+    case.insert(5, "70.9.0.0/16")
+    lane_of(case, 5, "70.9.1.1", 0, 2)
+    for lane in range(3, 8):
+        case.insert(5, "70.0.0.0/10")
+        case.hit(5, "70.31.255.255", 10)
+        case.hit(5, "70.30.85.170", 10)
+        lane_of(case, 5, "70.31.255.255", 0, lane)
+        case.delete(5, "70.0.0.0/10")
+        case.insert(5, f"70.{lane - 1}.0.0/16")
+    for lane, route in enumerate(["70.1.0.0/16", "70.17.0.0/16", "70.9.0.0/16"]):
+        case.delete(5, route)
+        case.insert(5, "70.0.0.0/10")
+        case.hit(5, "70.31.255.255", 10)
+        lane_of(case, 5, "70.31.255.255", 0, lane)
+        case.delete(5, "70.0.0.0/10")
+        case.insert(5, route)
+    case.hit(5, "70.9.255.255", 16)
+    case.hit(5, "70.48.0.1", 16)
+
+    # every suffix bit of every lane is read back and rewritten as a one and as a zero
+    case.label("/32 routes with complementary low bits in each lane of a /10 bucket in partition 0")
+    for route in ["120.0.0.0/24", "130.0.0.0/24", "140.0.0.0/24"]:
+        case.insert(7, route)
+    for pattern in (0x155555, 0x2AAAAA):
+        routes = [f"{dotted(110 << 24 | (pattern ^ lane * 0x49249) & 0x3FFFFF)}" for lane in range(8)]
+        for route in routes:
+            case.insert(9, f"{route}/32")
+        for lane, route in enumerate(routes):
+            lane_of(case, 9, route, 0, lane)
+        for route in routes:
+            case.insert(9, f"{route}/32", "DUPLICATE")
+        case.delete(9, f"{routes[0]}/32")
+        for route in routes[1:]:
+            case.hit(9, route, 32)
+            case.miss(9, dotted(address(route) ^ 1))
+        case.miss(9, routes[0])
+        for route in routes[1:]:
+            case.delete(9, f"{route}/32")
+        case.delete(9, f"{routes[0]}/32", "NOT_FOUND")
+        case.miss(9, routes[1])
+
+    # a chain of nested routes in each lane order, so each pair of lanes meets as the two longest hits
+    case.label("longest match between every ordered pair of lanes in partition 0")
+    base = address("75.1.129.67")
+    lengths = [10, 12, 17, 18, 20, 24, 32]
+    for order in lane_orders(8, len(lengths)):
+        routes = [f"{dotted(base & mask(length))}/{length}" for length in lengths]
+        placed = ["75.40.0.0/16"] * 8
+        for rank, lane in enumerate(order):
+            placed[lane] = routes[rank]
+        for route in placed:
+            case.insert(11, route)
+        for rank, length in enumerate(lengths):
+            key = dotted(base ^ (1 << (31 - length)) if length < 32 else base)
+            case.hit(11, key, length)
+            lane_of(case, 11, key, 0, order[rank])
+        for route in placed:
+            case.delete(11, route)
+
+    case.write()
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for generate in (basic, copies, splits, limits, malformed, epoch, orphan_resend, orphan_delete, precedence,
-                     table_full):
+                     table_full, lanes):
         generate()
 
 
