@@ -132,7 +132,7 @@ cts: $(BUILD_LEVEL)/cts.odb
 route: $(BUILD_LEVEL)/route.odb
 
 $(BUILD_LEVEL)/cts.stamp: $(BUILD_LEVEL)/place.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) $(STAGES)/cts.tcl $(wildcard $(STAGES)/clock_taps.tcl) flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) $(STAGES)/cts.tcl $(wildcard $(STAGES)/clock_taps.tcl) flow/common/clock_arrival.tcl flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/cts.odb: $(BUILD_LEVEL)/cts.stamp
 	$(call PNR_STAGE,cts)
@@ -149,7 +149,8 @@ ECO ?= 0
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,route)
 
 $(BUILD_LEVEL)/eco.stamp: $(BUILD_LEVEL)/route.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) flow/common/eco.tcl $(STAGES)/route_settings.tcl $(wildcard $(STAGES)/eco_clock.tcl $(STAGES)/clock_taps.tcl) flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) flow/common/eco.tcl $(STAGES)/route_settings.tcl $(wildcard $(STAGES)/eco_clock.tcl $(STAGES)/clock_taps.tcl) \
+		$(if $(wildcard $(STAGES)/clock_taps.tcl),flow/common/clock_arrival.tcl) flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/eco.odb: $(BUILD_LEVEL)/eco.stamp
 	$(call PNR_STAGE,eco)

@@ -93,13 +93,7 @@ proc ungated_nets {root} {
     return $found
 }
 
-proc rise_arrival {pin corner} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts: no clock arrival at $pin"
-    }
-    expr {($early + $late) / 2}
-}
+source flow/common/clock_arrival.tcl
 
 # Each macro joins the nearest net of the ungated tree that is early enough for it, through buffers
 # of its own beside its clock pin, which are added until the pin is within half a buffer of the

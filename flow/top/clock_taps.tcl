@@ -1,3 +1,5 @@
+source flow/common/clock_arrival.tcl
+
 # latency inside a partition at its clock pin's slew, midway between the view's earliest and latest
 proc partition_latency {corner slew} {
     set path ""
@@ -31,24 +33,6 @@ proc partition_latency {corner slew} {
         set sum [expr {$sum + $value}]
     }
     return [expr {$sum / 2}]
-}
-
-proc rise_arrival {pin corner} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "clock taps: no clock arrival at $pin"
-    }
-    expr {($early + $late) / 2}
-}
-
-proc rise_slew {pin corner} {
-    set vertex [lindex [[get_pins $pin] vertices] 0]
-    foreach scene [sta::scenes] {
-        if {[$scene name] eq $corner} {
-            return [sta::Vertex_slew_scenes_string $vertex rise [list $scene] max 0 3]
-        }
-    }
-    error "clock taps: no corner $corner"
 }
 
 # arrival of a partition's registers: its clock pin plus the view's latency
