@@ -132,7 +132,8 @@ cts: $(BUILD_LEVEL)/cts.odb
 route: $(BUILD_LEVEL)/route.odb
 
 $(BUILD_LEVEL)/cts.stamp: $(BUILD_LEVEL)/place.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) $(STAGES)/cts.tcl $(wildcard $(STAGES)/clock_taps.tcl) flow/common/clock_arrival.tcl flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) $(STAGES)/cts.tcl $(wildcard $(STAGES)/clock_taps.tcl) flow/common/port_buffers.tcl \
+		flow/common/clock_tree.tcl flow/common/clock_arrival.tcl flow/common/cts_reports.tcl flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/cts.odb: $(BUILD_LEVEL)/cts.stamp
 	$(call PNR_STAGE,cts)

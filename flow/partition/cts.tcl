@@ -19,56 +19,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Port buffers. A port that meets logic other than a register, an input feeding an enable or an
-# output whose register also feeds the core, gets a buffer of its own beside the pin.
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "core_clk"} {
-        continue
-    }
-    set logic 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$bterm getIoType] eq "OUTPUT" ? [$iterm isInputSignal] : ![$master isSequential]} {
-            set logic 1
-        }
-    }
-    if {!$logic} {
-        continue
-    }
-    # The port keeps its net, whose name is the port's in the netlist, and the cells move to a new one.
-    set name [$bterm getName]
-    set inner [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_port"]
-    set buffer [odb::dbInst_create $block $port_buffer "[string map {[ _ ] {}} $name]_port_buffer"]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-    }
-    if {[$net getName] ne $name && [$block findNet $name] eq "NULL"} {
-        $net rename $name
-    }
-    if {[$bterm getIoType] eq "OUTPUT"} {
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
-    } else {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    }
-    lassign [$bterm getFirstPinLocation] found x y
-    $buffer setLocation [expr {min($x, [$core xMax] - [$port_buffer getWidth])}] [expr {max($y, [$core yMin])}]
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-    puts "cts: port buffer on $name"
-}
+# port buffers, on nets renamed after their ports
+set clock_ports {core_clk}
+set port_buffer_gate_outputs 0
+set port_buffer_rename_net 1
+source flow/common/port_buffers.tcl
 
-# register tree on M5 wires, buffers only
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -no_inverters -max_skew 20 -max_slew 50
-set_propagated_clock [all_clocks]
+source flow/common/clock_tree.tcl
 
 # Nets of the ungated tree: from the clock port through the tree's buffers only, never through
 # a clock gate, so that the macros stay on the free-running clock.
@@ -167,24 +124,11 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# reports: tree and slack at each corner
-report_clock_skew > $reports/cts_skew.txt
-report_clock_latency > $reports/cts_latency.txt
+# macro clocks against their address pins
 file delete $reports/cts_macro_clock.txt
-foreach corner $corners {
-    report_clock_skew -corner $corner >> $reports/cts_skew.txt
-    report_clock_latency -corner $corner >> $reports/cts_latency.txt
-    puts [format "cts: %s mean register clock arrival %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
-}
 foreach iterm [dict keys $macro_clocks] {
     report_checks -path_delay min -to [get_pins [[$iterm getInst] getName]/addr_in*] -format full_clock_expanded \
         >> $reports/cts_macro_clock.txt
 }
-report_worst_slack -max > $reports/cts_worst.txt
-report_worst_slack -min >> $reports/cts_worst.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/cts_setup.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/cts_hold.txt
-report_design_area > $reports/cts_area.txt
 
-write_db $build/cts.odb
-write_def $build/cts.def
+source flow/common/cts_reports.tcl

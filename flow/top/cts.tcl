@@ -8,47 +8,11 @@ set_dont_use [concat $env(PNR_DONT_USE) *_ASAP7_75t_SL]
 set block [ord::get_db_block]
 set reports $build/reports
 
-# Port buffers. A port that meets logic other than a register, an input feeding an enable, an
-# output whose register also feeds the core or an output driven by a gate (cfg_tready), gets a
-# buffer of its own beside the pin.
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk mgmt_clk}} {
-        continue
-    }
-    set logic 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$bterm getIoType] eq "OUTPUT" ? [$iterm isInputSignal] || ![$master isSequential] : ![$master isSequential]} {
-            set logic 1
-        }
-    }
-    if {!$logic} {
-        continue
-    }
-    set name [$bterm getName]
-    set inner [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_port"]
-    set buffer [odb::dbInst_create $block $port_buffer "[string map {[ _ ] {}} $name]_port_buffer"]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-    }
-    if {[$bterm getIoType] eq "OUTPUT"} {
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
-    } else {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    }
-    lassign [$bterm getFirstPinLocation] found x y
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-}
+# Outputs that a gate drives (cfg_tready) get a buffer too, and the port nets keep their names.
+set clock_ports {core_clk mgmt_clk}
+set port_buffer_gate_outputs 1
+set port_buffer_rename_net 0
+source flow/common/port_buffers.tcl
 
 # The nets behind the new port buffers reach across the die (scan_mode to all four partitions). The
 # timer gives a net held by case analysis no slew, so the test controls are released for this repair;
@@ -82,13 +46,9 @@ foreach inst [$block getInsts] {
 }
 set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
 
-# Register trees of both clocks on M5 wires, buffers only. They take the partition's RVT buffers, so
-# that the top's registers and the partitions' keep their balance at every corner.
+# register trees of both clocks
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
-set buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $buffers -no_inverters -max_skew 20 -max_slew 50
-set_propagated_clock [all_clocks]
+source flow/common/clock_tree.tcl
 
 # Trunk. The root stands at the clock pin, by the L's inner corner; a tap buffer stands beside each
 # partition's clock pin, one above the index macros and one at the head of the register tree.
@@ -327,18 +287,4 @@ foreach corner $corners {
 }
 close $channel
 
-report_clock_skew > $reports/cts_skew.txt
-report_clock_latency > $reports/cts_latency.txt
-foreach corner $corners {
-    report_clock_skew -corner $corner >> $reports/cts_skew.txt
-    report_clock_latency -corner $corner >> $reports/cts_latency.txt
-    puts [format "cts: %s mean register clock arrival %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
-}
-report_worst_slack -max > $reports/cts_worst.txt
-report_worst_slack -min >> $reports/cts_worst.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/cts_setup.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/cts_hold.txt
-report_design_area > $reports/cts_area.txt
-
-write_db $build/cts.odb
-write_def $build/cts.def
+source flow/common/cts_reports.tcl
