@@ -69,7 +69,8 @@
       "+test=workload",
       "+test=partitions",
       "+test=directed",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",
