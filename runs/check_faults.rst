@@ -1,0 +1,216 @@
+Planted faults in the project's own checks
+==========================================
+
+Each of the project's own checks was run twice through its make target on 2026-12-24: once on a
+copy of its inputs and once on the same copy with one fault planted. The inputs are the signed-off
+layouts and sign-off outputs of p-signoff-2 and t-signoff-3 in ``build/alpm_partition``,
+``build/alpm_top`` and ``build/signoff``. They are linked or copied into ``build/faults``, and
+only the copy is changed. ``make check-faults`` (``scripts/plant_faults.py``) plants the faults,
+runs both cases and fails where a check passes on its fault, fails for another reason, or fails on
+its clean copy. The quick checks take seconds each and the partition's scan shift about 90 seconds
+a case. The top's scan shift took about 15 minutes a case on the shared machine, so it runs only
+with ``FAULT_CASES=all`` or its own name.
+
+Every run below was made from a clean export of the commit named, with ``build`` linked to the
+checkout's build folder, so that changes in the working tree took no part. The main run is ``make
+check-faults FAULT_CASES=all`` at 64c9c02, which carries the folded scan shift script and bench
+(3d99d79) and the flat timing check that compares the flat figures with the levels' own (e208c02).
+It ended with ``plant_faults: 12 faults caught, 2 runs wrong FAIL``, the two wrong runs being the
+clean copies of the floorplan and flat timing checks.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - fault planted
+     - clean copy
+     - with the fault
+   * - scan shift, partition
+     - ``scan-shift``
+     - scan input of the middle scan flip-flop of the routed netlist tied to 0
+     - PASS
+     - FAIL, 132 of 1,026 bits wrong
+   * - scan shift, top
+     - ``top-scan-shift``
+     - scan input of the middle scan flip-flop of the top's routed netlist tied to 0
+     - PASS, 3,548 bits
+     - FAIL, 141 of 3,548 bits wrong
+   * - flat timing
+     - ``flat-timing``
+     - the top's SS SPEF left out
+     - PASS at 2528f5f, FAIL at 64c9c02
+     - FAIL, input missing
+   * - flat timing
+     - ``flat-timing``
+     - core_clk at 900 ps in a copy of the functional SDC
+     - PASS at 2528f5f, FAIL at 64c9c02
+     - FAIL, setup func slow -63.2 ps
+   * - IR share
+     - ``ir-share``
+     - partition's VDD drop raised to 1.2% in a copy of its report.json
+     - PASS
+     - FAIL, 1.200% against 1.0%
+   * - withdrawn macro
+     - ``withdrawn``
+     - one bucket macro made a fakeram_256x128 in a copy of the routed DEF
+     - PASS
+     - FAIL, 1 line names it
+   * - withdrawn macro, every file
+     - ``withdrawn-all``
+     - cell fakeram_256x64 renamed fakeram_256x128 in a copy of the partition's GDS
+     - PASS
+     - FAIL
+   * - withdrawn macro, every file
+     - ``withdrawn-all``
+     - the top's ``place.v`` left out
+     - PASS
+     - FAIL, file missing
+   * - floorplan
+     - ``check-floorplan``
+     - bucket macro 2 moved 2.16 um west, off the east column
+     - PASS at d9c81d3, FAIL at 64c9c02
+     - FAIL, macro loose and its halo missing
+   * - SLVT share
+     - ``check-slvt``
+     - 1,927 RVT cells swapped for SLVT in a copy of the placed DEF
+     - PASS, 4.3%
+     - FAIL, 25.0% (2,327 of 9,304)
+   * - notch
+     - ``notch``
+     - a BUFx2 placed in the notch in the DEF and the GDS
+     - PASS on the cleared copy
+     - FAIL, GDS 66 shapes, DEF 0
+   * - notch
+     - ``notch``
+     - an M4 wire across the notch in the DEF
+     - PASS on the cleared copy
+     - FAIL, DEF 1 shape
+   * - clock tree
+     - ``clock-tree``
+     - the core_clk tree tables of the partition's slow view raised by 25 ps
+     - FAIL
+     - FAIL, the top's slow tap spread 27.1 to 52.1 ps
+
+Every fault was caught for its own reason. Three checks failed on their clean copy at 64c9c02,
+which is the subject of the last section.
+
+Lines printed
+-------------
+
+Scan shift, partition (``make BUILD=build/faults/scan-shift/CASE LEVEL=alpm_partition -o
+build/faults/scan-shift/CASE/alpm_partition/final.def scan-shift``). The cut lies in chain 1, whose
+output then shifts a constant::
+
+    clean:  scan shift: PASS, 1026 bits checked
+    fault:  scan shift: chain 1, cycle 683, scan_out 1, expected 0
+            %Fatal: alpm_scan_shift_tb.sv:122: Assertion failed in alpm_scan_shift_tb: scan shift: FAIL, 132 of 1026 bits wrong
+
+Scan shift, top (``make BUILD=build/faults/top-scan-shift/CASE LEVEL=alpm_top -o .../alpm_top/final.def
+-o .../alpm_partition/final.def top-scan-shift``). The cut flip-flop is ``u_sequencer.slot_bucket[7]``
+on chain 5, and each case took about 15 minutes on the shared machine::
+
+    clean:  scan shift: PASS, 3548 bits checked
+    fault:  scan shift: chain 5, cycle 1996, scan_out 0, expected 1
+            %Fatal: alpm_scan_shift_tb.sv:122: Assertion failed in alpm_scan_shift_tb: scan shift: FAIL, 141 of 3548 bits wrong
+
+Flat timing (``make BUILD=build flat-timing``, run in a copy of the project whose ``constraints``
+folder holds the changed SDC, since the check reads its constraints from the checkout). At 2528f5f::
+
+    clean:  flat_timing: setup func slow worst slack 36.8 ps PASS
+    SPEF:   flat_timing: input build/signoff/alpm_top/parasitics/SS.spef missing FAIL
+    clock:  flat_timing: setup func slow worst slack -63.2 ps FAIL
+
+IR share (``make BUILD=build/faults/ir-share/CASE ir-share``)::
+
+    clean:  check_ir_share: drop/VDD partition and top 1.551% (limit 2.5%) PASS
+    fault:  check_ir_share: alpm_partition drop/VDD drop 1.200% (limit 1.0%) FAIL
+
+Withdrawn macro (``make BUILD=build/faults/withdrawn/CASE LEVEL=alpm_partition withdrawn`` and
+``make BUILD=build/faults/withdrawn-all/CASE withdrawn-all``)::
+
+    clean:  check_withdrawn_macro: 3 files clean of fakeram_256x128
+    DEF:    check_withdrawn_macro: build/faults/withdrawn/def_macro/alpm_partition/final.def names fakeram_256x128 on 1 lines
+    clean:  check_withdrawn_macro: 16 files clean of fakeram_256x128
+    GDS:    check_withdrawn_all: build/faults/withdrawn-all/gds_cell/alpm_partition/final.gds names fakeram_256x128 FAIL
+    file:   check_withdrawn_all: build/faults/withdrawn-all/missing_file/alpm_top/place.v missing FAIL
+
+Floorplan (``make BUILD=build/faults/floorplan/CASE LEVEL=alpm_partition -o .../place.odb
+check-floorplan``). At d9c81d3::
+
+    clean:  check_floorplan: alpm_partition clean
+    fault:  FAIL macros in two columns flush with the core: 2 west, 1 east, loose: {u_bucket_memory.g_macro\[2\].u_sram.u_macro}
+            FAIL halo of u_bucket_memory.g_macro\[2\].u_sram.u_macro: 1.08 um blockage missing, 315 cells inside
+
+SLVT share (``make BUILD=build/faults/slvt/CASE LEVEL=alpm_partition -o .../place.odb check-slvt``).
+The fault takes the share just past the limit, so the bound is held exactly::
+
+    clean:  PASS alpm_partition SLVT share: 4.3% (400 SLVT of 9304 cells, 760 LVT, 8144 RVT), limit 25%
+    fault:  FAIL alpm_partition SLVT share: 25.0% (2327 SLVT of 9304 cells, 760 LVT, 6217 RVT), limit 25%
+
+Notch (``make BUILD=build/faults/notch/CASE notch``), about 8 seconds a case::
+
+    clean:  check_notch: alpm_top DEF 0 GDS 0 shapes in the notch PASS
+    cell:   check_notch: alpm_top DEF 0 GDS 66 shapes in the notch FAIL
+    wire:   check_notch: alpm_top DEF 1 GDS 0 shapes in the notch FAIL
+
+Clock tree (``make BUILD=build/faults/clock-tree/CASE clock-tree`` at 2528f5f, whose check is the
+one of 64c9c02, by hand and outside the driver)::
+
+    clean:  check_clock_tree: alpm_top slow tap spread 27.1 ps (limit 30) PASS
+    fault:  check_clock_tree: alpm_top slow tap spread 52.1 ps (limit 30) FAIL
+
+The driver's own failure was seen at f1a15e6 with the IR-share fault left out on request (``make
+check-faults FAULT_CASES=ir-share FAULT_INERT=ir-share:partition_drop``), which exits 2::
+
+    plant_faults: ir-share partition_drop: fault left out on request; passes on its fault in 0 s: check_ir_share: drop/VSS partition and top 1.570% (limit 2.5%) PASS FAIL
+    plant_faults: 0 faults caught, 1 runs wrong FAIL
+
+Clean copies that fail
+----------------------
+
+The floorplan check fails on the signed-off partition since 6f68df0, which folded the routing and
+ECO scripts into ``flow/common`` with the level's top layer in a variable. The check reads the
+``set_routing_layers`` lines as text, so it cannot resolve the variable and counts the layer as too
+high::
+
+    FAIL flow routing layers at most M6: above: {eco.tcl -signal {$top_layer}} {eco.tcl -clock {$clock_layers}} {route.tcl -signal {$top_layer}} {route.tcl -clock {$clock_layers}}
+
+Every other item passes, and at d9c81d3 the same copy passes whole. The check must take the level's
+layers from ``route_settings.tcl``, or the scripts must name the layers, before the floorplan check
+of either level can pass again.
+
+The flat timing check of e208c02 fails on the clean signed-off inputs, since the flat core_clk
+slack differs from the worse of the levels' own figures by more than its 10 ps. The worst slack of
+every path group is still met::
+
+    flat_timing: setup func slow worst slack 36.8 ps, core_clk 36.8 ps, levels 52.7 ps, difference -15.9 ps (limit 10) FAIL
+    flat_timing: setup func fast worst slack 276.8 ps, core_clk 276.8 ps, levels 302.4 ps, difference -25.6 ps (limit 10) FAIL
+    flat_timing: setup shift slow worst slack 368.0 ps, core_clk 4580.9 ps, levels 4690.9 ps, difference -110.0 ps (limit 10) FAIL
+
+Both of its faults were caught at 64c9c02 too, the tighter clock as ``worst slack -63.2 ps``.
+
+The clock-tree check fails on the signed-off partition, whose timing views predate the views
+written from the extracted wires (the pending list's clock-tree row). The partition's insertion
+delay differs from its view by +35.0 to +60.1 ps against 10, so the target fails on the clean copy
+and with the fault alike. Only the top's own item could be shown to turn from PASS to FAIL.
+
+Notes
+-----
+
+The signed-off top holds two routed nets in the notch (the pending list's notch row), so the notch
+check fails on it as built. Its clean copy is that top with the routes of ``net3870`` and
+``_06781_`` taken out of the DEF and every top-cell shape that reaches into the notch deleted from
+the GDS.
+
+A buffer placed in the notch is seen only in the GDS. The DEF half reads the DEF with the kit's
+layer table, which maps no LEF layer of a standard cell, so a cell read from the DEF has no shapes
+and no outline there. A placed but unrouted cell in the notch would pass the DEF half, and the GDS
+half catches it.
+
+``check_withdrawn_macro.sh`` prints no FAIL word on a fault. Its failing line is ``names
+fakeram_256x128 on N lines`` with exit status 1, and ``check_withdrawn_all.sh`` adds the FAIL line
+for each file.
