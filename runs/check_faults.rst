@@ -191,7 +191,13 @@ every path group is still met::
     flat_timing: setup func fast worst slack 276.8 ps, core_clk 276.8 ps, levels 302.4 ps, difference -25.6 ps (limit 10) FAIL
     flat_timing: setup shift slow worst slack 368.0 ps, core_clk 4580.9 ps, levels 4690.9 ps, difference -110.0 ps (limit 10) FAIL
 
-Both of its faults were caught at 64c9c02 too, the tighter clock as ``worst slack -63.2 ps``.
+Both of its faults were caught at 64c9c02 too, the tighter clock as ``worst slack -63.2 ps``. At
+94d3e01 the check compares the top's paths with the top's own figure and the partition's paths with
+the partition's. The partition agrees within 5.4 ps, but the top's figures still differ, so the clean
+copy fails there too, and both faults are still caught::
+
+    flat_timing: setup func slow worst slack 36.8 ps met, top 36.8 ps flat, 99.7 ps alone, -62.9 ps FAIL, partition 51.6 ps flat, 52.7 ps alone, -1.1 ps PASS
+    flat_timing: hold func slow worst slack 7.6 ps met, top 7.6 ps flat, 35.3 ps alone, -27.7 ps FAIL, partition 41.6 ps flat, not compared: ...
 
 The clock-tree check fails on the signed-off partition, whose timing views predate the views
 written from the extracted wires (the pending list's clock-tree row). The partition's insertion
