@@ -275,19 +275,30 @@ proc check_layers {top} {
     report "signal wires at most $top" [expr {![llength $high]}] \
         [expr {[dict size $used] ? "layers [lsort [dict keys $used]]" : "none before routing"}]
 
-    # the flow's own setting, in every stage script of the level
+    # the flow's own setting, in every stage script of the level, with the level's route settings
+    # standing in for the variables that the common scripts name
+    set level_settings [interp create -safe]
+    if {[file exists $::env(STAGES)/route_settings.tcl]} {
+        set channel [open $::env(STAGES)/route_settings.tcl]
+        interp eval $level_settings [read $channel]
+        close $channel
+    }
     set settings {}
     foreach script [glob -nocomplain $::env(STAGES)/*.tcl flow/common/*.tcl] {
         set channel [open $script]
         foreach line [split [read $channel] "\n"] {
             if {[regexp {^\s*set_routing_layers\s+(.*)$} $line -> options]} {
                 foreach {option range} $options {
+                    if {[catch {interp eval $level_settings [list subst $range]} range]} {
+                        set range unresolved
+                    }
                     lappend settings [list [file tail $script] $option [lindex [split $range -] end]]
                 }
             }
         }
         close $channel
     }
+    interp delete $level_settings
     set high [lmap setting $settings {expr {[layer_level [lindex $setting 2]] > $limit ? $setting : [continue]}}]
     report "flow routing layers at most $top" [expr {[llength $settings] && ![llength $high]}] \
         [expr {[llength $high] ? "above: $high" : [llength $settings] ? "[llength $settings] settings" : "no set_routing_layers found"}]
