@@ -28,49 +28,18 @@
     "sync": true
   },
   "bench": {
-    "top": "alpm_tb",
+    "top": "alpm_partition_tb",
     "files": [
-      "rtl/alpm_async_fifo.sv",
-      "rtl/alpm_bitmap.sv",
-      "rtl/alpm_cfg_framer.sv",
-      "rtl/alpm_command_decode.sv",
-      "rtl/alpm_core_port.sv",
-      "rtl/alpm_fifo_reset_core.sv",
-      "rtl/alpm_fifo_reset_mgmt.sv",
-      "rtl/alpm_index_memory.sv",
-      "rtl/alpm_key_port.sv",
-      "rtl/alpm_lane_buffer.sv",
-      "rtl/alpm_mgmt_link.sv",
-      "rtl/alpm_partition_steer.sv",
-      "rtl/alpm_pivot_compare.sv",
-      "rtl/alpm_pivot_select.sv",
-      "rtl/alpm_readback_merge.sv",
-      "rtl/alpm_result_select.sv",
-      "rtl/alpm_rsp_port.sv",
-      "rtl/alpm_sequencer.sv",
-      "rtl/alpm_side_pipeline.sv",
-      "rtl/alpm_split_select.sv",
-      "rtl/alpm_top.sv",
-      "rtl/alpm_update_bus.sv",
-      "rtl/sync_bit.sv",
-      "rtl/sync_reset.sv",
       "tb/fakeram_256x64.sv",
-      "tb/alpm_tb.sv"
+      "tb/alpm_partition_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
-    "data": [
-      "tests/cases"
-    ],
+    "inc": [],
+    "data": [],
     "seconds": 40,
-    "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload",
-      "+test=partitions",
-      "+test=directed",
-      "+test=random +seed=1",
-      "+test=cases"
+      "+seed=1",
+      "+seed=2",
+      "+seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,9 +42,3 @@ reason = "the readback record holds a lane and an entry in bits 35:0, and the in
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no reset synchronizer for scan_mode to hold, and its reset arrives synchronized from the top, which holds it in shift mode"
-
-# the partition's own ports, where its readback length and reset behaviour show
-[[extra_bench]]
-top = "alpm_partition_tb"
-files = ["tb/fakeram_256x64.sv", "tb/alpm_partition_tb.sv"]
-plusargs = ["+seed=1"]
