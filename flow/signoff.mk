@@ -5,6 +5,8 @@ CHECKS_OUT := $(SIGNOFF_OUT)/project
 PARTITION_ECO ?= $(ECO)
 TOP_ECO ?= 1
 SIGNOFF_CLEAN ?= 0
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 SIGNOFF_MEMORY := fakeram_256x64
 
 # The project's checks read the memories' views alone, never the levels' macro lists, since the
@@ -28,14 +30,14 @@ signoff-levels:
 signoff-runs:
 	status=0; \
 	for level in alpm_partition alpm_top; do \
-		signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
 
 signoff-checks:
 	@mkdir -p $(CHECKS_OUT)
 	status=0; \
-	for check in scan-shift flat-timing clock-tree ir-share figures withdrawn-all notch; do \
+	for check in scan-shift check-floorplan check-slvt flat-timing clock-tree ir-share figures withdrawn-all notch; do \
 		$(MAKE) --no-print-directory LEVEL=alpm_partition $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=alpm_top top-scan-shift || { echo "signoff: top-scan-shift FAIL"; status=1; }; \
