@@ -27,6 +27,8 @@ step cases sh -c 'python3 model/make_cases.py && git diff --exit-code --stat -- 
 
 # specification checks of the RTL and its testbench
 step function signoff run signoff/alpm_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+step partition-function signoff run signoff/alpm_partition.toml --only design,bench,coverage,mutants -j 8 \
+  --out build/signoff/ci_partition_function
 step xcheck sh tools/xcheck.sh
 
 # partition through global placement, its checks, equivalence and the early sign-off
