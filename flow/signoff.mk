@@ -45,15 +45,18 @@ signoff-checks:
 		|| { echo "signoff: top floorplan and SLVT FAIL"; status=1; }; \
 	exit $$status
 
-# flat timing of the top with its four partitions, on the command's netlists and parasitics
+# flat timing of the top with its four partitions, on the command's netlists and parasitics, set
+# against each level timed alone, the top through the partition's views
 flat-timing:
 	@mkdir -p $(CHECKS_OUT)
 	status=0; \
 	for mode in func shift; do \
-		MODE=$$mode TOP_RUN=$(SIGNOFF_OUT)/alpm_top PARTITION_RUN=$(SIGNOFF_OUT)/alpm_partition \
-		REPORTS=$(CHECKS_OUT)/flat_timing $(CHECK_ENV) \
-		$(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_OUT)/flat_timing_$$mode.log 2>&1 || status=1; \
-		grep '^flat_timing:' $(CHECKS_OUT)/flat_timing_$$mode.log || { tail -n 20 $(CHECKS_OUT)/flat_timing_$$mode.log; status=1; }; \
+		for scope in top partition flat; do \
+			SCOPE=$$scope MODE=$$mode TOP_RUN=$(SIGNOFF_OUT)/alpm_top PARTITION_RUN=$(SIGNOFF_OUT)/alpm_partition \
+			PARTITION_VIEWS=$(BUILD)/alpm_partition REPORTS=$(CHECKS_OUT)/flat_timing $(CHECK_ENV) \
+			$(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_OUT)/flat_timing_$${scope}_$$mode.log 2>&1 || status=1; \
+		done; \
+		grep -h '^flat_timing:' $(CHECKS_OUT)/flat_timing_*_$$mode.log || { tail -n 20 $(CHECKS_OUT)/flat_timing_flat_$$mode.log; status=1; }; \
 	done; \
 	exit $$status
 

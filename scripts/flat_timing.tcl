@@ -1,6 +1,8 @@
+set scope $env(SCOPE)
 set mode $env(MODE)
 set top_run $env(TOP_RUN)
 set partition_run $env(PARTITION_RUN)
+set views $env(PARTITION_VIEWS)
 set reports $env(REPORTS)
 set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
 set spef_names {slow SS fast FF}
@@ -14,168 +16,203 @@ proc input {path} {
     return $path
 }
 
+file mkdir $reports
 set top_netlist [input $top_run/layout/final.v]
 set partition_netlist [input $partition_run/layout/final.v]
-set sdc [input constraints/alpm_top_$mode.sdc]
 dict for {corner name} $spef_names {
     input $top_run/parasitics/$name.spef
     input $partition_run/parasitics/$name.spef
 }
-file mkdir $reports
 
-# cells and memories; the partition is read as its netlist, never as its abstract
+# cells and memories, and at the top alone the partition's own abstract and timing view at each corner
 read_lef $env(TECH_LEF)
-foreach lef [concat $env(CELL_LEFS) $env(MEMORY_LEFS)] {
+set lefs [concat $env(CELL_LEFS) $env(MEMORY_LEFS)]
+if {$scope eq "top"} {
+    lappend lefs [input $views/alpm_partition.lef]
+}
+foreach lef $lefs {
     read_lef $lef
 }
 define_corners {*}[dict keys $spef_names]
 foreach corner [dict keys $spef_names] {
-    set cell_libs [dict get {slow SLOW_CELL_LIBS fast FAST_CELL_LIBS} $corner]
-    foreach lib [concat $env($cell_libs) $env(MEMORY_LIBS)] {
+    set libs [concat $env([dict get {slow SLOW_CELL_LIBS fast FAST_CELL_LIBS} $corner]) $env(MEMORY_LIBS)]
+    if {$scope eq "top"} {
+        lappend libs [input $views/alpm_partition_$corner.lib]
+    }
+    foreach lib $libs {
         read_liberty -corner $corner $lib
     }
 }
 
-# one flat design
-read_verilog $partition_netlist
-read_verilog $top_netlist
-link_design -hier alpm_top
-
-dict for {corner name} $spef_names {
-    read_spef -corner $corner $top_run/parasitics/$name.spef
-    foreach instance $partitions {
-        read_spef -corner $corner -path $instance $partition_run/parasitics/$name.spef
+# the design of the scope: the flat top with its four partitions' netlists, the top with their
+# views, or one partition alone
+switch $scope {
+    flat {
+        read_verilog $partition_netlist
+        read_verilog $top_netlist
+        link_design -hier alpm_top
+        dict for {corner name} $spef_names {
+            read_spef -corner $corner $top_run/parasitics/$name.spef
+            foreach instance $partitions {
+                read_spef -corner $corner -path $instance $partition_run/parasitics/$name.spef
+            }
+        }
+        set sdc constraints/alpm_top_$mode.sdc
     }
-}
-
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
-# worst slack of each path group in a report, in the report's unit, with the worst path's ends
-proc group_worst {path} {
-    if {![file readable $path]} {
-        puts "flat_timing: input $path missing FAIL"
+    top {
+        read_verilog $top_netlist
+        link_design alpm_top
+        dict for {corner name} $spef_names {
+            read_spef -corner $corner $top_run/parasitics/$name.spef
+        }
+        set sdc constraints/alpm_top_$mode.sdc
+    }
+    partition {
+        read_verilog $partition_netlist
+        link_design alpm_partition
+        dict for {corner name} $spef_names {
+            read_spef -corner $corner $partition_run/parasitics/$name.spef
+        }
+        set sdc constraints/alpm_partition_$mode.sdc
+    }
+    default {
+        puts "flat_timing: no scope $scope FAIL"
         exit 1
     }
-    set text [read [set channel [open $path]]]
+}
+set ::clock_tree_built 1
+read_sdc [input $sdc]
+set_propagated_clock [all_clocks]
+
+# worst slack of each path group in a report
+proc group_worst {path} {
+    set text [read [set channel [open [input $path]]]]
     close $channel
     set worst {}
     set group ""
-    set ends {}
     foreach line [split $text \n] {
-        if {[regexp {^Startpoint: (\S+)( \((input|output) port)?} $line -> start - port]} {
-            set ends [list $start [expr {$port ne ""}]]
-            continue
-        }
-        if {[regexp {^Endpoint: (\S+)( \((input|output) port)?} $line -> end - port]} {
-            lappend ends $end [expr {$port ne ""}]
-            continue
-        }
         if {[regexp {^Path Group: (.*)$} $line -> group]} {
             continue
         }
         if {[regexp {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $line -> slack]} {
-            if {$group eq "" || [llength $ends] != 4} {
-                puts "flat_timing: $path has a slack outside a path FAIL"
+            if {$group eq ""} {
+                puts "flat_timing: $path has a slack outside a path group FAIL"
                 exit 1
             }
-            if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
-                dict set worst $group [list $slack {*}$ends]
+            if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
+                dict set worst $group $slack
             }
         }
     }
     return $worst
 }
 
-# worst core_clk slack of one report_checks call, in ps, or an empty string where it finds no path
-proc worst_of {report args} {
-    report_checks {*}$args -group_path_count 1 -format full_clock_expanded -digits 1 > $report
+# worst core_clk slack between the given registers, or an empty string where no path runs
+proc worst_between {report from to args} {
+    report_checks -from $from -to $to {*}$args -group_path_count 1 -format full_clock_expanded -digits 1 > $report
     set groups [group_worst $report]
-    if {![dict exists $groups core_clk]} {
-        return ""
-    }
-    lindex [dict get $groups core_clk] 0
+    expr {[dict exists $groups core_clk] ? [dict get $groups core_clk] : ""}
 }
 
-# Registers of the partitions, and the top's own registers and ports
+proc minimum {values} {
+    set values [lsearch -all -inline -not -exact $values ""]
+    expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}
+}
+
+# The levels are compared on core_clk paths from register to register. A port's path is timed
+# against a budget from a reference register, which the top picks among its own registers and flat
+# timing among every register of the chip, so ports would differ for a reason other than the tree.
+# The top's registers include the partitions and the index macros, seen through their views.
+set registers [all_registers]
 set inner {}
 set outer {}
-foreach register [all_registers] {
+foreach register $registers {
     if {[string match u_partition_* [get_full_name $register]]} {
         lappend inner $register
     } else {
         lappend outer $register
     }
 }
-set outer_starts [concat $outer [all_inputs]]
-set outer_ends [concat $outer [all_outputs]]
-
-# Every group must be met. In core_clk, the one clock that crosses into the partitions, the paths
-# that start or end in the top must agree with the top's own sign-off figure, which times them
-# through the partition's views, and the paths inside the partitions with the partition's own,
-# within the clock-tree check's 10 ps. The partition's figure is compared only where its worst path
-# runs between registers, since a path at its ports is timed there against a budget, and through
-# the top otherwise. The cross-clock groups are left out of the comparison, since sign-off times
-# them by its own crossing rules.
-set failed 0
-proc compare {label flat level} {
-    global agreement_limit failed
-    set difference [expr {$flat - $level}]
-    set pass [expr {abs($difference) <= $agreement_limit}]
-    if {!$pass} {
-        set failed 1
+if {$scope eq "top"} {
+    set blocks [get_cells -filter "ref_name == alpm_partition" *]
+    if {[llength $blocks] != 4} {
+        puts "flat_timing: the top holds [llength $blocks] partitions, not 4 FAIL"
+        exit 1
     }
-    format "%s %.1f ps flat, %.1f ps alone, %+.1f ps %s" $label $flat $level $difference [expr {$pass ? "PASS" : "FAIL"}]
+    lappend outer {*}$blocks
 }
 
+set failed 0
+set figures [open $reports/figures_${scope}_$mode.txt w]
 dict for {corner name} $spef_names {
     foreach {check delay} {setup max hold min} {
-        set base $reports/flat_${mode}_${corner}_$check
-        report_checks -path_delay $delay -scenes $corner -group_path_count 3 -format full_clock_expanded \
-            -digits 1 > $base.txt
-        set groups [group_worst $base.txt]
-        if {![dict size $groups]} {
-            puts "flat_timing: $check $mode $corner no path found FAIL"
-            set failed 1
-            continue
-        }
-        set worst [tcl::mathfunc::min {*}[lmap entry [dict values $groups] {lindex $entry 0}]]
-        set met [expr {$worst >= 0}]
-        if {!$met} {
-            set failed 1
-        }
+        set base $reports/${scope}_${mode}_${corner}_$check
         set options [list -path_delay $delay -scenes $corner]
-        set top_flat [worst_of ${base}_top_ends.txt {*}$options -to $outer_ends]
-        set into [worst_of ${base}_into.txt {*}$options -from $outer_starts -to $inner]
-        if {$into ne "" && ($top_flat eq "" || $into < $top_flat)} {
-            set top_flat $into
-        }
-        set inside_flat [worst_of ${base}_inside.txt {*}$options -from $inner -to $inner]
-
-        set top_groups [group_worst $top_run/timing/$mode/$name/$check.rpt]
-        set partition_groups [group_worst $partition_run/timing/$mode/$name/$check.rpt]
-        foreach {level groups} [list top $top_groups partition $partition_groups] {
-            if {![dict exists $groups core_clk]} {
-                puts "flat_timing: the $level gives no core_clk $check path at $mode $name FAIL"
-                exit 1
+        switch $scope {
+            flat {
+                # every path group must be met
+                report_checks {*}$options -group_path_count 3 -format full_clock_expanded -digits 1 > $base.txt
+                set groups [group_worst $base.txt]
+                if {![dict size $groups]} {
+                    puts "flat_timing: $check $mode $corner no path found FAIL"
+                    exit 1
+                }
+                set worst [tcl::mathfunc::min {*}[dict values $groups]]
+                if {$worst < 0} {
+                    set failed 1
+                }
+                puts [format "flat_timing: %s %s %s worst slack %.1f ps over every path group %s" \
+                    $check $mode $corner $worst [expr {$worst < 0 ? "FAIL" : "PASS"}]]
+                set top [minimum [list [worst_between ${base}_top.txt $outer $outer {*}$options] \
+                    [worst_between ${base}_into.txt $outer $inner {*}$options] \
+                    [worst_between ${base}_out_of.txt $inner $outer {*}$options]]]
+                puts $figures [list $check $corner top $top]
+                puts $figures [list $check $corner partition [worst_between ${base}_inside.txt $inner $inner {*}$options]]
+            }
+            top {
+                puts $figures [list $check $corner top [worst_between $base.txt $outer $outer {*}$options]]
+            }
+            partition {
+                puts $figures [list $check $corner partition [worst_between $base.txt $registers $registers {*}$options]]
             }
         }
-        if {$top_flat eq "" || $inside_flat eq ""} {
-            puts "flat_timing: $check $mode $corner no path through the top or inside the partitions FAIL"
+    }
+}
+close $figures
+
+# Flat timing, run last, sets its figures against each level's, within the clock-tree check's 10 ps.
+if {$scope eq "flat"} {
+    set levels {}
+    foreach level {top partition} {
+        set channel [open [input $reports/figures_${level}_$mode.txt]]
+        foreach line [split [string trim [read $channel]] \n] {
+            lassign $line check corner kind value
+            dict set levels $check,$corner,$kind $value
+        }
+        close $channel
+    }
+    set channel [open $reports/figures_flat_$mode.txt]
+    foreach line [split [string trim [read $channel]] \n] {
+        lassign $line check corner kind flat
+        if {![dict exists $levels $check,$corner,$kind]} {
+            puts "flat_timing: the $kind alone gives no $check figure at $mode $corner FAIL"
             set failed 1
             continue
         }
-        set line [format "flat_timing: %s %s %s worst slack %.1f ps %s" $check $mode $corner $worst [expr {$met ? "met" : "unmet"}]]
-        append line ", " [compare top $top_flat [expr {1000 * [lindex [dict get $top_groups core_clk] 0]}]]
-        lassign [dict get $partition_groups core_clk] slack start start_port end end_port
-        if {$start_port || $end_port} {
-            append line [format ", partition %.1f ps flat, not compared: its worst path (%s to %s) meets a port budget" \
-                $inside_flat $start $end]
-        } else {
-            append line ", " [compare partition $inside_flat [expr {1000 * $slack}]]
+        set alone [dict get $levels $check,$corner,$kind]
+        if {$flat eq "" || $alone eq ""} {
+            puts "flat_timing: $check $mode $corner $kind no register path, flat '$flat', alone '$alone' FAIL"
+            set failed 1
+            continue
         }
-        puts $line
+        set difference [expr {$flat - $alone}]
+        set pass [expr {abs($difference) <= $agreement_limit}]
+        if {!$pass} {
+            set failed 1
+        }
+        puts [format "flat_timing: %s %s %s %s registers %.1f ps flat, %.1f ps alone, difference %+.1f ps (limit %.0f) %s" \
+            $check $mode $corner $kind $flat $alone $difference $agreement_limit [expr {$pass ? "PASS" : "FAIL"}]]
     }
+    close $channel
 }
 exit $failed
