@@ -282,3 +282,36 @@ so. The commit is given where the run record names it.
      - as t-signoff-3
      - e68296b
      - ``top_views.rst``
+   * - p-signoff-3
+     - alpm_partition
+     - sign-off, SIGNOFF PASS
+     - 0 (worst +55.4, sign-off)
+     - 0
+     - +11.7
+     - 0
+     - 0 router, 0 deck markers beyond the stock rules
+     - 8,677 logic cells, 1,795 um² of cells, core 8,351 um²
+     - d9c81d3
+     - ``clock_tree_views.rst``
+   * - t-signoff-4
+     - alpm_top
+     - sign-off, SIGNOFF PASS
+     - 0 (worst +119.2, sign-off)
+     - 0
+     - +7.3
+     - 7 tracks over the adjusted capacity
+     - 0 router, 0 deck markers beyond the stock rules
+     - 17,471 logic cells, 3,942 um² of cells, die 63,437 um²
+     - b6fd773
+     - ``clock_tree_views.rst``
+   * - t-signoff-5
+     - alpm_top
+     - sign-off, fails record
+     - 0 (worst +120.0, sign-off)
+     - 0
+     - +9.4
+     - 7 tracks over the adjusted capacity
+     - 0 router, 0 deck markers beyond the stock rules
+     - 17,471 logic cells, 3,951 um² of cells, die 63,437 um²
+     - 3908e23
+     - ``clock_tree_views.rst``
