@@ -315,3 +315,25 @@ so. The commit is given where the run record names it.
      - 17,471 logic cells, 3,951 um² of cells, die 63,437 um²
      - 3908e23
      - ``clock_tree_views.rst``
+   * - p-signoff-4
+     - alpm_partition
+     - sign-off, SIGNOFF PASS
+     - 0 (worst +55.4, sign-off)
+     - 0
+     - +11.7
+     - 0
+     - 0 router, 0 deck markers beyond the stock rules
+     - 8,677 logic cells, 1,795 um² of cells, core 8,351 um²
+     - e72bf8a
+     - ``clean_signoff.rst``
+   * - t-signoff-6
+     - alpm_top
+     - sign-off, SIGNOFF PASS
+     - 0 (worst +120.0, sign-off)
+     - 0
+     - +9.4
+     - 7 tracks over the adjusted capacity
+     - 0 router, 0 deck markers beyond the stock rules
+     - 17,471 logic cells, 3,951 um² of cells, die 63,437 um²
+     - e72bf8a
+     - ``clean_signoff.rst``
