@@ -136,7 +136,7 @@ The budgets count from the mean clock arrival at the slice's own registers,
 as the sign-off reads them. The chip's tree must bring the neighbouring
 registers' clock to that time, which lies this far behind the clock pins.
 
-.. list-table:: Mean register clock arrival behind the clock pin (ps, t-signoff-3 and p-signoff-2)
+.. list-table:: Mean register clock arrival behind the clock pin (ps, t-signoff-6 and p-signoff-4)
    :header-rows: 1
 
    * - clock
@@ -144,17 +144,17 @@ registers' clock to that time, which lies this far behind the clock pins.
      - TT
      - FF
    * - ``core_clk``, top
-     - 372.1
-     - 260.1
-     - 196.7
+     - 433.9
+     - 303.5
+     - 229.4
    * - ``mgmt_clk``, top
-     - 242.9
-     - 168.1
-     - 125.9
+     - 246.2
+     - 170.4
+     - 127.4
    * - ``core_clk``, partition
-     - 262.9
-     - 182.1
-     - 137.2
+     - 262.1
+     - 181.6
+     - 136.8
 
 The timing views carry this latency in their arcs, so the chip times them
 from the clock at the slice's pins and adds none for the slice.
@@ -164,7 +164,7 @@ Outline and notch
 
 The slice's outline is an L, a rectangular bounding box less a notch at its
 north-east corner, where the parser's output stage is placed. The figures
-are those of the top's floorplan stage of t-signoff-3.
+are those of the top's floorplan stage of t-signoff-6.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -182,7 +182,9 @@ are those of the top's floorplan stage of t-signoff-3.
 
 The routed database's die is the bounding box, because the router takes the
 notch of an L-shaped die for an obstruction (Specification, Floorplan). The
-notch is blocked there for placement and on every routing layer, and the
+notch is blocked there for placement and on every routing layer from its
+edge, except M4, which is blocked 0.072 um clear of the edge (the spacing
+that M4 keeps to wide metal) because the key pins end on the edge in M4. The
 GDS boundary (``DIEAREA``, 235/0) is the box. The LEF describes the L. Its
 ``SIZE`` is the bounding box, and since the kit's technology LEF defines no
 ``OVERLAP`` layer (it stands commented out), the footprint is given by
@@ -193,22 +195,17 @@ neighbouring block can be placed and routed there. A placer that takes
 ``SIZE`` as the footprint will report the neighbour as an overlap, which
 must be waived.
 
-The routed top reaches into the notch in one place. The notch's routing
-obstruction stands 0.2 um clear of its west edge, to keep the end-of-line
-space of the key pins, and the router ran two nets through that strip
-(``net3870`` on M4 and M5 to partition 2's ``scan_in[2]``, and a via of
-``_06781_``). Six shapes lie up to 0.101 um inside the notch between y 120.96
-and 126.0 um. ``make notch`` (``scripts/check_notch.py``) finds them in the
-DEF and the GDS and fails, and the LEF keeps each as an obstruction of its
-own, so that the neighbour sees them. The floorplan now blocks the notch
-from its edge on every layer, and M4 0.072 um clear of it (commit b6fd773),
-so a top routed from it holds none. The present hand-off is of t-signoff-3,
-routed before that change.
+Nothing of the routed top lies in the notch. ``make notch``
+(``scripts/check_notch.py``) finds no shape there in the DEF or the GDS of
+t-signoff-6, and the top's abstract stage found no routed shape in it, so the
+LEF carries no obstruction inside the notch. A routed shape that reached into
+the notch would fail the check and be kept in the LEF as an obstruction of its
+own, so that the neighbour sees it.
 
 Pins
 ----
 
-.. list-table:: Pins of ``alpm_top`` (LEF of t-signoff-3)
+.. list-table:: Pins of ``alpm_top`` (LEF of t-signoff-6)
    :header-rows: 1
 
    * - pins
@@ -225,11 +222,11 @@ Pins
      - M4
    * - ``res_*``
      - 21
-     - south edge, x 88.6 to 89.8
+     - south edge, x 88.1 to 89.8
      - M5, M7
    * - ``cfg_*``, ``rsp_*``, ``mgmt_clk``, ``mgmt_rst_n``, ``scan_*``
      - 156
-     - west edge, y 233.28 to 241.92
+     - west edge, y 233.4 to 241.4
      - M4, M6
    * - ``VDD``, ``VSS``
      - 2
@@ -249,7 +246,7 @@ held at 1. ``scan_in[k]`` feeds chain ``k``, which leaves at
 ``scan_out[k]``. Every stage inverts, since the scan flip-flop drives its
 inverted output, so a chain of odd length returns the pattern inverted.
 
-.. list-table:: Scan chains (scan shift check after t-signoff-3)
+.. list-table:: Scan chains (scan shift check after t-signoff-6)
    :header-rows: 1
 
    * - chains
@@ -257,15 +254,15 @@ inverted output, so a chain of odd length returns the pattern inverted.
      - flip-flops
    * - 0 and 1, 2 and 3, 4 and 5, 6 and 7
      - partition ``p`` = 0 to 3: its chains 0 and 1 for chain ``2p``, its
-       chains 2 and 3 for chain ``2p + 1``, a lockup latch, then 639 or 640
-       of the top's ``core_clk`` flip-flops
-     - 1,994, 1,991, 1,993, 1,992, 1,993, 1,992, 1,993, 1,992
+       chains 2 and 3 for chain ``2p + 1``, a lockup latch, then 640 (chain
+       ``2p``) or 639 (chain ``2p + 1``) of the top's ``core_clk`` flip-flops
+     - 1,994 for each even chain, 1,991 for each odd chain
    * - 8
      - the top's ``mgmt_clk`` flip-flops
      - 762
 
 The partition's four chains hold 677, 677, 677 and 675 flip-flops
-(p-signoff-2). The shift simulation passed 3,548 bits through every chain of
+(p-signoff-4). The shift simulation passed 3,548 bits through every chain of
 the routed top with the partitions' routed netlist inside.
 
 Supply and IR drop
@@ -291,16 +288,16 @@ assumed to draw 6 mW, because the kit gives the memories no power model.
      - run
    * - partition
      - 1.0%
-     - 0.24% (1.66 mV)
-     - p-signoff-2
+     - 0.24% (VSS, 1.66 mV, at bucket macro 1)
+     - p-signoff-4
    * - top
      - 1.5%
      - 1.33% (VSS, 9.34 mV, at index macro 1)
-     - t-signoff-3
+     - t-signoff-6
    * - both, added
      - 2.5%
      - 1.57%
-     - ``make ir-share`` after t-signoff-3
+     - ``make ir-share`` after t-signoff-6
 
 Memory list
 -----------
@@ -321,7 +318,7 @@ Every stage takes its macro views from the list by name, and the slice uses
 shape in the files given, and fails on any. ``make withdrawn-all``
 (``scripts/check_withdrawn_all.sh``) runs it over the synthesized, placed
 and routed netlists, DEFs and GDS of both levels and the partition's
-abstracts, and found no instance in any of 16 files after t-signoff-3.
+abstracts, and found no instance in any of 16 files after t-signoff-6.
 ``make handoff`` runs it again over the hand-off netlists and GDS.
 
 Hand-off views
