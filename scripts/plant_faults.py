@@ -306,7 +306,7 @@ class TopScanShift(Check):
 
 
 # The check takes its constraints from the checkout, so it runs in a copy of the project whose
-# constraints folder can be changed.
+# constraints folder can be changed. It times the top alone through the partition's abstract and views.
 class FlatTiming(Check):
     name = "flat-timing"
     passes = r"^flat_timing: setup func slow worst slack .* PASS"
@@ -330,6 +330,9 @@ class FlatTiming(Check):
                 link(run_folder / f"parasitics/{corner}.spef", root / "build/signoff" / level / f"parasitics/{corner}.spef")
             for report in (run_folder / "timing").rglob("*.rpt"):
                 link(report, root / "build/signoff" / level / report.relative_to(run_folder))
+        views = self.build / "alpm_partition"
+        for view in ["alpm_partition.lef"] + [f"alpm_partition_{corner}.lib" for corner in ("slow", "typical", "fast")]:
+            link(views / view, root / "build/alpm_partition" / view)
 
     def plant(self, root, fault):
         if fault == "missing_spef":
