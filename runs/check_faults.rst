@@ -220,3 +220,27 @@ half catches it.
 ``check_withdrawn_macro.sh`` prints no FAIL word on a fault. Its failing line is ``names
 fakeram_256x128 on N lines`` with exit status 1, and ``check_withdrawn_all.sh`` adds the FAIL line
 for each file.
+
+On the clean run's build
+------------------------
+
+The whole driver was run again on the build of the clean run (p-signoff-4 and t-signoff-6), in the
+clean run's checkout at commit 9aa0043 with ``make check-faults FAULT_CASES=all THREADS=4``. It took
+26 minutes and ended with ``plant_faults: 12 faults caught, 1 runs wrong FAIL``: every fault failed
+its check for its own reason, and every clean copy passed except flat timing's. That copy lacked the
+partition's abstract and views, which flat timing now reads to time the top alone. The driver
+links them since commit 683af90, and ``make check-faults
+FAULT_CASES=flat-timing`` then ended with ``plant_faults: 2 faults caught, 0 runs wrong PASS``::
+
+    plant_faults: scan-shift clean: clean copy; passes in 83 s: scan shift: PASS, 1026 bits checked PASS
+    plant_faults: top-scan-shift cut_chain: SI of \u_sequencer.slot_bucket[7]$_DFFE_PP_ tied to 0; fails (exit 2) in 659 s
+    plant_faults: flat-timing clean: clean copy; passes in 23 s: flat_timing: setup func slow worst slack 51.1 ps over every path group PASS PASS
+    plant_faults: flat-timing tight_clock: core_clk period 900 ps in alpm_top_func.sdc; fails (exit 2) in 25 s: flat_timing: setup func slow worst slack -48.9 ps over every path group FAIL PASS
+    plant_faults: ir-share clean: clean copy; passes in 0 s: check_ir_share: drop/VDD partition and top 1.548% (limit 2.5%) PASS PASS
+    plant_faults: floorplan clean: clean copy; passes in 0 s: check_floorplan: alpm_partition clean PASS
+    plant_faults: notch clean: clean copy; passes in 6 s: check_notch: alpm_top DEF 0 GDS 0 shapes in the notch PASS PASS
+    plant_faults: notch cell_in_notch: a BUFx2_ASAP7_75t_R placed at (218.484, 181.440) um in the DEF and the GDS; fails (exit 2) in 5 s: check_notch: alpm_top DEF 10 GDS 66 shapes in the notch FAIL PASS
+
+The clock-tree check is not in the driver. Its faults were planted by hand (a buffer at the
+partition's clock root, two buffers before a partition's clock pin at the top, and the views written
+without wires), and each failed it (Clock trees against the partition's views).
