@@ -136,7 +136,7 @@ The budgets count from the mean clock arrival at the slice's own registers,
 as the sign-off reads them. The chip's tree must bring the neighbouring
 registers' clock to that time, which lies this far behind the clock pins.
 
-.. list-table:: Mean register clock arrival behind the clock pin (ps, t-signoff-6 and p-signoff-4)
+.. list-table:: Mean register clock arrival behind the clock pin (ps, t-release-1 and p-release-1)
    :header-rows: 1
 
    * - clock
@@ -164,7 +164,7 @@ Outline and notch
 
 The slice's outline is an L, a rectangular bounding box less a notch at its
 north-east corner, where the parser's output stage is placed. The figures
-are those of the top's floorplan stage of t-signoff-6.
+are those of the top's floorplan stage of t-release-1.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -197,7 +197,7 @@ must be waived.
 
 Nothing of the routed top lies in the notch. ``make notch``
 (``scripts/check_notch.py``) finds no shape there in the DEF or the GDS of
-t-signoff-6, and the top's abstract stage found no routed shape in it, so the
+t-release-1, and the top's abstract stage found no routed shape in it, so the
 LEF carries no obstruction inside the notch. A routed shape that reached into
 the notch would fail the check and be kept in the LEF as an obstruction of its
 own, so that the neighbour sees it.
@@ -205,7 +205,7 @@ own, so that the neighbour sees it.
 Pins
 ----
 
-.. list-table:: Pins of ``alpm_top`` (LEF of t-signoff-6)
+.. list-table:: Pins of ``alpm_top`` (LEF of t-release-1)
    :header-rows: 1
 
    * - pins
@@ -246,7 +246,7 @@ held at 1. ``scan_in[k]`` feeds chain ``k``, which leaves at
 ``scan_out[k]``. Every stage inverts, since the scan flip-flop drives its
 inverted output, so a chain of odd length returns the pattern inverted.
 
-.. list-table:: Scan chains (scan shift check after t-signoff-6)
+.. list-table:: Scan chains (scan shift check after t-release-1)
    :header-rows: 1
 
    * - chains
@@ -262,7 +262,7 @@ inverted output, so a chain of odd length returns the pattern inverted.
      - 762
 
 The partition's four chains hold 677, 677, 677 and 675 flip-flops
-(p-signoff-4). The shift simulation passed 3,548 bits through every chain of
+(p-release-1). The shift simulation passed 3,548 bits through every chain of
 the routed top with the partitions' routed netlist inside.
 
 Supply and IR drop
@@ -289,15 +289,15 @@ assumed to draw 6 mW, because the kit gives the memories no power model.
    * - partition
      - 1.0%
      - 0.24% (VSS, 1.66 mV, at bucket macro 1)
-     - p-signoff-4
+     - p-release-1
    * - top
      - 1.5%
      - 1.33% (VSS, 9.34 mV, at index macro 1)
-     - t-signoff-6
+     - t-release-1
    * - both, added
      - 2.5%
      - 1.57%
-     - ``make ir-share`` after t-signoff-6
+     - ``make ir-share`` after t-release-1
 
 Memory list
 -----------
@@ -318,7 +318,7 @@ Every stage takes its macro views from the list by name, and the slice uses
 shape in the files given, and fails on any. ``make withdrawn-all``
 (``scripts/check_withdrawn_all.sh``) runs it over the synthesized, placed
 and routed netlists, DEFs and GDS of both levels and the partition's
-abstracts, and found no instance in any of 16 files after t-signoff-6.
+abstracts, and found no instance in any of 16 files after t-release-1.
 ``make handoff`` runs it again over the hand-off netlists and GDS.
 
 Hand-off views
