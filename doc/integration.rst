@@ -332,10 +332,10 @@ names), and refuses a run that did not pass. It then reads the LEF back, times
 the netlist and parasitics under the hand-off SDC and the working
 constraints, reads the top's timing views back in a wrapper, and writes a
 manifest with the commit and the checksums. The table gives the views of the
-present hand-off. A later clean run replaces the runs in the caption and in
-the last column.
+present hand-off, which ``make signoff SIGNOFF_FLAGS=--release`` and
+``make handoff`` built from a fresh clone.
 
-.. list-table:: Hand-off views (present hand-off: t-signoff-3 at 55daf72 and p-signoff-2 at 0a1bf85, collected by handoff-1 at e68296b)
+.. list-table:: Hand-off views (t-release-1 and p-release-1, collected by handoff-2, all at 9aa0043)
    :header-rows: 1
 
    * - view
@@ -345,29 +345,29 @@ the last column.
    * - GDS
      - ``<level>.gds``
      - ``make gds``, the routed DEF merged with the cells' layout
-     - t-signoff-3, p-signoff-2
+     - t-release-1, p-release-1
    * - LEF
      - ``<level>.lef``
      - ``make abstract``, ``flow/common/abstract_lef.tcl`` and, for the
        top, ``flow/top/abstract_lef.tcl``
-     - handoff-1 (top), p-signoff-2
+     - t-release-1, p-release-1
    * - Liberty, one a corner
      - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``make abstract``, ``flow/common/abstract_lib.tcl``, one corner a
        session on the extracted wires
-     - handoff-1 (top), p-signoff-2
+     - t-release-1, p-release-1
    * - netlist, without and with supply pins
      - ``<level>.v``, ``<level>.pg.v``
      - the sign-off run's export of the routed layout
-     - t-signoff-3, p-signoff-2
+     - t-release-1, p-release-1
    * - SPEF, one a corner
      - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the sign-off run's extraction
-     - t-signoff-3, p-signoff-2
+     - t-release-1, p-release-1
    * - SDC, one a mode
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - ``make handoff``, ``flow/common/handoff_sdc.tcl``
-     - handoff-1
+     - handoff-2
 
 Every view rests on the memories' typical-only timing view, which stands in
 at every corner with a 10% derate, and on the assumed 6 mW a macro, so
@@ -391,25 +391,24 @@ it times only the ungated registers there, whatever the SDC.
 The timing views hold the slice's clock latency in their arcs. A chip that
 times them must move each port budget by the latency of the budget's
 reference register, late for setup and early for hold, as the wrapper check
-does (343.4 and 400.7 ps for ``core_clk`` at SS, handoff-1).
+does (402.4 ps early and 465.3 ps late for ``core_clk`` at SS, handoff-2).
 
-.. list-table:: Hand-off checks (handoff-1)
+.. list-table:: Hand-off checks (handoff-2)
    :header-rows: 1
 
    * - check
      - result
    * - LEF read back alone, against the routed DEF
      - both levels: ``SIZE`` equals the die, every pin present with its
-       shapes, obstructions cover the footprint on every layer; top: 6
-       obstruction shapes in the notch, at most 0.101 um deep, none inside
-       the DEF's routing blockage
+       shapes (200 and 227), obstructions cover the footprint on every
+       layer; top: no obstruction shape in the notch
    * - hand-off SDC against the working constraints, same netlist and
        parasitics, every mode and corner
-     - slacks within 1.2 ps at the top and 5.0 ps at the partition (shift,
-       SS), against a limit of 6 ps; the SDC also reads without the sign-off
-       command's installation
+     - slacks within 2.7 ps at the top and 2.9 ps at the partition (shift,
+       SS), against a limit of 6 ps; the top's SDC also reads without the
+       sign-off command's installation
    * - top's timing views in a wrapper against the top's sign-off port
        slacks
-     - inputs within 4.2 ps on the optimistic side (stream inputs' hold,
-       SS), against a limit of 5 ps; outputs 17 to 60 ps pessimistic (Top,
+     - inputs within 0.6 ps on the optimistic side (stream inputs' hold,
+       TT), against a limit of 5 ps; outputs 19 to 65 ps pessimistic (Top,
        timing views and hand-off)
