@@ -1,5 +1,5 @@
-Top, timing views and hand-off (handoff-1)
-==========================================
+Top, timing views and hand-off (handoff-1, handoff-2)
+=====================================================
 
 The top's LEF and its three timing views were written from the routed layout of t-signoff-3
 (commit 55daf72), and ``make handoff`` collected both levels' views, with the partition's from
@@ -180,9 +180,138 @@ The shapes stay in the pending list until a sign-off run of the top routed from 
 commit b6fd773, which blocks the notch from its edge and M4 0.072 um clear of it. That layout was
 not part of this run.
 
+Release views (handoff-2)
+-------------------------
+
+The release run built both levels from a fresh clone of commit 9aa0043 with ``make signoff
+SIGNOFF_FLAGS=--release`` (p-release-1, t-release-1), and ``make handoff`` collected the views from
+that build (handoff-2). Since handoff-1 the partition's views are written from its extracted wires,
+the top's clock taps are sized in its ECO stage, and the notch is blocked from its edge. The top's
+LEF and timing views were written by ``make signoff`` in the same build as the layout that
+t-release-1 passed, where handoff-1's were written in a scratch copy of t-signoff-3's layout. Lines
+of the checks that ``make handoff`` printed::
+
+    check_abstract_lef: alpm_top SIZE 262.224 x 241.920, die 262.224 x 241.920
+    check_abstract_lef: 227 pins, DEF 227
+    check_abstract_lef: notch 87.426 x 120.960 um at (174.798, 120.960), footprint 52862.2 um2, 0 obstruction shapes in the notch, deepest 0.000 um
+    check_abstract_lef: alpm_top obstructions on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad PASS
+    check_handoff_timing: func SS working/hand-off (ps) setup 119.8/121.0 hold 33.4/33.4 input_setup 119.8/121.0 input_hold 60.3/59.0 output_setup 153.7/152.5 output_hold 131.9/130.5, largest difference 1.4 ps PASS
+    check_top_views: SS key_inputs hold view 0.0747 sign-off 0.0792 difference -4.5 ps PASS
+    check_top_views: SS result_outputs setup view 0.0887 sign-off 0.1535 difference -64.8 ps PASS
+    check_top_views: TT stream_inputs hold view 0.0336 sign-off 0.0330 difference +0.6 ps PASS
+
+The top's LEF has no obstruction shape in the notch, where handoff-1's had six, and ``make notch``
+found no shape in t-release-1's DEF or GDS. The partition's LEF read back with 200 pins, as before.
+
+The top's timing views, read in the wrapper against t-release-1's port slacks:
+
+.. list-table:: View against sign-off, slack difference (ps, handoff-2, negative where the view is pessimistic)
+   :header-rows: 1
+
+   * - port group
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - key inputs
+     - -2.0
+     - -4.5
+     - -0.7
+     - -0.7
+     - -0.6
+     - -0.5
+   * - result outputs and ``key_ready``
+     - -64.8
+     - -63.8
+     - -44.3
+     - -43.8
+     - -32.6
+     - -32.7
+   * - stream inputs
+     - -16.4
+     - -0.1
+     - -9.2
+     - +0.6
+     - -5.9
+     - -0.3
+   * - stream outputs
+     - -52.6
+     - -37.6
+     - -36.5
+     - -26.5
+     - -27.1
+     - -19.0
+
+In a session whose mount namespace hid ``/opt/signoff``, the top's functional hand-off SDC of
+handoff-2 read cleanly and gave the slacks of the table's hand-off column at SS (setup 121.0 ps,
+hold 33.4 ps).
+
+The budgets' reference registers changed with the top's tree. In the functional SDC of handoff-2
+the ``core_clk`` budgets count from ``u_sequencer.u_record_buffer.g_lane[3].value[6]``, whose clock
+arrives at 402.4 ps early and 465.3 ps late at SS (343.4 and 400.7 ps for handoff-1's reference
+register).
+
+The hand-off SDC against the working constraints, on each level's hand-off netlist and parasitics:
+
+.. list-table:: Largest slack difference, hand-off SDC against working constraints (ps, handoff-2)
+   :header-rows: 1
+
+   * - level
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - partition
+     - 0.8
+     - 0.4
+     - 0.0
+     - 2.9
+     - 1.4
+     - 0.2
+   * - top
+     - 1.4
+     - 0.6
+     - 0.6
+     - 2.7
+     - 0.9
+     - 1.6
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - handoff-1 (t-signoff-3, p-signoff-2)
+     - handoff-2 (t-release-1, p-release-1)
+   * - top's views, most optimistic input (limit 5 ps)
+     - +4.2 ps, stream inputs' hold at SS
+     - +0.6 ps, stream inputs' hold at TT
+   * - top's views, outputs
+     - 17.7 to 60.4 ps pessimistic
+     - 19.0 to 64.8 ps pessimistic
+   * - hand-off SDC, largest difference at the top (limit 6 ps)
+     - 1.2 ps, shift SS
+     - 2.7 ps, shift SS
+   * - hand-off SDC, largest difference at the partition (limit 6 ps)
+     - 5.0 ps, shift SS
+     - 2.9 ps, shift SS
+   * - top's LEF, obstruction shapes in the notch
+     - 6, at most 0.101 um deep
+     - 0
+   * - ``make notch``, DEF and GDS shapes
+     - 6 and 6, FAIL
+     - 0 and 0, PASS
+
+The views are now optimistic by at most 0.6 ps, on the stream inputs' hold at TT. The outputs read
+a few picoseconds more pessimistic than in handoff-1. The cause of that pessimism was not looked
+into again, since it lies on the safe side for the chip.
+
 Not run
 -------
 
-``make handoff`` ran on copies of the signed-off layouts, not after a whole ``make signoff`` from
-a clean checkout. The chip-level use of the views (a placement with the neighbouring block in the
-notch) was not tried.
+The first hand-off (handoff-1) ran on copies of the signed-off layouts, not after a whole ``make
+signoff`` from a clean checkout, while handoff-2 ran after one. The chip-level use of the views (a
+placement with the neighbouring block in the notch) was not tried with either.
