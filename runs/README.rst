@@ -337,3 +337,36 @@ so. The commit is given where the run record names it.
      - 17,471 logic cells, 3,951 um² of cells, die 63,437 um²
      - e72bf8a
      - ``clean_signoff.rst``
+   * - p-release-1
+     - alpm_partition
+     - release sign-off, SIGNOFF PASS
+     - 0 (worst +55.4, sign-off)
+     - 0
+     - +11.7
+     - 0
+     - 0 router, 0 deck markers beyond the stock rules
+     - 8,677 logic cells, 1,795 um² of cells, core 8,351 um²
+     - 9aa0043
+     - ``release.rst``
+   * - t-release-1
+     - alpm_top
+     - release sign-off, SIGNOFF PASS
+     - 0 (worst +120.0, sign-off)
+     - 0
+     - +9.4
+     - 7 tracks over the adjusted capacity
+     - 0 router, 0 deck markers beyond the stock rules
+     - 17,471 logic cells, 3,951 um² of cells, die 63,437 um²
+     - 9aa0043
+     - ``release.rst``
+   * - handoff-2
+     - both
+     - hand-off views of t-release-1 and p-release-1, with their checks
+     - as t-release-1 (top's views at most 0.6 ps optimistic)
+     - 0
+     - as t-release-1
+     - n/a
+     - notch check passes: 0 shapes in DEF and GDS
+     - as t-release-1
+     - 9aa0043
+     - ``top_views.rst``

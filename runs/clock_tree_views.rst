@@ -97,7 +97,7 @@ Before and after
    * - figure (ps)
      - p-signoff-2, t-signoff-3
      - p-signoff-3, t-signoff-4
-     - after the tap ECO
+     - after the tap ECO (p-signoff-4, t-signoff-6)
    * - partition view against tree, SS min and max
      - +60.1, +52.0
      - -1.6, -0.9
@@ -109,23 +109,25 @@ Before and after
    * - top tap spread, SS, TT, FF
      - 64.8, 44.4, 32.5 (old definition)
      - 40.5, 32.5, 26.3
-     - 3.2, 6.2, 8.3
-   * - flat against the top's own figure, setup SS
-     - -62.9
-     - -5.7
-     - RESULT
-   * - flat against the top's own figure, hold SS and FF
-     - -27.7, -7.0
-     - +0.1, 0.0
-     - RESULT
-   * - flat against the partition's own figure, setup SS and hold FF
-     - -1.1, 0.0
-     - -4.4, +0.1
-     - RESULT
+     - 4.5, 7.1, 9.0
+   * - flat against the top alone, between registers, setup SS and FF
+     - -48.8, -49.1
+     - not run
+     - 0.0, +3.5
+   * - flat against the top alone, between registers, hold SS and FF
+     - 0.0, 0.0
+     - not run
+     - 0.0, 0.0
+   * - flat against the partition alone, between registers, setup SS
+     - 0.0
+     - not run
+     - +0.1
    * - flat worst slack, setup SS and hold FF
      - 36.8, 0.6
      - 51.0, 7.3
-     - RESULT
+     - 51.1, 9.4
 
-The after-ECO column was read on the flow's own extraction of the routed top; the sign-off figures
-of that layout are in the clean run's record.
+The tap spread after the ECO was first read on the flow's own extraction of the routed top (3.2,
+6.2 and 8.3 ps); the column gives the clean run's figures (t-signoff-6, p-signoff-4), read on
+sign-off's parasitics, and the release run (t-release-1) gave the same. The comparisons between
+registers were made with the flat timing check as it now stands, which was not run on t-signoff-4.
