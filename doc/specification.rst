@@ -691,23 +691,30 @@ Clock trees
 -----------
 
 Each partition's tree is built from buffers on M5 with a skew limit of
-20 ps. The bucket macros leave the clock net before the tree is built, and
-each then joins the nearest net of the ungated tree through one or two
-buffers beside its clock pin, added until the pin lies within half a buffer
-of the registers' mean arrival. Hung all on the one leaf that drives
-registers, the macros stood up to 87 um from it and missed hold by 180 ps.
-In p-route-3 the registers' latency is 281.4 to 289.6 ps at SS with a skew of
-8.2 ps.
+20 ps. The bucket macros leave the clock net before the tree is built. Each
+then joins the nearest net of the ungated tree that arrives at least one
+buffer ahead of the registers' mean, through buffers beside its clock pin,
+added until the pin lies within half a buffer of that mean. Hung all on the
+one leaf that drives registers, the macros stood up to 87 um from it and
+missed hold by 180 ps, and on the nearest net alone one macro was clocked
+80 ps after the registers. In p-release-1 every register and macro of the
+partition is clocked 213.6 to 257.1 ps after its clock pin at SS.
+
+The partition's timing views are written one corner a session from the
+routed layout, with the extraction read back into the timer, so that each
+view's clock-to-output arcs and clock tree paths include the wires. Their
+earliest and latest clock tree paths match the routed tree to within 1.6 ps
+(p-release-1).
 
 At the top, the partitions' and the index macros' clock pins leave the
-``core_clk`` net, and the tree builder balances the top's registers alone
-(5,127 sinks, 342 to 354 ps at SS). That tree takes the partition's RVT
-buffers on M5, so that the top's registers and the partitions' keep their
-balance at every corner. A trunk starts at a root buffer beside the clock
-pin at the L's inner corner and has six taps: one beside each partition's
-clock pin, one above the index macros between the two pairs, and one at the
-head of the register tree. Each tap has a branch of its own from the root,
-repeated every 40 um, which holds the slew at the taps to 34 ps at SS.
+``core_clk`` net, and the tree builder balances the top's registers alone.
+That tree takes the partition's RVT buffers on M5, so that the top's
+registers and the partitions' keep their balance at every corner. A trunk
+starts at a root buffer beside the clock pin at the L's inner corner and has
+six taps: one beside each partition's clock pin, one above the index macros
+between the two pairs, and one at the head of the register tree. Each tap
+has a branch of its own from the root, repeated every 40 um, which holds the
+slew at the taps to 34 ps at SS.
 
 A partition's registers are taken to arrive at its clock pin's arrival plus
 the latency of its timing view, midway between the view's earliest and
@@ -715,34 +722,38 @@ latest. Buffers are added at the register tap until the top's registers are
 no earlier than the latest partition's at SS. Each partition tap then gets
 buffers for as long as one more brings its registers nearer the top's at
 both corners. Each index macro hangs on the macro tap through a chain of its
-own beside its clock pin, balanced the same way, and every macro gets its
-first buffer before any arrival is read. ``mgmt_clk`` has a tree of its own
-(768 sinks, 245 to 251 ps).
+own beside its clock pin, balanced the same way. ``mgmt_clk`` has a tree of
+its own.
 
-.. list-table:: Taps against the top's mean register arrival, t-route-7 (ps)
+The tree stage reads its arrivals on placement estimates, with every clock
+wire on M5. The trunk branches are routed mostly on M6 and M7 and come out
+up to 48 ps earlier, so the top's ECO stage sizes the buffer that drives
+each partition's and each index macro's clock pin on the routed wires, to
+the size that brings it nearest the top's registers at both corners.
+
+.. list-table:: Taps of the routed top, without on-chip variation, t-release-1 (ps)
    :header-rows: 1
 
    * - tap
      - SS
+     - TT
      - FF
-   * - ``u_partition_0``
-     - -2.0
-     - -3.4
-   * - ``u_partition_1``
-     - +3.4
-     - -9.9
-   * - ``u_partition_2``
-     - +6.2
-     - -8.5
-   * - ``u_partition_3``
-     - -6.5
-     - -6.8
-   * - index macros
-     - -8.6 to -6.3
-     - -1.9 to 0.0
-   * - top registers, mean arrival
-     - 450.8
-     - 243.8
+   * - partitions, clock pin and view midpoint
+     - 433.4 to 437.8
+     - 305.4 to 310.2
+     - 231.7 to 236.4
+   * - index macros, mean
+     - 436.2
+     - 303.1
+     - 227.4
+   * - top registers, mean
+     - 433.3
+     - 303.1
+     - 229.1
+   * - spread
+     - 4.5
+     - 7.1
+     - 9.0
 
 Power plan
 ----------
