@@ -54,7 +54,9 @@ Known limits
   in the top), against the original estimate of about 104,000. The function is built in full at eight entries a bucket, the
   largest size that keeps 20 macros and a 13-bit result index.
 - Three mutants of the sort network (tie-break bits of its exchanges) survive every bench, since no
-  order of keys shows them (Partition, mutants and its design bench).
+  order of keys shows them (Partition, mutants and its design bench). At the top, five survivors of
+  the release draws change nothing that the ports show under the interface's rules, among them a
+  reset handshake that only a reset shorter than the 40 ns minimum reveals (Top, mutants that survive its design bench).
 - Port budgets count from a reference register at the mean clock arrival, which the top picks among
   its own registers. Flat timing of the chip, which picks among every register, reads the top's
   output ports up to 33 ps apart (Clock trees against the partition's views).
