@@ -59,21 +59,15 @@ switch $scope {
         }
         set sdc constraints/alpm_top_$mode.sdc
     }
-    top {
-        read_verilog $top_netlist
-        link_design alpm_top
+    top - partition {
+        set design alpm_$scope
+        set run [dict get [list top $top_run partition $partition_run] $scope]
+        read_verilog $run/layout/final.v
+        link_design $design
         dict for {corner name} $spef_names {
-            read_spef -corner $corner $top_run/parasitics/$name.spef
+            read_spef -corner $corner $run/parasitics/$name.spef
         }
-        set sdc constraints/alpm_top_$mode.sdc
-    }
-    partition {
-        read_verilog $partition_netlist
-        link_design alpm_partition
-        dict for {corner name} $spef_names {
-            read_spef -corner $corner $partition_run/parasitics/$name.spef
-        }
-        set sdc constraints/alpm_partition_$mode.sdc
+        set sdc constraints/${design}_$mode.sdc
     }
     default {
         puts "flat_timing: no scope $scope FAIL"

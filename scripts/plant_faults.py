@@ -261,11 +261,20 @@ def route_wire_in_notch(def_path):
 
 
 # checks
+PARTITION_VIEWS = tuple(f"alpm_partition/alpm_partition{suffix}"
+                        for suffix in (".lef", "_slow.lib", "_typical.lib", "_fast.lib"))
+
+
 class Check:
     slow = False
 
     def __init__(self, build):
         self.build = build
+
+    # the signed-off files, by their paths under the build folder, linked into the copy
+    def link_built(self, root, *paths):
+        for path in paths:
+            link(self.build / path, root / path)
 
 
 class ScanShift(Check):
@@ -275,7 +284,7 @@ class ScanShift(Check):
 
     def tree(self, root):
         copy_kit(self.build, root)
-        link(self.build / "alpm_partition/final.v", root / "alpm_partition/final.v")
+        self.link_built(root, "alpm_partition/final.v")
         (root / "alpm_partition/reports").mkdir(parents=True)
 
     def plant(self, root, fault):
@@ -293,9 +302,7 @@ class TopScanShift(Check):
 
     def tree(self, root):
         copy_kit(self.build, root)
-        for level in ("alpm_top", "alpm_partition"):
-            link(self.build / level / "final.v", root / level / "final.v")
-        link(self.build / "alpm_top/reports/scan_chains.txt", root / "alpm_top/reports/scan_chains.txt")
+        self.link_built(root, "alpm_top/final.v", "alpm_partition/final.v", "alpm_top/reports/scan_chains.txt")
 
     def plant(self, root, fault):
         return cut_scan_chain(root / "alpm_top/final.v")
@@ -324,15 +331,11 @@ class FlatTiming(Check):
             link(sdc, root / "constraints" / sdc.name)
         copy_kit(self.build, root / "build")
         for level in ("alpm_top", "alpm_partition"):
-            run_folder = self.build / "signoff" / level
-            link(run_folder / "layout/final.v", root / "build/signoff" / level / "layout/final.v")
-            for corner in ("SS", "FF"):
-                link(run_folder / f"parasitics/{corner}.spef", root / "build/signoff" / level / f"parasitics/{corner}.spef")
-            for report in (run_folder / "timing").rglob("*.rpt"):
-                link(report, root / "build/signoff" / level / report.relative_to(run_folder))
-        views = self.build / "alpm_partition"
-        for view in ["alpm_partition.lef"] + [f"alpm_partition_{corner}.lib" for corner in ("slow", "typical", "fast")]:
-            link(views / view, root / "build/alpm_partition" / view)
+            run = f"signoff/{level}"
+            reports = (self.build / run / "timing").rglob("*.rpt")
+            self.link_built(root / "build", f"{run}/layout/final.v", f"{run}/parasitics/SS.spef",
+                            f"{run}/parasitics/FF.spef", *(str(report.relative_to(self.build)) for report in reports))
+        self.link_built(root / "build", *PARTITION_VIEWS)
 
     def plant(self, root, fault):
         if fault == "missing_spef":
@@ -371,8 +374,7 @@ class Withdrawn(Check):
 
     def tree(self, root):
         copy_kit(self.build, root)
-        for name in ("final.v", "final.def", "final.gds"):
-            link(self.build / "alpm_partition" / name, root / "alpm_partition" / name)
+        self.link_built(root, *(f"alpm_partition/{name}" for name in ("final.v", "final.def", "final.gds")))
 
     def plant(self, root, fault):
         return rename_memory_in_def(root / "alpm_partition/final.def")
@@ -391,12 +393,9 @@ class WithdrawnAll(Check):
 
     def tree(self, root):
         copy_kit(self.build, root)
-        for level in ("alpm_partition", "alpm_top"):
-            for name in ("synth.v", "place.v", "place.def", "final.v", "final.def", "final.gds"):
-                link(self.build / level / name, root / level / name)
-        for corner in ("slow", "typical", "fast"):
-            link(self.build / f"alpm_partition/alpm_partition_{corner}.lib", root / f"alpm_partition/alpm_partition_{corner}.lib")
-        link(self.build / "alpm_partition/alpm_partition.lef", root / "alpm_partition/alpm_partition.lef")
+        self.link_built(root, *(f"{level}/{name}" for level in ("alpm_partition", "alpm_top")
+                                for name in ("synth.v", "place.v", "place.def", "final.v", "final.def", "final.gds")))
+        self.link_built(root, *PARTITION_VIEWS)
 
     def plant(self, root, fault):
         if fault == "missing_file":
@@ -419,8 +418,7 @@ class Floorplan(Check):
 
     def tree(self, root):
         copy_kit(self.build, root)
-        for stage in ("floorplan", "place"):
-            link(self.build / f"alpm_partition/{stage}.def", root / f"alpm_partition/{stage}.def")
+        self.link_built(root, "alpm_partition/floorplan.def", "alpm_partition/place.def")
 
     def plant(self, root, fault):
         return move_macro(root / "alpm_partition/place.def", r"u_bucket_memory.g_macro\[2\].u_sram.u_macro", -2160)
@@ -436,7 +434,7 @@ class Slvt(Check):
 
     def tree(self, root):
         copy_kit(self.build, root)
-        link(self.build / "alpm_partition/place.def", root / "alpm_partition/place.def")
+        self.link_built(root, "alpm_partition/place.def")
 
     def plant(self, root, fault):
         return raise_slvt(root / "alpm_partition/place.def", 25.0)
@@ -445,8 +443,8 @@ class Slvt(Check):
         return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/place.odb", "check-slvt"), "."
 
 
-# The signed-off top holds two nets in the notch (the pending list's notch row), so the clean copy is
-# the top with those routes taken out.
+# A top routed before the notch was blocked from its edge held two nets there, so the clean copy has
+# those routes taken out wherever they are found.
 class Notch(Check):
     name = "notch"
     passes = r"^check_notch: alpm_top DEF 0 GDS 0 shapes in the notch PASS"
@@ -458,7 +456,7 @@ class Notch(Check):
 
     def tree(self, root):
         copy_kit(self.build, root)
-        link(self.build / "alpm_partition/alpm_partition.lef", root / "alpm_partition/alpm_partition.lef")
+        self.link_built(root, "alpm_partition/alpm_partition.lef")
         for name in ("final.def", "final.gds"):
             target = root / "alpm_top" / name
             target.parent.mkdir(parents=True, exist_ok=True)
