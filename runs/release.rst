@@ -25,7 +25,7 @@ run (p-signoff-4, t-signoff-6), and every figure below equals that run's.
 
 Both reports give ``"release": true`` and verdict PASS, and ``signoff/pending`` was empty. With the
 release bars, the mutants were counted on each level's design bench alone: 27 of 30 over all modules
-at both levels, 20 of 20 and 18 of 20 in control logic. The flat timing check's 58 comparisons all
+at both levels, 20 of 20 and 18 of 20 in control logic. The flat timing check's 16 comparisons with the levels all
 passed.
 
 .. list-table::
