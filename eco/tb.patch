@@ -213,7 +213,7 @@ diff -ruN a/tb/alpm_stats_wrap_tb.sv b/tb/alpm_stats_wrap_tb.sv
 +endmodule
 diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
 --- a/tb/alpm_tb.sv	2026-12-24 14:42:27.843047108 +0000
-+++ b/tb/alpm_tb.sv	2026-12-24 14:53:34.152201085 +0000
++++ b/tb/alpm_tb.sv	2026-12-24 15:06:28.419783772 +0000
 @@ -23,6 +23,7 @@
    localparam bit [3:0] ST_NO_SPLIT = 4'd9;
    localparam bit [3:0] ST_CUT = 4'd10;
@@ -616,7 +616,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
          foreach (long_routes[0][i])
            send(insert_command(long_routes[0][i]));
        end
-@@ -2217,6 +2343,150 @@
+@@ -2217,6 +2343,151 @@
      probe_neighbours(long_routes[0]);
    endtask
  
@@ -655,6 +655,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
 +    add_stable_routes(12);
 +    check_status(stats_command(), ST_STATS, "stats before any key");
 +    expect_counts(0, 0, "stats before any key");
++    check_slots(stats_command(), ST_STATS, 0, "stats with no key");
 +
 +    // back to back, at full key rate, then under response backpressure
 +    key_rate = 100;
@@ -767,7 +768,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
    // run control
  
    task automatic power_up();
-@@ -2244,6 +2514,7 @@
+@@ -2244,6 +2515,7 @@
            counts = {counts, $sformatf(" %0d:%0d", status, status_count[status])};
        $display("responses by status:%s", counts);
      end
@@ -775,7 +776,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      if (error_count > 0) begin
        $display("%0d errors", error_count);
        $display("BENCH FAIL");
-@@ -2258,6 +2529,7 @@
+@@ -2258,6 +2530,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -783,7 +784,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      void'($urandom(seed));
      fork
        begin
-@@ -2276,6 +2548,7 @@
+@@ -2276,6 +2549,7 @@
        "reset_sweep": test_reset_sweep();
        "backpressure": test_backpressure();
        "partitions": test_partitions();
