@@ -1,10 +1,9 @@
 diff -ruN a/tb/alpm_stats_wrap_tb.sv b/tb/alpm_stats_wrap_tb.sv
 --- a/tb/alpm_stats_wrap_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/alpm_stats_wrap_tb.sv	2026-12-24 14:52:35.736446127 +0000
++++ b/tb/alpm_stats_wrap_tb.sv	2026-12-24 15:09:27.780277886 +0000
 @@ -0,0 +1,209 @@
 +`timescale 1ns/1ps
 +
-+// Reaches inside dut to preload the counts near the wrap, so it is kept out of the sign-off bench.
 +module alpm_stats_wrap_tb;
 +
 +  localparam int COUNT_BITS = 48;
@@ -187,7 +186,8 @@ diff -ruN a/tb/alpm_stats_wrap_tb.sv b/tb/alpm_stats_wrap_tb.sv
 +    if (beats.size() == 0 || beats[0][63:60] != 4'd0)
 +      fail("insert of the /16 not INSERTED");
 +
-+    // both counts five events below the wrap
++    // Both counts are forced to five events below the wrap. This reaches inside dut, which the sign-off
++    // bench must not do, so it is done only here.
 +    @(negedge core_clk);
 +    force dut.u_lookup_count.count = START[COUNT_BITS-1:0];
 +    force dut.u_hit_count.count = START[COUNT_BITS-1:0];
