@@ -113,7 +113,7 @@ diff -ruN a/model/alpm_model.py b/model/alpm_model.py
              or not 10 <= length <= 32
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py	2026-12-24 14:42:27.843527078 +0000
-+++ b/model/make_cases.py	2026-12-24 14:47:13.572101472 +0000
++++ b/model/make_cases.py	2026-12-24 15:17:26.962641658 +0000
 @@ -2,7 +2,7 @@
  from pathlib import Path
  
@@ -149,7 +149,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      def packet(self, beats, note):
          if self.keys_open:
              self.sync()
-@@ -500,6 +519,66 @@
+@@ -500,6 +519,69 @@
      case.write()
  
  
@@ -177,6 +177,9 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    case.label("malformed stats commands")
 +    for extra in (1, 1 << 15, 1 << 16, 1 << 31, 1 << 44, 1 << 50, 1 << 51, (1 << 52) - 1):
 +        case.stats(extra=extra, expected="MALFORMED")
++    for opcode in [0] + list(range(5, 16)):
++        tag = case.next_tag()
++        case.packet([(opcode << 60 | tag << 52, 1)], f"opcode {opcode} with bits 51:0 zero")
 +    good = stats_beat(case.next_tag())
 +    case.packet([(good, 0), (good, 1)], "stats in two beats")
 +    case.packet([(command_beat(INSERT, 0x33, 1, address("10.3.0.0"), 16), 0), (good, 1)],
@@ -216,7 +219,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def orphan_scenario(case):
      case.label("split of a full /10 bucket leaves 10.0.0.0/12 pending")
      for route in ["10.1.0.0/24", "10.1.1.0/24", "10.1.2.0/24", "10.1.3.0/24",
-@@ -678,7 +757,7 @@
+@@ -678,7 +760,7 @@
  
  
  def lane_of(case, vrf, dst, partition, lane):
@@ -225,7 +228,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      bits = case.model.lane_bits
      if not found or index >> (bits + 8) != partition or index & ((1 << bits) - 1) != lane:
          raise SystemExit(f"{case.name}: key vrf {vrf} {dst} reaches {index:#x}, expected partition {partition} "
-@@ -811,7 +890,7 @@
+@@ -811,7 +893,7 @@
  def main():
      CASES.mkdir(parents=True, exist_ok=True)
      for generate in (basic, copies, splits, limits, malformed, epoch, orphan_resend, orphan_delete, precedence,

@@ -213,7 +213,7 @@ diff -ruN a/tb/alpm_stats_wrap_tb.sv b/tb/alpm_stats_wrap_tb.sv
 +endmodule
 diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
 --- a/tb/alpm_tb.sv	2026-12-24 14:42:27.843047108 +0000
-+++ b/tb/alpm_tb.sv	2026-12-24 15:06:28.419783772 +0000
++++ b/tb/alpm_tb.sv	2026-12-24 15:24:01.905590850 +0000
 @@ -23,6 +23,7 @@
    localparam bit [3:0] ST_NO_SPLIT = 4'd9;
    localparam bit [3:0] ST_CUT = 4'd10;
@@ -326,7 +326,16 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
            cmd_queue.push_back(cfg_current);
            commands_sent++;
          end
-@@ -988,6 +1028,57 @@
+@@ -750,6 +790,8 @@
+   bit [63:0] rsp_held_data = '0;
+   bit rsp_held_last = 1'b0;
+   int rsp_ready_rate = 100;
++  int rsp_take_limit = -1;
++  int cut_length = 0;
+   bit rsp_stale = 1'b0;
+   real core_release_time = 0.0;
+   int core_reset_responses = 0;
+@@ -988,6 +1030,57 @@
      end
    endfunction
  
@@ -384,7 +393,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
    function automatic void apply_response(bit [63:0] beats[$]);
      bit [63:0] header = beats[0];
      bit [3:0] status = header[63:60];
-@@ -1002,6 +1093,8 @@
+@@ -1002,6 +1095,8 @@
      end
      if (records.size() > 0 && records[records.size() - 1] == 0)
        void'(records.pop_back());
@@ -393,7 +402,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      foreach (records[i])
        if (records[i][31:30] == 2'b00 || records[i][15:14] != 2'b00 || records[i][13] ||
            (records[i][29] && records[i][29:16] != NOT_PLACED) ||
-@@ -1014,8 +1107,10 @@
+@@ -1014,8 +1109,10 @@
      command = cmd_queue.pop_front();
      last_status = status;
      status_count[status]++;
@@ -405,7 +414,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      case (command.kind)
        CMD_INSERT: apply_insert(command, status, records, new_bucket, bucket, 1'b0);
        CMD_PROBE: apply_insert(command, status, records, new_bucket, bucket, 1'b1);
-@@ -1029,6 +1124,7 @@
+@@ -1029,6 +1126,7 @@
          epoch_value = command.beats[0][15:0];
          epoch_known = 1'b1;
        end
@@ -413,7 +422,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
        CMD_MALFORMED: begin
          if (status != ST_MALFORMED)
            fail($sformatf("malformed packet 0x%016h: status %0d, expected MALFORMED", command.beats[0], status));
-@@ -1043,7 +1139,7 @@
+@@ -1043,7 +1141,7 @@
    function automatic void check_header(bit [63:0] header);
      if (header[36:16] != 0 || (header[63:60] != ST_EPOCH && header[15:0] != 0) || (!header[47] && header[46:37] != 0))
        fail($sformatf("response header 0x%016h has reserved bits set", header));
@@ -422,7 +431,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
        fail($sformatf("response header 0x%016h has an unknown status", header));
      if (header[63:60] == ST_CORE_RESET && header[59:0] != 0)
        fail($sformatf("response header 0x%016h: CORE_RESET carries tag 0 and nothing else", header));
-@@ -1071,7 +1167,7 @@
+@@ -1071,7 +1169,7 @@
        fail($sformatf("status %0d without a core reset", status));
        return;
      end
@@ -431,7 +440,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
        apply_response(rx_beats);
    endfunction
  
-@@ -1088,8 +1184,10 @@
+@@ -1088,11 +1186,14 @@
                           expected[63:0], expected[64]));
        end
      end
@@ -443,7 +452,28 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      if (last) begin
        int records = int'(rx_beats[0][51:48]);
        if (cut) begin
-@@ -1134,6 +1232,10 @@
++        cut_length = rx_beats.size();
+         packet_done(1'b1);
+       end else begin
+         if (rx_beats.size() != records + 1)
+@@ -1122,18 +1223,25 @@
+       rsp_held_last = rsp_tlast;
+       if (judging && rsp_tvalid === 1'b1 && (rsp_tlast !== 1'b0 && rsp_tlast !== 1'b1))
+         fail("rsp_tlast unknown");
+-      if (judging && rsp_tvalid === 1'b1 && rsp_tready === 1'b1)
++      if (judging && rsp_tvalid === 1'b1 && rsp_tready === 1'b1) begin
+         receive_beat(rsp_tdata, rsp_tlast);
++        if (rsp_take_limit > 0)
++          rsp_take_limit--;
++      end
+     end
+   end
+ 
+   always @(posedge mgmt_clk)
+-    rsp_tready <= rsp_ready_rate >= 100 || $urandom_range(99) < rsp_ready_rate;
++    rsp_tready <= rsp_take_limit != 0 && (rsp_ready_rate >= 100 || $urandom_range(99) < rsp_ready_rate);
+ 
+   // reset bookkeeping
  
    always @(negedge core_rst_n) begin
      core_reset_edges = 0;
@@ -454,7 +484,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      rsp_stale = 1'b1;
      drop_open_keys();
      key_inflight.delete();
-@@ -1160,12 +1262,13 @@
+@@ -1160,12 +1268,13 @@
  
    function automatic void management_reset();
      rsp_hold = 1'b0;
@@ -469,7 +499,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
          uncertain_word[word_of(route_vrf(cmd_queue[i].route), route_prefix(cmd_queue[i].route))] = 1'b1;
      end
      cmd_queue.delete();
-@@ -1301,7 +1404,8 @@
+@@ -1301,7 +1410,8 @@
    localparam int CASE_WORDS = 16384;
    bit [127:0] case_memory [CASE_WORDS];
    string case_files[$] = '{"basic", "copies", "epoch", "lanes", "limits", "malformed", "orphan_delete",
@@ -479,7 +509,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
  
    task automatic wait_sync(string file, int line);
      int waited = 0;
-@@ -1320,10 +1424,11 @@
+@@ -1320,10 +1430,11 @@
    endtask
  
    task automatic play_case(string name);
@@ -492,7 +522,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      foreach (case_memory[i])
        case_memory[i] = '0;
      $readmemh(file, case_memory);
-@@ -1339,9 +1444,11 @@
+@@ -1339,9 +1450,11 @@
        case (opcode)
          8'h01, 8'h07: begin
            Command command = new_command(CMD_RAW, '0);
@@ -505,7 +535,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
            send(command);
            commands++;
          end
-@@ -1479,6 +1586,7 @@
+@@ -1479,6 +1592,7 @@
      start_edge = core_cycle;
      forever begin
        Command command;
@@ -513,7 +543,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
        while (core_cycle < start_edge + 64 * sent)
          @(posedge core_clk);
        if (plan.size() == 0) begin
-@@ -1491,6 +1599,9 @@
+@@ -1491,6 +1605,9 @@
          command = insert_command(resend_route);
        end else begin
          command = plan.pop_front();
@@ -523,7 +553,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
        end
        send(command);
        sent++;
-@@ -1507,6 +1618,10 @@
+@@ -1507,6 +1624,10 @@
               sent, 64 * sent, measure_accepted, measure_cycles, slot_cycles);
      key_rate = 0;
      wait_keys();
@@ -534,7 +564,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
  
      $display("FIGURE latency_cycles %0d", latency_max);
      $display("FIGURE lookup_rate_permille %0d", lookup_rate);
-@@ -1591,6 +1706,8 @@
+@@ -1591,6 +1712,8 @@
          send(malformed_command($urandom_range(7)));
        end else if (pick < 89) begin
          send(epoch_command(16'($urandom())));
@@ -543,7 +573,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
        end else begin
          route_t route = present_route();
          if (route != '0)
-@@ -1888,9 +2005,10 @@
+@@ -1888,9 +2011,10 @@
  
      // core reset alone in mid-traffic, with commands in flight, then both ports used at once
      for (int i = 0; i < 6; i++)
@@ -555,7 +585,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      send(epoch_command(16'h0101));
      wait_core_ready();
      wait_commands();
-@@ -1944,7 +2062,7 @@
+@@ -1944,7 +2068,7 @@
      // management reset alone in mid-command: lookups keep hitting, responses in flight are dropped
      rsp_ready_rate = 50;
      for (int i = 0; i < 6; i++)
@@ -564,7 +594,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      mgmt_cycles(10);
      accepted_before = measure_accepted;
      measuring = 1'b1;
-@@ -1954,6 +2072,7 @@
+@@ -1954,6 +2078,7 @@
        fail($sformatf("%0d keys accepted during a management reset", measure_accepted - accepted_before));
      rsp_ready_rate = 100;
      settle_unsettled();
@@ -572,7 +602,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      check_status(epoch_command(16'h0303), ST_EPOCH, "epoch after a management reset");
      if (last_status == ST_EPOCH && epoch_value != 16'h0303)
        fail("epoch register lost in a management reset");
-@@ -1975,6 +2094,7 @@
+@@ -1975,6 +2100,7 @@
        send(insert_command(next_fresh_route(12'h1e3)));
      mgmt_cycles(8);
      pulse_reset(1'b1, 1'b1);
@@ -580,7 +610,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      send(epoch_command(16'h0404));
      wait_core_ready();
      wait_commands();
-@@ -2025,6 +2145,7 @@
+@@ -2025,6 +2151,7 @@
          real offset = MGMT_PERIOD_NS * (real'(point) + real'((point * 3) % 10) / 10.0);
          key_pool.push_back(route);
          send(command);
@@ -588,7 +618,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
          wait_accepted(command, 1);
          #(offset);
          if (which == 0) begin
-@@ -2041,6 +2162,7 @@
+@@ -2041,6 +2168,7 @@
            check_status(insert_command(route), ST_DUPLICATE, "insert after a management reset");
          end
          lookup_burst(key_pool, 16);
@@ -596,7 +626,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
        end
      key_rate = 0;
      wait_keys();
-@@ -2060,7 +2182,10 @@
+@@ -2060,7 +2188,10 @@
        for (int i = 0; i < 24; i++) begin
          route_t route = next_fresh_route(12'h35c);
          routes.push_back(route);
@@ -608,7 +638,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
        end
        measure_cycles = 0;
        measure_accepted = 0;
-@@ -2208,6 +2333,7 @@
+@@ -2208,6 +2339,7 @@
          #(RESET_NS / 2.0);
          for (int i = 0; i < 8; i++)
            key_queue.push_back(new_key(VRF, route_prefix(long_routes[0][i])));
@@ -616,7 +646,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
          foreach (long_routes[0][i])
            send(insert_command(long_routes[0][i]));
        end
-@@ -2217,6 +2343,151 @@
+@@ -2217,6 +2349,205 @@
      probe_neighbours(long_routes[0]);
    endtask
  
@@ -677,6 +707,13 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
 +      check_status(stats_command(52'h1 << bit_index), ST_MALFORMED, "stats with a bit of 51:0 set");
 +    check_status(stats_command(52'h8_0000_0000_0000), ST_MALFORMED, "stats with bit 51 set");
 +    check_status(stats_command('1), ST_MALFORMED, "stats with bits 51:0 set");
++    for (int opcode = 0; opcode < 16; opcode++)
++      if (opcode == 0 || opcode > 4) begin
++        Command command = stats_command();
++        command.kind = CMD_MALFORMED;
++        command.beats[0][63:60] = 4'(opcode);
++        check_status(command, ST_MALFORMED, "unknown opcode with bits 51:0 zero");
++      end
 +    begin
 +      Command command = stats_command();
 +      command.kind = CMD_MALFORMED;
@@ -685,6 +722,33 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
 +      command.lasts.push_back(1'b1);
 +      check_status(command, ST_MALFORMED, "stats in two beats");
 +    end
++
++    // STATS commands wait under backpressure, more than the response path can hold, while 6600 keys pass and
++    // two in three of them hit. One to three epoch commands go first, so that in one of the rounds the path
++    // fills between the beats of a STATS response, whose count beats then leave after every count bit up to
++    // 12 has moved. The two counts do not move in step, so a beat taken late cannot match another edge.
++    key_rate = 0;
++    wait_keys();
++    for (int round = 1; round <= 3; round++) begin
++      rsp_ready_rate = 0;
++      for (int i = 0; i < round; i++)
++        send(epoch_command(16'(round * 16 + i)));
++      for (int i = 0; i < 8; i++)
++        send(stats_command());
++      wait_for(rsp_hold, 2000, "a response to be offered");
++      core_cycles(200);
++      for (int i = 0; i < 6600; i++) begin
++        route_t route = key_pool[i % key_pool.size()];
++        if (i % 3 == 2)
++          key_queue.push_back(new_key(12'hfff, $urandom()));
++        else
++          key_queue.push_back(new_key(route_vrf(route), route_prefix(route) | ($urandom() & 32'hffff)));
++      end
++      wait_keys();
++      rsp_ready_rate = 100;
++      wait_commands();
++    end
++    key_rate = 100;
 +
 +    // around and during splits, with keys on the split words
 +    count_splits = 1'b1;
@@ -727,8 +791,28 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
 +      end
 +    join
 +    wait_core_ready();
-+    if (cut_responses != cuts_before + 1)
-+      fail($sformatf("%0d CUT beats after a core reset cut a STATS response, expected 1", cut_responses - cuts_before));
++    if (cut_responses != cuts_before + 1 || cut_length != 2)
++      fail($sformatf("%0d CUT beats after a core reset cut a STATS response, expected 1 after the header (%0d beats)",
++                     cut_responses - cuts_before, cut_length));
++
++    // cut after its header was taken: the first count beat stays offered, then the CUT beat
++    add_stable_routes(4);
++    rsp_take_limit = 1;
++    send(stats_command());
++    wait_for(rsp_hold, 2000, "the first STATS count beat to be offered");
++    mgmt_cycles(4);
++    cuts_before = cut_responses;
++    fork
++      pulse_reset(1'b1, 1'b0);
++      begin
++        #(RESET_NS / 2.0);
++        rsp_take_limit = -1;
++      end
++    join
++    wait_core_ready();
++    if (cut_responses != cuts_before + 1 || cut_length != 3)
++      fail($sformatf("%0d CUT beats after a core reset cut a STATS response, expected 1 after a count beat (%0d beats)",
++                     cut_responses - cuts_before, cut_length));
 +
 +    // first cycle after a core reset: answered after CORE_RESET, with only the keys after the index clear
 +    key_rate = 0;
@@ -768,7 +852,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
    // run control
  
    task automatic power_up();
-@@ -2244,6 +2515,7 @@
+@@ -2244,6 +2575,7 @@
            counts = {counts, $sformatf(" %0d:%0d", status, status_count[status])};
        $display("responses by status:%s", counts);
      end
@@ -776,7 +860,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      if (error_count > 0) begin
        $display("%0d errors", error_count);
        $display("BENCH FAIL");
-@@ -2258,6 +2530,7 @@
+@@ -2258,6 +2590,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -784,7 +868,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      void'($urandom(seed));
      fork
        begin
-@@ -2276,6 +2549,7 @@
+@@ -2276,6 +2609,7 @@
        "reset_sweep": test_reset_sweep();
        "backpressure": test_backpressure();
        "partitions": test_partitions();
