@@ -272,3 +272,74 @@ Further cases
        10.1.8.0/24 still get NO_SPLIT, since they share their first 20 bits.
      - case limits, ``directed`` run (no pivot separates nine routes under
        one /19), ``partitions`` run (a ninth /32 under one /19)
+
+Review of release 1.1 (STATS)
+-----------------------------
+
+The STATS command of release 1.1 and its functional ECO were reviewed against
+the requirements and the changed plan before the ECO was built. The rows give
+each fault shown by a worked case. The cases that held were the CUT
+collision (a count beat has bits 63:48 at 0), the consistency of the two
+counts, a core reset in mid-response, STATS after a management reset,
+latency and rates, ordering behind a split, and the flip-flop count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 34 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A key accepted at the edge D at which the sequencer leaves the decode
+       state is not in the snapshot that loads at D + 1, because both
+       counters lag their events by one edge, while the plan named D + 1 the
+       sampling edge and so promised that key.
+     - medium
+     - Edge D is the sampling edge. Interface, Statistics and the
+       specification say so.
+     - ``stats`` run and every run with STATS (each response must equal the
+       bench's own counts at one edge between the command and its header);
+       the edge itself is not visible at the ports
+   * - One ``ICGx1`` clocking 48 flip-flops with no tree below it gives about
+       310 ps of clock slew at SS before any wire, against the library's
+       320 ps, and its delay was not allowed for.
+     - high
+     - Each counter and snapshot is cut into slices of twelve flip-flops with
+       a gate each. A new gate is clocked from the net of the nearest core
+       clock gate, which the tree balanced with a gate's delay included.
+     - planned: the ECO configuration's ``clocks`` and ``electrical`` checks
+   * - The stitch rule let a group join chain 8 (``mgmt_clk``, no lockup
+       latch) or split a synchronizer's two stages.
+     - medium
+     - A group joins only a top ``core_clk`` flip-flop that feeds another
+       scan flip-flop directly, outside the management link, the partitions
+       and the synchronizers.
+     - planned: the ECO stage's chain report and the scan shift simulation
+       of the ECO'd top
+   * - The ECO's estimates came from the RTL, not from a comparison of the
+       cones, so a re-encoded state register could have changed many more
+       cones than planned.
+     - medium
+     - The state codes stay as in release 1.0, and STATS is carried by the
+       status register. The ECO stage proves every register and gate input
+       of the two synthesized netlists equal or different before it copies
+       any cone.
+     - the ECO's plan step (patch_plan), and the ``frozen`` figures
+   * - The general malformed rule (length 10 to 32) made every STATS command,
+       and every epoch command, malformed.
+     - low
+     - The length, reserved-bit and prefix checks apply to insert and delete
+       only.
+     - case stats (a well-formed and a malformed STATS), ``stats`` run
+   * - A STATS accepted during the index clear after a core reset was both
+       void (not answered before CORE_RESET) and answered after CORE_RESET.
+     - low
+     - Only commands accepted before the reset and not answered are void.
+     - ``stats`` run (STATS in the first cycle after each reset)
+   * - A difference of counts across a core reset, or across more than 78
+       hours at full rate, is wrong without any sign.
+     - low
+     - The interface states both rules for the control plane.
+     - ``make stats-wrap`` (counts across the wrap); the 78-hour rule is the
+       control plane's and is not tested here

@@ -159,7 +159,7 @@ Every command is one beat with ``cfg_tlast`` high.
      - values
    * - 63:60
      - opcode
-     - 1 insert, 2 delete, 3 epoch
+     - 1 insert, 2 delete, 3 epoch, 4 stats (release 1.1)
    * - 59:52
      - tag
      - returned in the response
@@ -183,11 +183,15 @@ control plane that keeps a nonzero epoch there learns after a management reset
 whether the core was reset too, even where the CORE_RESET response was lost
 with the management reset.
 
+A stats command carries only its opcode and tag, and its bits 51:0 are 0.
+It returns the core's lookup and hit counts (Statistics below).
+
 A packet is malformed, and gets one MALFORMED response with its first beat's
 tag and no change to the table, when it has more than one beat (its beats are
-taken up to and including the one with ``cfg_tlast``), an unknown opcode, a
-length outside 10 to 32, a reserved bit set, or a prefix bit set below the
-length. An epoch command with any of bits 51:16 set is malformed too.
+taken up to and including the one with ``cfg_tlast``) or an unknown opcode,
+and an insert or delete is malformed when it has a length outside 10 to 32, a
+reserved bit set, or a prefix bit set below the length. An epoch command with any of bits 51:16 set is malformed too, and
+so is a stats command with any of bits 51:0 set.
 
 Commands are executed one at a time in arrival order, and each command's
 response is complete on the response stream before the next command's
@@ -309,10 +313,15 @@ in bits 63:32. An unused record is 0.
      - EPOCH
      - the epoch register was written
      - none
+   * - 12
+     - STATS
+     - the lookup and hit counts (release 1.1)
+     - two count beats
 
 A CUT beat is ``64'hAFFF_FFFF_FFFF_FFFF``. It takes the place of the beats
 that the reset removed and carries ``rsp_tlast``. No header or record beat
-can equal it, because record beats have bits 15:14 and 47:46 at 0.
+can equal it, because record beats have bits 15:14 and 47:46 at 0 and count
+beats have bits 63:48 at 0.
 
 Where several outcomes apply to one command, the first in this order is
 returned: MALFORMED; for a delete, NOT_FOUND; DUPLICATE; WORD_FULL for want of
@@ -324,6 +333,76 @@ DUPLICATE response lists the route's own index only, since the copy's bucket
 is not read. Records are listed in this order: the command's route (kind 1), the route's
 copy (kind 2), then for a split each moved route (kind 3) and each copy of a
 staying route (kind 2) in the order of their lanes in the new bucket.
+
+Statistics
+----------
+
+Release 1.1 counts two events of the core domain from the last core reset.
+
+.. list-table:: Counts
+   :header-rows: 1
+
+   * - count
+     - event
+     - the event's edge
+   * - lookups
+     - a key is accepted
+     - the ``core_clk`` edge at which ``key_valid`` and ``key_ready`` are
+       both high
+   * - hits
+     - a result is returned with ``res_valid`` and ``res_hit`` high
+     - the ``core_clk`` edge that ends the result's cycle on the port (the
+       edge after the one that launches it)
+
+Each count is 48 bits wide, runs free and is never cleared by a read. It
+wraps from ``2^48 - 1`` to 0, which takes 78 hours at one event a cycle, so
+the control plane takes differences modulo ``2^48`` and must read the counts
+at least once in that time. A core reset sets both counts to 0, so a
+difference across a CORE_RESET response (or an epoch that reads back as 0)
+is void. A management reset leaves the counts as they are.
+
+A STATS response samples both counts at one ``core_clk`` edge, its sampling
+edge, so the two counts in one response belong to the same instant. Each
+count includes every event whose edge comes before the sampling edge. An
+event whose edge is the sampling edge is not in this response and is in the
+next one, so across successive responses every event is counted exactly
+once. The sampling edge is the edge at which the sequencer takes up the
+command after its decode (Specification, Statistics counters). The sampling edge falls after the command is accepted on the
+configuration stream and before its header beat is offered. Lookups in flight
+do not wait for it, and a result still in the pipeline at the sampling edge
+counts in a later response.
+
+.. list-table:: STATS response
+   :header-rows: 1
+
+   * - beat
+     - bits 63:48
+     - bits 47:0
+   * - header
+     - status 12, the command's tag, N = 2
+     - 0
+   * - count beat 1
+     - 0
+     - the lookup count
+   * - count beat 2 (``rsp_tlast``)
+     - 0
+     - the hit count
+
+A STATS command takes no slot, so ``key_ready``, the latency and the lookup
+rate are the same with or without it. It is executed in arrival order like
+any other command and answered once the responses before it are complete. A
+core reset during its response cuts the response as it cuts any other (a CUT
+beat closes it).
+
+No key can be accepted, and no result is returned, from the edge at which a
+core reset is sampled until the index clear that follows it ends, and lookups
+in flight at the reset are dropped uncounted. A STATS command given in the
+first cycle after a core reset is therefore answered after the CORE_RESET
+response, and its counts hold only the keys accepted and hits returned after
+the index clear, up to its sampling edge (both 0 where no key was offered). A
+STATS command given in the first cycle after a management reset alone is
+answered with the counts as they run, since a management reset does not touch
+them.
 
 Stored formats
 --------------
@@ -478,7 +557,7 @@ removed from the index word and the bucket returns to the free list.
      - read, read, write home
    * - delete of a route whose copy alone is left
      - read, read, write copy
-   * - epoch, MALFORMED
+   * - epoch, stats, MALFORMED
      - none
    * - delete
      - read, [read, write copy], write home or index
@@ -537,7 +616,7 @@ has begun.
      - lookups in flight are dropped; the table is cleared; both FIFOs are
        emptied; a response cut short is closed with a CUT beat; after release
        the index is cleared in 256 cycles, then a CORE_RESET response is sent;
-       commands not answered before it are void
+       commands accepted before the reset and not answered are void
    * - ``mgmt_rst_n`` alone
      - 40 ns
      - table and lookups are untouched; both FIFOs are emptied; a command in

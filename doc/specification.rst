@@ -228,6 +228,60 @@ buffers, chooses the split, plans the commit and then writes. Only slots
 hold ``key_ready`` low, so the time that the sequencer spends between slots
 costs no lookups.
 
+Statistics counters
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the lookup and hit counts of Interface, Statistics. Each
+count is an ``alpm_stats_counter``: a 48-bit counter and a 48-bit snapshot
+register, each cut into four slices of twelve flip-flops with a clock gate
+each. The gates are added after the clock tree is built and get no tree of
+their own, so a slice of twelve keeps the gate's load, and the clock slew,
+near that of the tree's leaves. The lookup count (``u_lookup_count``) is
+placed beside the key port and counts the key port's ``stage_key`` register,
+which is set at the edge that accepts a key. The hit count (``u_hit_count``)
+is placed beside the result select and counts the result select's
+``hit_event`` register, which is loaded with ``res_valid`` and ``res_hit``
+from the result port's own registers. Both counters therefore see an event
+one edge after the event's edge, and both are reset by the synchronized core
+reset.
+
+A STATS command takes no slot. At the edge that leaves the decode state
+(edge D) the sequencer sets ``stats_sample`` for one cycle, and both snapshot
+registers load at edge D + 1, together with the header beat. Since the
+counters lag their events by one edge, the snapshot holds every event whose
+edge is before D, and an event at D is counted in the next response. Edge D
+is therefore the sampling edge of Interface, Statistics. The two count beats
+are taken from the snapshots while the counters run on. Because the
+snapshots feed only the response beats, the counters' carry chains and the
+wires from the key port and the result select to the sequencer each have a
+whole cycle. The sequencer's state codes are those of release 1.0, and STATS
+is carried by the status register, so that the ECO changes as few cones as
+possible.
+
+.. list-table:: Statistics registers
+   :header-rows: 1
+
+   * - register
+     - bits
+     - clock gate enable
+     - reset
+   * - ``u_lookup_count.count``, ``u_hit_count.count``
+     - 48 each, four gates each
+     - the counted event
+     - 0
+   * - ``u_lookup_count.snapshot``, ``u_hit_count.snapshot``
+     - 48 each, four gates each
+     - ``stats_sample``
+     - none, loaded before every read
+   * - ``u_result_select.hit_event``
+     - 1
+     - none
+     - 0
+   * - ``u_sequencer.stats_sample``
+     - 1
+     - none
+     - 0
+
 Split commit order
 ~~~~~~~~~~~~~~~~~~
 
@@ -892,3 +946,58 @@ sign-off of the partition passed on it (p-signoff-1), and the routed top met
 setup and hold at sign-off with margin (t-route-7), so no run called for a
 further RTL change. A later change to ``rtl/`` needs a reason from a report, a
 review or a failing test, given in its commit.
+
+Functional ECO
+--------------
+
+Release 1.1 adds the STATS command as a functional ECO on release 1.0's
+routed top. The partitions, the pins, the outline and every placed cell of
+release 1.0 stay as they are, and ``rtl/`` keeps release 1.0's RTL, so the
+1.0 databases still build from it. The changes to the RTL, the reference
+model, the directed cases and the testbench are patches in ``eco/``, which
+make applies to a copy of the checkout before the patched RTL is
+synthesized.
+
+The ECO stage reads the routed top of release 1.0 and the netlist
+synthesized from the patched RTL. Every register of the new netlist that is
+not in the routed top, and every register and clock gate whose fan-in cone
+differs from the one in the netlist synthesized from release 1.0, gets its
+cone from the new netlist. The cone's gates are added to the database and
+joined to the routed top's registers, macros and ports by name. Gates that
+then drive nothing are removed. The new cells start at the mean place of the
+pins they join and are legalized into free sites while every cell of release
+1.0 is locked, and only the nets whose pins changed are routed again.
+
+.. list-table:: ECO plan at eight entries
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - goal
+   * - flip-flops added
+     - 194 (two counters, two snapshots, ``hit_event``, ``stats_sample``)
+     - 
+   * - cells added
+     - about 750 (flip-flops, 4 clock gates, two 48-bit incrementers, the
+       response select, repair buffers)
+     - at most 1,200
+   * - cells removed
+     - about 200 (the old cones of the sequencer's response, status, state
+       and beat count registers, and their hold buffers)
+     - at most 400
+   * - cells moved or resized
+     - 0
+     - 0
+   * - nets routed again
+     - about 1,000
+     - at most 1,600
+
+The new flip-flops are scan flip-flops. Each group of them (the lookup count,
+the hit count, and the single registers ``hit_event`` and ``stats_sample``)
+is stitched into the chain of the top's ``core_clk`` flip-flop that lies
+nearest to the group, between that flip-flop and its successor, never into
+chain 8 (``mgmt_clk``), a partition or a synchronizer. The chain lengths that
+result are printed by the ECO stage and given in the integration notes. Each
+new clock gate takes its clock from the net that clocks the nearest clock
+gate of the core's logic, which the tree has balanced with a gate's delay
+included, and its test enable from the same gate's.
