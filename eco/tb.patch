@@ -213,7 +213,7 @@ diff -ruN a/tb/alpm_stats_wrap_tb.sv b/tb/alpm_stats_wrap_tb.sv
 +endmodule
 diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
 --- a/tb/alpm_tb.sv	2026-12-24 14:42:27.843047108 +0000
-+++ b/tb/alpm_tb.sv	2026-12-24 15:24:01.905590850 +0000
++++ b/tb/alpm_tb.sv	2026-12-24 15:33:51.464843404 +0000
 @@ -23,6 +23,7 @@
    localparam bit [3:0] ST_NO_SPLIT = 4'd9;
    localparam bit [3:0] ST_CUT = 4'd10;
@@ -646,10 +646,16 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
          foreach (long_routes[0][i])
            send(insert_command(long_routes[0][i]));
        end
-@@ -2217,6 +2349,205 @@
+@@ -2215,6 +2347,209 @@
+     wait_core_ready();
+     wait_commands();
      probe_neighbours(long_routes[0]);
-   endtask
- 
++
++    // buckets up to row 21 in every partition, so that rows that differ in bit 4 are both in use
++    add_stable_routes(84);
++    lookup_burst(key_pool, 168);
++  endtask
++
 +  // STATS commands
 +
 +  task automatic expect_counts(longint lookups, longint hits, string what);
@@ -847,12 +853,10 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
 +    expect_counts(port_lookups, port_hits, "stats at the end");
 +    if (port_hits < 40)
 +      fail($sformatf("%0d hits at the end, the last burst alone gives 40", port_hits));
-+  endtask
-+
-   // run control
+   endtask
  
-   task automatic power_up();
-@@ -2244,6 +2575,7 @@
+   // run control
+@@ -2244,6 +2579,7 @@
            counts = {counts, $sformatf(" %0d:%0d", status, status_count[status])};
        $display("responses by status:%s", counts);
      end
@@ -860,7 +864,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      if (error_count > 0) begin
        $display("%0d errors", error_count);
        $display("BENCH FAIL");
-@@ -2258,6 +2590,7 @@
+@@ -2258,6 +2594,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -868,7 +872,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      void'($urandom(seed));
      fork
        begin
-@@ -2276,6 +2609,7 @@
+@@ -2276,6 +2613,7 @@
        "reset_sweep": test_reset_sweep();
        "backpressure": test_backpressure();
        "partitions": test_partitions();
