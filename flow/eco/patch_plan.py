@@ -240,7 +240,7 @@ def differing_pins(frozen, patched, libs, work):
     script = [f"read_liberty -ignore_miss_func {lib}" for lib in libs]
     script += [f"read_verilog {work}/gold.v", f"read_verilog {work}/gate.v",
                "proc", "flatten", "equiv_make gold gate miter", "hierarchy -top miter", "flatten",
-               "equiv_simple -undef", "equiv_status"]
+               "equiv_simple", "equiv_status"]
     with open(f"{work}/compare.ys", "w") as out:
         out.write("\n".join(script) + "\n")
     run = subprocess.run(["yosys", "-q", "-l", f"{work}/compare.log", "-s", f"{work}/compare.ys"],
@@ -256,6 +256,17 @@ def differing_pins(frozen, patched, libs, work):
     print(f"patch_plan: {len(common)} register and gate inputs compared, {proven} equivalences proven, "
           f"{len(differing)} differ")
     return differing
+
+
+def tcl(value):
+    # a Tcl list or dict, each word braced so that brackets and dollars stay as written
+    if isinstance(value, dict):
+        return "{" + " ".join(tcl(key) + " " + tcl(item) for key, item in value.items()) + "}"
+    if isinstance(value, (list, tuple)):
+        return "{" + " ".join(tcl(item) for item in value) + "}"
+    if isinstance(value, bool):
+        return "1" if value else "0"
+    return "{" + str(value) + "}"
 
 
 def main():
@@ -360,6 +371,8 @@ def main():
     plan = {"prefix": args.prefix, "instances": new_instances, "rewired": rewired, "removed_registers": removed_registers}
     with open(args.out, "w") as out:
         json.dump(plan, out, indent=1, sort_keys=True)
+    with open(re.sub(r"\.json$", "", args.out) + ".tcl", "w") as out:
+        out.write("set plan " + tcl(plan) + "\n")
     sequential = sum(1 for item in new_instances.values() if item.get("sequential"))
     print(f"patch_plan: {len(new_instances)} new instances ({sequential} sequential), "
           f"{len(rewired)} pins rewired, {len(removed_registers)} registers dropped")

@@ -1,5 +1,3 @@
-package require json
-
 source flow/common/corners.tcl
 source flow/top/route_settings.tcl
 
@@ -18,7 +16,7 @@ set_routing_layers -signal M2-$top_layer -clock $clock_layers
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set plan [json::json2dict [read [open $env(ECO_PLAN)]]]
+source [file rootname $env(ECO_PLAN)].tcl
 set prefix [dict get $plan prefix]
 
 # start state, for the report and for locking
@@ -141,9 +139,13 @@ proc has_load {net} {
 }
 
 set removed {}
+set released [lmap net $released {$net getName}]
 while {[llength $released]} {
-    set net [lindex $released 0]
+    set net [$block findNet [lindex $released 0]]
     set released [lrange $released 1 end]
+    if {$net eq "NULL"} {
+        continue
+    }
     if {[has_load $net]} {
         dict set touched [$net getName] 1
         continue
@@ -156,7 +158,7 @@ while {[llength $released]} {
         foreach iterm [$inst getITerms] {
             set input [$iterm getNet]
             if {$input ne "NULL" && [$iterm isInputSignal] && ![$input isSpecial]} {
-                lappend released $input
+                lappend released [$input getName]
             }
         }
         lappend removed [$inst getName]
@@ -427,13 +429,13 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
-write_db $eco/eco.odb
-write_def $eco/eco.def
-write_verilog $eco/eco.v
+write_db $eco/stats.odb
+write_def $eco/stats.def
+write_verilog $eco/stats.v
 
 extract_parasitics -ext_model_file $env(PLATFORM)/rcx_patterns.rules
-write_spef $eco/eco.spef
-read_spef $eco/eco.spef
+write_spef $eco/stats.spef
+read_spef $eco/stats.spef
 report_worst_slack -max > $reports/eco_worst.txt
 report_worst_slack -min >> $reports/eco_worst.txt
 report_checks -path_delay max -through [get_pins -hierarchical u_lookup_count*] -format full_clock_expanded > $reports/eco_new_paths.txt
