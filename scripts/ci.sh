@@ -39,6 +39,13 @@ step partition-views make LEVEL=alpm_partition abstract
 step top-synthesis make LEVEL=alpm_top synth
 step top-early signoff run signoff/alpm_top.toml --early build/alpm_top/synth.v --out build/signoff/ci_top_early
 
+# release 1.1: the STATS command, as patches applied to a copy of the checkout
+step stats-source make eco-src
+step stats-model python3 build/alpm_top_stats/src/model/test_model.py
+step stats-function signoff run signoff/alpm_top_stats.toml --only lock,design,bench,coverage,mutants -j 8 \
+  --out build/signoff/ci_stats_function
+step stats-wrap make stats-wrap
+
 if [ $failed -ne 0 ]; then
   echo "failed:$failures"
 fi
