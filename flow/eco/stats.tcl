@@ -214,13 +214,14 @@ dict for {name inst} $created {
 }
 
 # the nearest existing cell of a kind
-proc nearest {inst pattern exclude} {
-    global block
+proc nearest {inst pattern exclude {skip {}}} {
+    global block created
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 1e18
     foreach other [$block getInsts] {
-        if {![string match $pattern [[$other getMaster] getName]] || [regexp $exclude [$other getName]]} {
+        if {![string match $pattern [[$other getMaster] getName]] || [regexp $exclude [$other getName]]
+            || [dict exists $skip [$other getName]] || [dict exists $created [$other getName]]} {
             continue
         }
         if {[$other getPlacementStatus] eq "NONE"} {
@@ -239,7 +240,7 @@ proc nearest {inst pattern exclude} {
 # A new gate takes its clock from the net that clocks the nearest gate of the core's own logic,
 # which the tree balanced with a gate's delay included. Its test enable and the new scan flip-flops'
 # enable come from the same places as their neighbours'.
-set core_only {^(u_mgmt_link|u_partition_|scan_lockup)}
+set core_only {^(u_mgmt_link|u_partition_|scan_lockup|u_lookup_count|u_hit_count)}
 foreach item $late_pins {
     lassign $item inst pin port
     switch -- "$pin $port" {
@@ -293,14 +294,14 @@ dict for {group flops} $groups {
     set exclude {^(u_mgmt_link|u_partition_|u_lookup_count|u_hit_count|.*sync|.*stages)}
     set skip {}
     while {$anchor eq ""} {
-        set candidate [nearest $first SDFH* "$exclude|^([join [concat $skip NONE] |])\$"]
+        set candidate [nearest $first SDFH* $exclude $skip]
         if {$candidate eq ""} {
             error "eco: no scan flip-flop to stitch $group into"
         }
         if {[scan_successor $candidate] ne ""} {
             set anchor $candidate
         } else {
-            lappend skip [string map {. \\. [ \\[ ] \\] $ \\$} [$candidate getName]]
+            dict set skip [$candidate getName] 1
         }
     }
     set next [scan_successor $anchor]
@@ -324,40 +325,57 @@ dict for {group flops} $groups {
     puts "eco: $group, [llength $flops] flip-flops, stitched after [$anchor getName]"
 }
 
-# chains as built: follow each scan input through flip-flops, partitions, latches and buffers
+# chains as built: follow each scan input through flip-flops, partitions and latches, searching
+# through buffers, since a flip-flop's output also feeds its logic through buffers of its own
+proc chain_step {net chain} {
+    set frontier [list $net]
+    for {set depth 0} {$depth < 40 && [llength $frontier]} {incr depth} {
+        set buffers {}
+        foreach current $frontier {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                    return [list end {}]
+                }
+            }
+            foreach iterm [$current getITerms] {
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                set master [[$inst getMaster] getName]
+                if {$pin eq "SI" && [string match SDFH* $master]} {
+                    return [list flop [[$inst findITerm QN] getNet]]
+                } elseif {[string match {scan_in*} $pin] && $master eq "alpm_partition"} {
+                    return [list [string index [$inst getName] end] [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]]
+                } elseif {$pin eq "D" && [string match DLL* $master]} {
+                    return [list latch [[$inst findITerm Q] getNet]]
+                } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+                    lappend buffers [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set frontier $buffers
+    }
+    error "eco: chain $chain ends at [$net getName]"
+}
+
 proc trace_chain {chain} {
     global block
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set flops 0
     set partition none
     for {set steps 0} {$steps < 100000} {incr steps} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            set master [[$inst getMaster] getName]
-            if {$pin eq "SI" && [string match SDFH* $master]} {
+        lassign [chain_step $net $chain] kind next
+        switch -- $kind {
+            end {
+                return [list $partition $flops]
+            }
+            flop {
                 incr flops
-                set next [[$inst findITerm QN] getNet]
-            } elseif {[string match {scan_in*} $pin] && $master eq "alpm_partition"} {
-                set partition [string index [$inst getName] end]
-                set next [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
-            } elseif {$pin eq "D" && [string match DLL* $master]} {
-                set next [[$inst findITerm Q] getNet]
-            } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
-                set next [[$inst findITerm Y] getNet]
             }
-            if {$next ne ""} {
-                break
+            latch {
             }
-        }
-        if {$next eq ""} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    return [list $partition $flops]
-                }
+            default {
+                set partition $kind
             }
-            error "eco: chain $chain ends at [$net getName]"
         }
         set net $next
     }
