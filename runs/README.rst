@@ -370,3 +370,14 @@ so. The commit is given where the run record names it.
      - as t-release-1
      - 9aa0043
      - ``top_views.rst``
+   * - s-eco-1
+     - alpm_top-stats
+     - ECO stage on t-release-1's layout, routed; frozen check only
+     - -3.46 (the stage's own timing, not sign-off)
+     - not recorded
+     - +7.01 (the stage's own timing)
+     - 201 after incremental global routing, before the reroute around it
+     - 1 router violation
+     - 813 cells added, 217 removed
+     - 7c00f7a
+     - ``stats_eco.rst``
