@@ -3,7 +3,7 @@ Release 1.1, first ECO attempts
 
 The STATS command was added to release 1.0's routed top by the ECO stage
 (``make eco-layout``) at commits 3882987 to 7c00f7a. The last attempt
-(commit 7c00f7a) wrote a routed layout that does not close, and only the
+(s-eco-1, commit 7c00f7a) wrote a routed layout that does not close, and only the
 ``frozen`` check of ``alpm_top-stats`` was run on it.
 
 Plan
