@@ -245,6 +245,6 @@ The clock-tree check is not in the driver. Its faults were planted by hand (a bu
 partition's clock root, two buffers before a partition's clock pin at the top, and the views written
 without wires), and each failed it (Clock trees against the partition's views).
 
-After the driver's file links were gathered into one helper, ``make check-faults THREADS=4`` (the
+After the driver's file links were gathered into one function, ``make check-faults THREADS=4`` (the
 quick checks, without the top's scan shift) on the same build ended with ``plant_faults: 11 faults
 caught, 0 runs wrong PASS``.
