@@ -179,8 +179,9 @@ def leaf_value(name):
     return int.from_bytes(digest[:PATTERNS // 8], "little")
 
 
-def write_cones(netlist, path, module, extra_inputs=(), extra_outputs=()):
-    # the netlist's logic between its registers, with register pins as ports
+def write_cones(netlist, path, module, extra_inputs=(), extra_outputs=(), probes=None):
+    # the netlist's logic between its registers, with register pins as ports; with probes (port to
+    # net), those nets alone are the outputs
     inputs, outputs, lines = set(), set(), []
     def wire(net):
         return module + "_n_" + re.sub(r"[^A-Za-z0-9_]", "_", net) + "_" + hashlib.sha1(net.encode()).hexdigest()[:8]
@@ -194,7 +195,7 @@ def write_cones(netlist, path, module, extra_inputs=(), extra_outputs=()):
                 if cell.get(pin) == "OUTPUT":
                     inputs.add(port)
                     lines.append(f"  assign {wire(net)} = {port};")
-                else:
+                elif probes is None:
                     outputs.add(port)
                     lines.append(f"  assign {port} = {wire(net)};")
                     NAMES[port] = (name, pin)
@@ -207,6 +208,9 @@ def write_cones(netlist, path, module, extra_inputs=(), extra_outputs=()):
         lines.append(f"  assign {wire(port)} = {name};")
     for port in extra_inputs:
         inputs.add(port)
+    for port, net in (probes or {}).items():
+        outputs.add(port)
+        lines.append(f"  assign {port} = {wire(net)};")
     for port in set(extra_outputs) - outputs:
         lines.append(f"  assign {port} = 1'b0;")
     outputs_written = set(outputs)
@@ -258,6 +262,37 @@ def differing_pins(frozen, patched, libs, work):
     return differing
 
 
+def prove_reuse(frozen, patched, pairs, libs, work):
+    """Proves each (patched net, routed net) pair equal on the logic between registers, and returns
+    the pairs that are not proven. Random patterns only propose a pair: a term that is rarely 1, such
+    as a wide AND, agrees with another on every pattern and must not be taken for it."""
+    gold_probes = {f"r_{index}": frozen_net for index, (_, frozen_net) in enumerate(pairs)}
+    gate_probes = {f"r_{index}": patched_net for index, (patched_net, _) in enumerate(pairs)}
+    _, gold_inputs = write_cones(frozen, f"{work}/reuse_gold.v", "gold", probes=gold_probes)
+    _, gate_inputs = write_cones(patched, f"{work}/reuse_gate.v", "gate", probes=gate_probes)
+    write_cones(frozen, f"{work}/reuse_gold.v", "gold", gate_inputs - gold_inputs, probes=gold_probes)
+    write_cones(patched, f"{work}/reuse_gate.v", "gate", gold_inputs - gate_inputs, probes=gate_probes)
+    script = [f"read_liberty -ignore_miss_func {lib}" for lib in libs]
+    script += [f"read_verilog {work}/reuse_gold.v", f"read_verilog {work}/reuse_gate.v",
+               "proc", "flatten", "equiv_make gold gate miter", "hierarchy -top miter", "flatten",
+               "equiv_simple", "equiv_status"]
+    with open(f"{work}/reuse.ys", "w") as out:
+        out.write("\n".join(script) + "\n")
+    run = subprocess.run(["yosys", "-q", "-l", f"{work}/reuse.log", "-s", f"{work}/reuse.ys"],
+                         capture_output=True, text=True)
+    if run.returncode != 0:
+        sys.exit(f"patch_plan: the proof of reused nets failed, see {work}/reuse.log")
+    report = open(f"{work}/reuse.log").read()
+    if "$equiv cells in miter:" not in report:
+        sys.exit(f"patch_plan: {work}/reuse.log has no equivalence status")
+    status = report[report.rindex("$equiv cells in miter:"):]
+    found = re.search(r"Found (\d+) \$equiv cells", report)
+    if found is None or int(found.group(1)) != len(pairs):
+        sys.exit(f"patch_plan: {work}/reuse.log compares {found.group(1) if found else 'no'} nets, not {len(pairs)}")
+    unproven = set(re.findall(r"Unproven \$equiv \S+ \\(r_\d+)_gold ", status))
+    return {pairs[int(port[2:])] for port in unproven}
+
+
 def tcl(value):
     # a Tcl list or dict, each word braced so that brackets and dollars stay as written
     if isinstance(value, dict):
@@ -297,71 +332,123 @@ def main():
     for net in frozen.inputs:
         known.setdefault(frozen.signature(net), net)
 
-    new_instances = {}
-    resolved = {}
+    # A patched net that depends on a register or port that the routed top lacks cannot be one of
+    # its nets, and is copied without a search for one.
+    new_leaves = {}
 
-    def resolve(net):
-        if net in resolved:
-            return resolved[net]
-        signature = patched.signature(net)
-        driver = patched.driver.get(net)
-        if net in patched.inputs:
-            result = {"port": net}
-        elif driver is None:
-            sys.exit(f"patch_plan: {net} has no driver")
-        elif patched.sequential(driver[0]):
+    def has_new_leaf(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in new_leaves:
+                stack.pop()
+                continue
+            driver = patched.driver.get(current)
+            if current in patched.inputs or driver is None:
+                new_leaves[current] = current not in frozen.inputs
+                stack.pop()
+                continue
             name, pin = driver
-            if name in routed.instances:
-                result = {"pin": [name, pin]}
-            else:
-                add_sequential(name)
-                result = {"new": net}
-        elif signature in known:
-            result = {"net": known[signature]}
-        elif BUFFER.match(function_of(patched.instances[patched.driver[net][0]][0])):
-            name, pin = patched.driver[net]
-            result = resolve([n for p, n in patched.instances[name][1].items() if p != pin][0])
-        else:
-            name, pin = patched.driver[net]
-            result = {"new": net}
-            resolved[net] = result
+            if patched.sequential(name):
+                new_leaves[current] = name not in routed.instances
+                stack.pop()
+                continue
             master, pins = patched.instances[name]
-            new_instances[name] = {"master": master, "pins": {}}
-            for input_pin, input_net in pins.items():
-                if directions[master].get(input_pin) == "OUTPUT":
-                    new_instances[name]["pins"][input_pin] = {"new": input_net}
+            inputs = [n for p, n in pins.items() if n and patched.driver.get(n) != (name, p)]
+            missing = [n for n in inputs if n not in new_leaves]
+            if missing:
+                stack.extend(missing)
+                continue
+            new_leaves[current] = any(new_leaves[n] for n in inputs)
+            stack.pop()
+        return new_leaves[net]
+
+    def build(rejected):
+        new_instances = {}
+        resolved = {}
+        reused = {}
+
+        def resolve(net):
+            if net in resolved:
+                return resolved[net]
+            signature = patched.signature(net)
+            driver = patched.driver.get(net)
+            if net in patched.inputs:
+                result = {"port": net}
+            elif driver is None:
+                sys.exit(f"patch_plan: {net} has no driver")
+            elif patched.sequential(driver[0]):
+                name, pin = driver
+                if name in routed.instances:
+                    result = {"pin": [name, pin]}
                 else:
-                    new_instances[name]["pins"][input_pin] = resolve(input_net)
-        resolved[net] = result
-        return result
+                    add_sequential(name)
+                    result = {"new": net}
+            elif signature in known and net not in rejected and not has_new_leaf(net):
+                result = {"net": known[signature]}
+                reused[net] = known[signature]
+            elif BUFFER.match(function_of(patched.instances[patched.driver[net][0]][0])):
+                name, pin = patched.driver[net]
+                result = resolve([n for p, n in patched.instances[name][1].items() if p != pin][0])
+            else:
+                name, pin = patched.driver[net]
+                result = {"new": net}
+                resolved[net] = result
+                master, pins = patched.instances[name]
+                new_instances[name] = {"master": master, "pins": {}}
+                for input_pin, input_net in pins.items():
+                    if directions[master].get(input_pin) == "OUTPUT":
+                        new_instances[name]["pins"][input_pin] = {"new": input_net}
+                    else:
+                        new_instances[name]["pins"][input_pin] = resolve(input_net)
+            resolved[net] = result
+            return result
 
-    def add_sequential(name):
-        if name in new_instances:
-            return
-        master, pins = patched.instances[name]
-        new_instances[name] = {"master": master, "pins": {}, "sequential": True}
-        for pin, net in pins.items():
-            if directions[master].get(pin) == "OUTPUT":
-                new_instances[name]["pins"][pin] = {"new": net}
-                resolved[net] = {"new": net}
-        for pin, net in pins.items():
-            if directions[master].get(pin) != "OUTPUT":
-                new_instances[name]["pins"][pin] = resolve(net)
+        def add_sequential(name):
+            if name in new_instances:
+                return
+            master, pins = patched.instances[name]
+            new_instances[name] = {"master": master, "pins": {}, "sequential": True}
+            for pin, net in pins.items():
+                if directions[master].get(pin) == "OUTPUT":
+                    new_instances[name]["pins"][pin] = {"new": net}
+                    resolved[net] = {"new": net}
+            for pin, net in pins.items():
+                if directions[master].get(pin) != "OUTPUT":
+                    new_instances[name]["pins"][pin] = resolve(net)
 
-    rewired = []
-    for name, (master, pins) in sorted(patched.instances.items()):
-        if not patched.sequential(name):
-            continue
-        if name not in routed.instances:
-            add_sequential(name)
-            continue
-        frozen_pins = frozen.instances[name][1] if name in frozen.instances else {}
-        for pin, net in sorted(pins.items()):
-            if directions[master].get(pin) == "OUTPUT" or not net:
+        rewired = []
+        for name, (master, pins) in sorted(patched.instances.items()):
+            if not patched.sequential(name):
                 continue
-            if pin in frozen_pins and (name, pin) not in differing:
+            if name not in routed.instances:
+                add_sequential(name)
                 continue
-            rewired.append({"inst": name, "pin": pin, "net": resolve(net)})
+            frozen_pins = frozen.instances[name][1] if name in frozen.instances else {}
+            for pin, net in sorted(pins.items()):
+                if directions[master].get(pin) == "OUTPUT" or not net:
+                    continue
+                if pin in frozen_pins and (name, pin) not in differing:
+                    continue
+                rewired.append({"inst": name, "pin": pin, "net": resolve(net)})
+        return new_instances, rewired, reused
+
+
+
+    # Every reused net is proved equal to the patched net that it stands for. A pair that is not
+    # proved is copied instead, and the plan is made again, until every reuse is proved.
+    rejected = set()
+    for attempt in range(1, 9):
+        new_instances, rewired, reused = build(rejected)
+        pairs = sorted(reused.items())
+        failed = prove_reuse(frozen, patched, pairs, args.lib, args.work) if pairs else set()
+        print(f"patch_plan: plan {attempt}: {len(pairs)} reused nets, {len(pairs) - len(failed)} proved equal, "
+              f"{len(failed)} not")
+        if not failed:
+            break
+        rejected |= {net for net, _ in failed}
+    else:
+        sys.exit("patch_plan: reused nets still unproved after 8 plans")
 
     for port in sorted(patched.outputs):
         if port in frozen.outputs and patched.signature(port) != frozen.signature(port):
