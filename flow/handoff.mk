@@ -7,10 +7,31 @@ HANDOFF_MODES := func shift
 HANDOFF_RUN = $(BUILD)/signoff/$(LEVEL)
 HANDOFF_DIR = $(HANDOFF)/$(LEVEL)
 
-.PHONY: handoff handoff-level handoff-sdc
+.PHONY: handoff handoff-level handoff-sdc handoff-eco
 
+# release 1.0's two levels, then release 1.1's top
 handoff:
 	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff-level || exit 1; done
+	$(MAKE) --no-print-directory handoff-eco
+
+# Release 1.1 is release 1.0's partition, unchanged, and the top with the STATS ECO, collected as the
+# top's views are, from the ECO's build folder and sign-off run. Its abstract must equal release
+# 1.0's, and the manifest names the ECO and the last commit that changed it.
+HANDOFF_ECO_DIR := $(HANDOFF)/alpm_top_stats
+ECO_SOURCES := eco flow/eco flow/eco.mk signoff/alpm_top_stats.toml designs/alpm_top_stats.json
+
+handoff-eco:
+	$(MAKE) --no-print-directory LEVEL=alpm_top BUILD_LEVEL=$(BUILD)/alpm_top_stats HANDOFF_RUN=$(BUILD)/signoff/alpm_top_stats \
+		HANDOFF_DIR=$(HANDOFF_ECO_DIR) handoff-level
+	$(PYTHON_EXE) scripts/check_lef_equal.py $(HANDOFF)/alpm_top/alpm_top.lef $(HANDOFF_ECO_DIR)/alpm_top.lef \
+		> $(HANDOFF_ECO_DIR)/lef_equal.txt; status=$$?; cat $(HANDOFF_ECO_DIR)/lef_equal.txt; exit $$status
+	{ echo "release 1.1: alpm_top with the STATS command as a functional ECO on release 1.0's routed top"; \
+		echo "ECO commit $$(git log -1 --format=%h -- $(ECO_SOURCES)) (last change to $(ECO_SOURCES))"; \
+		echo "partition: release 1.0's, in $(HANDOFF)/alpm_partition"; \
+		echo "abstract against release 1.0's: $$(tail -n 1 $(HANDOFF_ECO_DIR)/lef_equal.txt)"; \
+		cat $(HANDOFF_ECO_DIR)/manifest.txt; } > $(HANDOFF_ECO_DIR)/manifest.new
+	mv $(HANDOFF_ECO_DIR)/manifest.new $(HANDOFF_ECO_DIR)/manifest.txt
+	cat $(HANDOFF_ECO_DIR)/manifest.txt
 
 # The hand-off SDC is the working constraints evaluated on the routed database and written out
 # plainly, so that it sources nothing from the sign-off command's installation.
@@ -32,7 +53,7 @@ handoff-level: handoff-sdc
 	def_hash=$$(sha256sum $(BUILD_LEVEL)/final.def | cut -c1-64); \
 	$(PYTHON_EXE) -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
 		sys.exit(0 if any(path.endswith(sys.argv[2]) and digest == sys.argv[3] for path, digest in inputs.items()) \
-		else sys.argv[1] + ": sign-off run of another layout")' $(HANDOFF_RUN)/report.json $(LEVEL)/final.def $$def_hash
+		else sys.argv[1] + ": sign-off run of another layout")' $(HANDOFF_RUN)/report.json $(notdir $(BUILD_LEVEL))/final.def $$def_hash
 	grep -q '"verdict": "PASS"' $(HANDOFF_RUN)/report.json || { echo "handoff: $(HANDOFF_RUN) did not pass"; exit 1; }
 	set -e; copy() { test -s $$1; ! test $(BUILD_LEVEL)/final.def -nt $$1; cp $$1 $(HANDOFF_DIR)/$$2; }; \
 	copy $(BUILD_LEVEL)/final.gds $(LEVEL).gds; \

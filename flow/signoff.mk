@@ -1,4 +1,5 @@
-# sign-off of both levels: layouts from the checkout, the command at each level, then the project's own checks
+# sign-off of release 1.0's two levels and of release 1.1's ECO on its top: layouts from the checkout,
+# the command on each configuration, then the project's own checks on both tops
 
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_OUT := $(SIGNOFF_OUT)/project
@@ -18,18 +19,20 @@ CHECK_ENV = MEMORY_LEFS="$(call memory_view,$(SIGNOFF_MEMORY),2)" MEMORY_LIBS="$
 signoff:
 	$(MAKE) signoff-levels
 	$(MAKE) signoff-runs signoff-checks
+	$(MAKE) eco-checks
 
-# layouts to GDS, the partition and its abstracts first
+# layouts to GDS, the partition and its abstracts first, then the top's, then the ECO on that top
 signoff-levels:
-	if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(BUILD)/alpm_partition $(BUILD)/alpm_top; fi
+	if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(BUILD)/alpm_partition $(BUILD)/alpm_top $(BUILD)/alpm_top_stats; fi
 	$(MAKE) LEVEL=alpm_partition ECO=$(PARTITION_ECO) kit gds abstract
 	$(MAKE) LEVEL=alpm_top ECO=$(TOP_ECO) gds abstract
+	$(MAKE) eco-abstract
 
 # The command runs one level at a time. Each level is run even when the other fails, so that one
 # pass shows every open item, and the target fails at the end.
 signoff-runs:
 	status=0; \
-	for level in alpm_partition alpm_top; do \
+	for level in alpm_partition alpm_top alpm_top_stats; do \
 		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
