@@ -16,10 +16,15 @@ CHECK_ENV = MEMORY_LEFS="$(call memory_view,$(SIGNOFF_MEMORY),2)" MEMORY_LIBS="$
 
 .PHONY: signoff-levels signoff-runs signoff-checks flat-timing clock-tree ir-share figures withdrawn-all notch
 
+# The runs and both tops' checks all go on when one of them fails, so that one pass shows every
+# open item, and the target fails at the end.
 signoff:
 	$(MAKE) signoff-levels
-	$(MAKE) signoff-runs signoff-checks
-	$(MAKE) eco-checks
+	status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
 
 # layouts to GDS, the partition and its abstracts first, then the top's, then the ECO on that top
 signoff-levels:

@@ -30,3 +30,22 @@ alpm_top,setup_slack_ns,0.11997
 alpm_top,synth_cells,17482
 alpm_top,timed_endpoints,25288
 alpm_top,wire_length_um,202815
+alpm_top-stats,bench_latency_cycles,9
+alpm_top-stats,bench_lookup_rate_permille,1000
+alpm_top-stats,bench_split_count,18
+alpm_top-stats,bench_update_rate_permille,940
+alpm_top-stats,bench_workload_updates_end_ns,11043
+alpm_top-stats,bench_workload_updates_start_ns,9139
+alpm_top-stats,cell_area_um2,4074.05
+alpm_top-stats,core_area_um2,63437.2
+alpm_top-stats,die_area_um2,63437.2
+alpm_top-stats,excepted_endpoints,660
+alpm_top-stats,exceptions,14
+alpm_top-stats,hold_slack_ns,0.005247
+alpm_top-stats,max_delays_ns,1
+alpm_top-stats,period_ns,1
+alpm_top-stats,power_mw,39.6528
+alpm_top-stats,setup_slack_ns,0.068493
+alpm_top-stats,synth_cells,18191
+alpm_top-stats,timed_endpoints,26112
+alpm_top-stats,wire_length_um,216556

@@ -267,7 +267,30 @@ foreach item $late_pins {
     lassign $item inst pin port
     switch -- "$pin $port" {
         "CLK core_clk" {
-            set peer [nearest $inst ICG* $core_only]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                set peer [nearest $inst ICG* $core_only]
+            } else {
+                # A new flip-flop clocked from the tree takes the leaf of the nearest core flip-flop
+                # that the tree clocks directly: on a gate's input net, which may run far, the
+                # first layout gave two of them 133 ps of clock slew at TT against 60.
+                set skip {}
+                while 1 {
+                    set peer [nearest $inst SDFH* $core_only $skip]
+                    if {$peer eq ""} {
+                        error "eco: no flip-flop of the tree near [$inst getName]"
+                    }
+                    set gated 0
+                    foreach iterm [[[$peer findITerm CLK] getNet] getITerms] {
+                        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                            set gated 1
+                        }
+                    }
+                    if {!$gated} {
+                        break
+                    }
+                    dict set skip [$peer getName] 1
+                }
+            }
         }
         "SE scan_en" {
             # a new gate's test enable comes from its unit's enable buffer, once the units are
