@@ -372,7 +372,8 @@ so. The commit is given where the run record names it.
      - ``top_views.rst``
    * - s-eco-1
      - alpm_top-stats
-     - ECO stage on t-release-1's layout, routed; frozen check only
+     - ECO stage on an older top that the working folder held, not
+       t-release-1's; routed; frozen check only
      - -3.46 (the stage's own timing, not sign-off)
      - not recorded
      - +7.01 (the stage's own timing)
@@ -381,3 +382,26 @@ so. The commit is given where the run record names it.
      - 813 cells added, 217 removed
      - 7c00f7a
      - ``stats_eco.rst``
+   * - s-eco-8
+     - alpm_top-stats
+     - ECO on t-release-1's layout, routed; sign-off
+     - +101.5 (sign-off)
+     - 0
+     - +7.0
+     - not recorded
+     - 0 (sign-off drc passed)
+     - 762 cells added, 215 removed (the stage's counts); equiv failed on
+       73 registers
+     - not committed (stage of 1dc3749 without its last fixes)
+     - ``stats_eco_closure.rst``
+   * - s-eco-16
+     - alpm_top-stats
+     - ECO on t-release-1's layout, routed; sign-off with ``--record``
+     - +68.5 (sign-off)
+     - 0
+     - +5.2
+     - not recorded
+     - 0 (sign-off drc passed)
+     - 958 cells added, 232 removed, 1,874 nets routed again (goal 1,600)
+     - 82c425b
+     - ``stats_eco_closure.rst``

@@ -1,10 +1,19 @@
 Release 1.1, first ECO attempts
 ===============================
 
-The STATS command was added to release 1.0's routed top by the ECO stage
+The STATS command was added to a routed top by the ECO stage
 (``make eco-layout``) at commits 3882987 to 7c00f7a. The last attempt
 (s-eco-1, commit 7c00f7a) wrote a routed layout that does not close, and only the
 ``frozen`` check of ``alpm_top-stats`` was run on it.
+
+Correction: these attempts did not start from release 1.0's routed top. The
+working folder's ``build/alpm_top`` and ``build/alpm_partition`` came from
+an older build, which make did not redo because their stamps matched. This
+was found when that top's abstract was compared with release 1.0's (136
+management pins stand elsewhere; ``scripts/check_lef_equal.py``). Their
+figures below are those of that older top, and the plan's reuse of 321 nets
+proved wrong at sign-off (Release 1.1, ECO closure). The attempts are kept
+for what they showed about the stage.
 
 Plan
 ----
