@@ -144,7 +144,7 @@ eco-flat-timing:
 	@mkdir -p $(ECO_CHECKS)
 	status=0; \
 	for mode in func shift; do \
-		for scope in top flat; do \
+		for scope in top partition flat; do \
 			SCOPE=$$scope MODE=$$mode TOP_RUN=$(ECO_RUN) PARTITION_RUN=$(BUILD)/signoff/alpm_partition \
 			PARTITION_VIEWS=$(BUILD)/alpm_partition REPORTS=$(ECO_CHECKS)/flat_timing $(ECO_CHECK_ENV) \
 			$(PNR_RUN) scripts/flat_timing.tcl > $(ECO_CHECKS)/flat_timing_$${scope}_$$mode.log 2>&1 || status=1; \
