@@ -238,6 +238,23 @@ bounding box. The supply pins that the LEF lists are only the ends of the
 grid's rails and M8 straps. The supply enters from above, through the
 micro-bumps below.
 
+The management pins stand as densely as the tracks allow. The 156 pins of
+``cfg_*``, ``rsp_*``, ``mgmt_clk``, ``mgmt_rst_n`` and ``scan_*`` lie on the
+west edge between y 233.39 and 241.36 um, near the north-west corner: 94 on M4
+and 62 on M6, most of them on neighbouring tracks (62 of the M4 steps are one
+0.048 um track, 41 of the M6 steps one 0.064 um track; LEF of t-release-1,
+which release 1.1 keeps). Each pin is 0.084 um deep on M4 and 0.069 um on
+M6. A neighbour's routing reaches them only on the same layer and track as
+each pin: it must arrive on M4 and M6 wires that run straight in, one a
+track in the pins' order, and keep every other wire off M4 and M6 over those
+8 um beside the edge. Any change of layer or track, to spread the bus to a
+pitch that the neighbour's own pins or its logic can take, must be made on
+the neighbour's side, a few micrometres from the edge, with the vias of a
+wire staggered against those of its neighbours. This is a known limit
+(Release notes): a chip that places a block against the west edge there must
+leave this fan-out room, or the slice's pins would have to be spread along
+the edge in a new release.
+
 Scan
 ----
 
@@ -260,6 +277,27 @@ inverted output, so a chain of odd length returns the pattern inverted.
    * - 8
      - the top's ``mgmt_clk`` flip-flops
      - 762
+
+Release 1.1 adds 194 scan flip-flops to the top's ``core_clk`` chains, 24 or
+25 to each of chains 0 to 7, and eight lockup latches, one where each chain
+enters a counter slice's gated flip-flops. The pins and the chains' order
+are those of release 1.0.
+
+.. list-table:: Scan chains of release 1.1 (scan shift check after s-eco-16)
+   :header-rows: 1
+
+   * - chain
+     - top's flip-flops (1.0)
+     - flip-flops in all (1.0)
+   * - 0, 2, 4, 6
+     - 664, 664, 665, 664 (640)
+     - 2,018, 2,018, 2,019, 2,018 (1,994)
+   * - 1, 3, 5, 7
+     - 663, 664, 663, 663 (639)
+     - 2,015, 2,016, 2,015, 2,015 (1,991)
+   * - 8
+     - 762 (762)
+     - 762 (762)
 
 The partition's four chains hold 677, 677, 677 and 675 flip-flops
 (p-release-1). The shift simulation passed 3,548 bits through every chain of
@@ -368,6 +406,18 @@ present hand-off, which ``make signoff SIGNOFF_FLAGS=--release`` and
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - ``make handoff``, ``flow/common/handoff_sdc.tcl``
      - handoff-2
+
+Release 1.1 changes the top alone; the partition's views are release 1.0's.
+``make handoff`` collects the top with the STATS ECO under
+``build/handoff/alpm_top_stats/``, with the same files and checks as the
+top's, and compares its LEF with release 1.0's (``scripts/check_lef_equal.py``:
+size, pins with every shape, obstructions). For the chip, nothing changes
+at the pins, the outline or the LEF; the scan chains are longer, as the
+table under Scan gives; the netlists, SPEF, GDS and Liberty views are new,
+and the Liberty arcs of the ports move by the new cells' load on the
+clock tree's leaves. The hand-off refuses a sign-off run that did not pass,
+so release 1.1's views are collected only once ``alpm_top-stats`` is signed
+off (Release notes, Release 1.1).
 
 Every view rests on the memories' typical-only timing view, which stands in
 at every corner with a 10% derate, and on the assumed 6 mW a macro, so

@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 1.1 (not signed off)
+----------------------------
+
+Release 1.1 adds the STATS management command (opcode 4, status 12): two
+48-bit counts of the core domain, keys accepted at the key port and results
+returned with a hit, sampled in one cycle and returned as two count beats
+(Interface, Statistics). It is made as a functional ECO on release 1.0's
+routed top (Specification, Functional ECO): the partition, its views, the
+top's pins, outline and every placed cell of release 1.0 are kept, and
+``rtl/`` still holds release 1.0's RTL. The changes are patches in ``eco/``
+to a copy of the RTL, model, cases and testbench, and the ECO stage
+(``make eco-layout``) brings the new logic into the routed top.
+
+Release 1.1 is not signed off. Its sign-off configuration
+(``alpm_top-stats``) fails one goal of its own: the ECO routes 1,874 nets
+again against the goal of 1,600 (s-eco-16, Release 1.1, ECO closure). The
+goal was set from a plan that took 321 nets of the routed top by random
+patterns; sign-off showed that reuse wrong, and the proved plan copies more
+logic. Every other check of the configuration passed on s-eco-16. One
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 82c425b
+signed off ``alpm_partition`` and ``alpm_top`` again (p-release-2,
+t-release-2, byte for byte release 1.0's layouts), failed ``alpm_top-stats``
+on the goal and on a stale record of its power (s-release-1), and passed
+every project check on both tops (Release 1.1, clean run of make signoff).
+``make handoff`` does not collect release 1.1's views while the
+configuration does not pass.
+
+What changed since 1.0:
+
+- the top's netlist: 958 cells added (194 scan flip-flops, 16 clock gates,
+  8 lockup latches, 8 scan-enable buffers, the counters, the response and
+  status logic, repair and hold buffers) and 232 removed (the old cones of
+  the 64 response bits, a status bit and a record-count bit), none moved or
+  resized;
+- the scan chains: chains 0 to 7 hold 2,015 to 2,019 flip-flops, 24 or 25
+  more than in 1.0 (Integration, Scan);
+- timing at sign-off: setup +68.5 ps at SS (+120.0 in 1.0), on the lookup
+  count's carry; hold +5.2 ps at FF (+9.4 in 1.0), on a path of release 1.0
+  whose clock leaf the new cells load;
+- nothing at the pins: the ECO'd top's LEF equals release 1.0's in size,
+  pins and obstructions (``scripts/check_lef_equal.py``).
+
+Known limits of release 1.1, beyond those of 1.0:
+
+- The nets routed again exceed the ECO's goal (1,874 against 1,600), so the
+  configuration is not signed off and the hand-off is not collected.
+- The management pins stand on every M4 and M6 track over 8 um at the
+  north-west corner (156 pins); a neighbour must bring each wire in on the
+  pin's own layer and track and fan out on its own side (Integration, Pins).
+- Six mutants of release 1.0's logic that survive the patched bench's
+  second draw (seed 2) are not analysed.
+
 Release 1.0
 -----------
 

@@ -992,12 +992,30 @@ pins they join and are legalized into free sites while every cell of release
      - about 1,000
      - at most 1,600
 
-The new flip-flops are scan flip-flops. Each group of them (the lookup count,
-the hit count, and the single registers ``hit_event`` and ``stats_sample``)
-is stitched into the chain of the top's ``core_clk`` flip-flop that lies
-nearest to the group, between that flip-flop and its successor, never into
-chain 8 (``mgmt_clk``), a partition or a synchronizer. The chain lengths that
-result are printed by the ECO stage and given in the integration notes. Each
-new clock gate takes its clock from the net that clocks the nearest clock
-gate of the core's logic, which the tree has balanced with a gate's delay
-included, and its test enable from the same gate's.
+A gate input of the new logic may take an existing net of the routed top in
+place of a copy of its cone only where the two are proved equal on the logic
+between registers. Random patterns propose such pairs and never decide them,
+and a net that depends on a new register is always copied.
+
+The estimates and goals above were set from the first plan, before the first
+ECO run, and are kept. That plan took 321 gate inputs from the routed top's
+nets by random patterns; the proved plan adds 833 cells, and the ECO'd top
+of s-eco-16 has 958 cells added, 232 removed and 1,874 nets routed again,
+over the goal (Release notes, Release 1.1).
+
+The new flip-flops are scan flip-flops. Each counter slice's twelve count and
+twelve snapshot flip-flops form one unit, and ``hit_event`` and
+``stats_sample`` one unit each. Each unit is stitched into one of the top's
+``core_clk`` chains (0 to 7), never into chain 8 (``mgmt_clk``), a partition
+or a synchronizer: after the nearest flip-flop that the tree clocks directly
+and whose successor the tree also clocks directly, on a chain that has not
+yet taken its share of the new flip-flops (a share of 25). A gated unit
+follows its anchor through a lockup latch on the anchor's clock, open while
+that clock is low, as where the chains leave the partitions, and its
+flip-flops and clock gates take the scan enable through a buffer of their
+own. The chain lengths that result are printed by the ECO stage and given in
+the integration notes. Each new clock gate (ICGx4, since it drives twelve
+flip-flops with no tree behind it) takes its clock from the net that clocks
+the nearest clock gate of the core's logic, which the tree has balanced with
+a gate's delay included. A new flip-flop clocked from the tree takes the
+leaf of the nearest core flip-flop that the tree clocks directly.
