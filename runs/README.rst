@@ -405,3 +405,14 @@ so. The commit is given where the run record names it.
      - 958 cells added, 232 removed, 1,874 nets routed again (goal 1,600)
      - 82c425b
      - ``stats_eco_closure.rst``
+   * - p-release-2, t-release-2, s-release-1
+     - all three
+     - clean ``make signoff SIGNOFF_FLAGS=--release`` of 82c425b
+     - +55.4, +120.0, +68.5 (sign-off)
+     - 0
+     - +11.7, +9.4, +5.2
+     - as p-release-1, t-release-1 and s-eco-16
+     - 0 (sign-off drc passed)
+     - PASS, PASS, FAIL (goal nets_rerouted 1,874; record)
+     - 82c425b
+     - ``release_1_1.rst``

@@ -44,7 +44,7 @@ alpm_top-stats,exceptions,14
 alpm_top-stats,hold_slack_ns,0.005247
 alpm_top-stats,max_delays_ns,1
 alpm_top-stats,period_ns,1
-alpm_top-stats,power_mw,39.6528
+alpm_top-stats,power_mw,190.114
 alpm_top-stats,setup_slack_ns,0.068493
 alpm_top-stats,synth_cells,18191
 alpm_top-stats,timed_endpoints,26112
