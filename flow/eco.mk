@@ -54,7 +54,7 @@ $(ECO_PLAN): $(ECO_BUILD)/plan.stamp
 # (stats.odb). Its databases are named apart from the level's own ECO stage, and the top's final
 # stage copies stats.odb as final.odb. Each stage is redone when its inputs' content changes.
 ECO_STAGE_ENV = ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START).odb ECO_PLAN=$(ECO_PLAN) PNR_DONT_USE="$(PNR_DONT_USE)"
-ECO_SETTINGS := flow/common/corners.tcl flow/top/route_settings.tcl $(SDC_FUNC)
+ECO_SETTINGS := flow/eco/session.tcl flow/common/corners.tcl flow/top/route_settings.tcl $(SDC_FUNC)
 
 eco-layout: eco-plan
 	$(ECO_MAKE) FINAL_FROM=stats $(ECO_BUILD)/final.gds
@@ -141,17 +141,7 @@ eco-slvt:
 	tclsh scripts/check_slvt.tcl alpm_top $(ECO_BUILD)/final.def
 
 eco-flat-timing:
-	@mkdir -p $(ECO_CHECKS)
-	status=0; \
-	for mode in func shift; do \
-		for scope in top partition flat; do \
-			SCOPE=$$scope MODE=$$mode TOP_RUN=$(ECO_RUN) PARTITION_RUN=$(BUILD)/signoff/alpm_partition \
-			PARTITION_VIEWS=$(BUILD)/alpm_partition REPORTS=$(ECO_CHECKS)/flat_timing $(ECO_CHECK_ENV) \
-			$(PNR_RUN) scripts/flat_timing.tcl > $(ECO_CHECKS)/flat_timing_$${scope}_$$mode.log 2>&1 || status=1; \
-		done; \
-		grep -h '^flat_timing:' $(ECO_CHECKS)/flat_timing_*_$$mode.log || { tail -n 20 $(ECO_CHECKS)/flat_timing_flat_$$mode.log; status=1; }; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory LEVEL=alpm_top flat-timing FLAT_TOP_RUN=$(ECO_RUN) FLAT_OUT=$(ECO_CHECKS)
 
 eco-clock-tree:
 	@mkdir -p $(ECO_CHECKS)

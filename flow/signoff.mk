@@ -54,17 +54,21 @@ signoff-checks:
 	exit $$status
 
 # flat timing of the top with its four partitions, on the command's netlists and parasitics, set
-# against each level timed alone, the top through the partition's views
+# against each level timed alone, the top through the partition's views; FLAT_TOP_RUN and
+# FLAT_OUT name another top's run and folder (the ECO'd top's, in eco-flat-timing)
+FLAT_TOP_RUN ?= $(SIGNOFF_OUT)/alpm_top
+FLAT_OUT ?= $(CHECKS_OUT)
+
 flat-timing:
-	@mkdir -p $(CHECKS_OUT)
+	@mkdir -p $(FLAT_OUT)
 	status=0; \
 	for mode in func shift; do \
 		for scope in top partition flat; do \
-			SCOPE=$$scope MODE=$$mode TOP_RUN=$(SIGNOFF_OUT)/alpm_top PARTITION_RUN=$(SIGNOFF_OUT)/alpm_partition \
-			PARTITION_VIEWS=$(BUILD)/alpm_partition REPORTS=$(CHECKS_OUT)/flat_timing $(CHECK_ENV) \
-			$(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_OUT)/flat_timing_$${scope}_$$mode.log 2>&1 || status=1; \
+			SCOPE=$$scope MODE=$$mode TOP_RUN=$(FLAT_TOP_RUN) PARTITION_RUN=$(SIGNOFF_OUT)/alpm_partition \
+			PARTITION_VIEWS=$(BUILD)/alpm_partition REPORTS=$(FLAT_OUT)/flat_timing $(CHECK_ENV) \
+			$(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_OUT)/flat_timing_$${scope}_$$mode.log 2>&1 || status=1; \
 		done; \
-		grep -h '^flat_timing:' $(CHECKS_OUT)/flat_timing_*_$$mode.log || { tail -n 20 $(CHECKS_OUT)/flat_timing_flat_$$mode.log; status=1; }; \
+		grep -h '^flat_timing:' $(FLAT_OUT)/flat_timing_*_$$mode.log || { tail -n 20 $(FLAT_OUT)/flat_timing_flat_$$mode.log; status=1; }; \
 	done; \
 	exit $$status
 

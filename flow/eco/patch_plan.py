@@ -233,28 +233,48 @@ NAMES = {}
 DIRECTIONS = {}
 
 
+def write_pair(frozen, patched, work, name, gold_probes=None, gate_probes=None):
+    """Writes the logic between registers of both netlists as {name}_gold.v and {name}_gate.v, with
+    the same ports: those of new or dropped registers join the other side, unread or tied low."""
+    gold_path, gate_path = f"{work}/{name}_gold.v", f"{work}/{name}_gate.v"
+    gold_ports, gold_inputs = write_cones(frozen, gold_path, "gold", probes=gold_probes)
+    gate_ports, gate_inputs = write_cones(patched, gate_path, "gate", probes=gate_probes)
+    write_cones(frozen, gold_path, "gold", gate_inputs - gold_inputs, gate_ports - gold_ports, probes=gold_probes)
+    write_cones(patched, gate_path, "gate", gold_inputs - gate_inputs, gold_ports - gate_ports, probes=gate_probes)
+    return gold_ports, gate_ports
+
+
+def prove(work, name, libs, what):
+    """Proves {name}_gold.v against {name}_gate.v output by output and returns the proof's log from
+    its final status on; a run that fails or gives no status stops the plan."""
+    script = [f"read_liberty -ignore_miss_func {lib}" for lib in libs]
+    script += [f"read_verilog {work}/{name}_gold.v", f"read_verilog {work}/{name}_gate.v",
+               "proc", "flatten", "equiv_make gold gate miter", "hierarchy -top miter", "flatten",
+               "equiv_simple", "equiv_status"]
+    with open(f"{work}/{name}.ys", "w") as out:
+        out.write("\n".join(script) + "\n")
+    run = subprocess.run(["yosys", "-q", "-l", f"{work}/{name}.log", "-s", f"{work}/{name}.ys"],
+                         capture_output=True, text=True)
+    if run.returncode != 0:
+        sys.exit(f"patch_plan: {what} failed, see {work}/{name}.log")
+    report = open(f"{work}/{name}.log").read()
+    if "$equiv cells in miter:" not in report:
+        sys.exit(f"patch_plan: {work}/{name}.log has no equivalence status")
+    return report
+
+
+def unproven_ports(report):
+    status = report[report.rindex("$equiv cells in miter:"):]
+    return set(re.findall(r"Unproven \$equiv \S+ \\(\S+)_gold ", status))
+
+
 def differing_pins(frozen, patched, libs, work):
     # register and gate inputs whose logic differs, by proof on the logic between registers
     os.makedirs(work, exist_ok=True)
-    frozen_ports, frozen_inputs = write_cones(frozen, f"{work}/gold.v", "gold")
-    patched_ports, patched_inputs = write_cones(patched, f"{work}/gate.v", "gate")
-    # ports of new or dropped registers join both sides, unread or tied low
-    write_cones(frozen, f"{work}/gold.v", "gold", patched_inputs - frozen_inputs, patched_ports - frozen_ports)
-    write_cones(patched, f"{work}/gate.v", "gate", frozen_inputs - patched_inputs, frozen_ports - patched_ports)
-    script = [f"read_liberty -ignore_miss_func {lib}" for lib in libs]
-    script += [f"read_verilog {work}/gold.v", f"read_verilog {work}/gate.v",
-               "proc", "flatten", "equiv_make gold gate miter", "hierarchy -top miter", "flatten",
-               "equiv_simple", "equiv_status"]
-    with open(f"{work}/compare.ys", "w") as out:
-        out.write("\n".join(script) + "\n")
-    run = subprocess.run(["yosys", "-q", "-l", f"{work}/compare.log", "-s", f"{work}/compare.ys"],
-                         capture_output=True, text=True)
-    if run.returncode != 0:
-        sys.exit(f"patch_plan: the logic comparison failed, see {work}/compare.log")
-    report = open(f"{work}/compare.log").read()
-    report = report[report.rindex("$equiv cells in miter:"):]
-    unproven = set(re.findall(r"Unproven \$equiv \S+ \\(\S+)_gold ", report))
-    proven = int(re.search(r"Of those cells (\d+) are proven", open(f"{work}/compare.log").read()).group(1))
+    frozen_ports, patched_ports = write_pair(frozen, patched, work, "compare")
+    report = prove(work, "compare", libs, "the logic comparison")
+    unproven = unproven_ports(report)
+    proven = int(re.search(r"Of those cells (\d+) are proven", report).group(1))
     common = frozen_ports & patched_ports
     differing = {NAMES[port] for port in common if port in unproven}
     print(f"patch_plan: {len(common)} register and gate inputs compared, {proven} equivalences proven, "
@@ -268,29 +288,12 @@ def prove_reuse(frozen, patched, pairs, libs, work):
     as a wide AND, agrees with another on every pattern and must not be taken for it."""
     gold_probes = {f"r_{index}": frozen_net for index, (_, frozen_net) in enumerate(pairs)}
     gate_probes = {f"r_{index}": patched_net for index, (patched_net, _) in enumerate(pairs)}
-    _, gold_inputs = write_cones(frozen, f"{work}/reuse_gold.v", "gold", probes=gold_probes)
-    _, gate_inputs = write_cones(patched, f"{work}/reuse_gate.v", "gate", probes=gate_probes)
-    write_cones(frozen, f"{work}/reuse_gold.v", "gold", gate_inputs - gold_inputs, probes=gold_probes)
-    write_cones(patched, f"{work}/reuse_gate.v", "gate", gold_inputs - gate_inputs, probes=gate_probes)
-    script = [f"read_liberty -ignore_miss_func {lib}" for lib in libs]
-    script += [f"read_verilog {work}/reuse_gold.v", f"read_verilog {work}/reuse_gate.v",
-               "proc", "flatten", "equiv_make gold gate miter", "hierarchy -top miter", "flatten",
-               "equiv_simple", "equiv_status"]
-    with open(f"{work}/reuse.ys", "w") as out:
-        out.write("\n".join(script) + "\n")
-    run = subprocess.run(["yosys", "-q", "-l", f"{work}/reuse.log", "-s", f"{work}/reuse.ys"],
-                         capture_output=True, text=True)
-    if run.returncode != 0:
-        sys.exit(f"patch_plan: the proof of reused nets failed, see {work}/reuse.log")
-    report = open(f"{work}/reuse.log").read()
-    if "$equiv cells in miter:" not in report:
-        sys.exit(f"patch_plan: {work}/reuse.log has no equivalence status")
-    status = report[report.rindex("$equiv cells in miter:"):]
+    write_pair(frozen, patched, work, "reuse", gold_probes, gate_probes)
+    report = prove(work, "reuse", libs, "the proof of reused nets")
     found = re.search(r"Found (\d+) \$equiv cells", report)
     if found is None or int(found.group(1)) != len(pairs):
         sys.exit(f"patch_plan: {work}/reuse.log compares {found.group(1) if found else 'no'} nets, not {len(pairs)}")
-    unproven = set(re.findall(r"Unproven \$equiv \S+ \\(r_\d+)_gold ", status))
-    return {pairs[int(port[2:])] for port in unproven}
+    return {pairs[int(port[2:])] for port in unproven_ports(report)}
 
 
 def tcl(value):

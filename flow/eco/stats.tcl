@@ -1,20 +1,5 @@
-source flow/common/corners.tcl
-source flow/top/route_settings.tcl
-
-set eco $env(ECO_BUILD)
-set reports $eco/reports
-file mkdir $reports
-
-read_db $env(ECO_START)
-set ::clock_tree_built 1
-read_sdc $env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-source $env(SETRC)
-set_wire_rc -clock -layer M5
-set_dont_use [concat $env(PNR_DONT_USE) $repair_dont_use]
-set_routing_layers -signal M2-$top_layer -clock $clock_layers
-
-set block [ord::get_db_block]
+set eco_database $env(ECO_START)
+source flow/eco/session.tcl
 set db [ord::get_db]
 source [file rootname $env(ECO_PLAN)].tcl
 set prefix [dict get $plan prefix]
@@ -237,9 +222,7 @@ dict for {name inst} $created {
 # the nearest existing cell of a kind
 proc nearest {inst pattern exclude {skip {}}} {
     global block created
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 1e18
+    set candidates {}
     foreach other [$block getInsts] {
         if {![string match $pattern [[$other getMaster] getName]] || [regexp $exclude [$other getName]]
             || [dict exists $skip [$other getName]] || [dict exists $created [$other getName]]} {
@@ -248,6 +231,16 @@ proc nearest {inst pattern exclude {skip {}}} {
         if {[$other getPlacementStatus] eq "NONE"} {
             continue
         }
+        lappend candidates $other
+    }
+    lindex [closest {*}[$inst getLocation] $candidates] 0
+}
+
+# the candidate nearest to a point, by Manhattan distance, and its distance; the first of equals
+proc closest {x y candidates} {
+    set best ""
+    set best_distance 1e18
+    foreach other $candidates {
         lassign [$other getLocation] ox oy
         set distance [expr {abs($ox - $x) + abs($oy - $y)}]
         if {$distance < $best_distance} {
@@ -255,7 +248,7 @@ proc nearest {inst pattern exclude {skip {}}} {
             set best_distance $distance
         }
     }
-    return $best
+    list $best $best_distance
 }
 
 # A new gate takes its clock from the net that clocks the nearest gate of the core's own logic,
@@ -503,20 +496,12 @@ foreach group $order {
     set flops [dict get $groups $group]
     lassign [centre_of $flops] cx cy
     set kind [clock_kind [lindex $flops 0]]
-    set anchor ""
-    set best 1e18
-    foreach candidate $anchors {
+    set free [lmap candidate $anchors {
         set chain [dict get $chain_of [$candidate getName]]
-        if {[dict exists $used [$candidate getName]] || [dict get $added $chain] + [llength $flops] > $room} {
-            continue
-        }
-        lassign [$candidate getLocation] ax ay
-        set distance [expr {abs($ax - $cx) + abs($ay - $cy)}]
-        if {$distance < $best} {
-            set anchor $candidate
-            set best $distance
-        }
-    }
+        expr {[dict exists $used [$candidate getName]] || [dict get $added $chain] + [llength $flops] > $room
+            ? [continue] : $candidate}
+    }]
+    lassign [closest $cx $cy $free] anchor best
     if {$anchor eq ""} {
         error "eco: no chain has room for $group"
     }

@@ -1,23 +1,8 @@
 # The ECO's routed stage: on the routed database of the ECO stage, with extracted wires, the new
 # cells are sized for setup and buffered for hold, their changed nets are routed again, and nets
 # that the router left in violation are routed once more. Start cells stay as they are.
-source flow/common/corners.tcl
-source flow/top/route_settings.tcl
-
-set eco $env(ECO_BUILD)
-set reports $eco/reports
-file mkdir $reports
-
-read_db $eco/stats_route.odb
-set ::clock_tree_built 1
-read_sdc $env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-source $env(SETRC)
-set_wire_rc -clock -layer M5
-set_dont_use [concat $env(PNR_DONT_USE) $repair_dont_use]
-set_routing_layers -signal M2-$top_layer -clock $clock_layers
-
-set block [ord::get_db_block]
+set eco_database $env(ECO_BUILD)/stats_route.odb
+source flow/eco/session.tcl
 
 # margins on the extracted wires: sign-off's timer read the start top within a few picoseconds of
 # the router's
