@@ -1,6 +1,6 @@
 diff -ruN a/rtl/alpm_command_decode.sv b/rtl/alpm_command_decode.sv
---- a/rtl/alpm_command_decode.sv	2026-12-24 14:20:08.824710097 +0000
-+++ b/rtl/alpm_command_decode.sv	2026-12-24 14:23:23.002011632 +0000
+--- a/rtl/alpm_command_decode.sv	2026-12-24 22:08:10.548756791 +0000
++++ b/rtl/alpm_command_decode.sv	2026-12-24 22:08:10.556218546 +0000
 @@ -6,6 +6,7 @@
    output logic        malformed,
    output logic        insert,
@@ -39,8 +39,8 @@ diff -ruN a/rtl/alpm_command_decode.sv b/rtl/alpm_command_decode.sv
  
  endmodule
 diff -ruN a/rtl/alpm_pkg.sv b/rtl/alpm_pkg.sv
---- a/rtl/alpm_pkg.sv	2026-12-24 14:20:08.826108671 +0000
-+++ b/rtl/alpm_pkg.sv	2026-12-24 14:23:23.001002259 +0000
+--- a/rtl/alpm_pkg.sv	2026-12-24 22:08:10.549166399 +0000
++++ b/rtl/alpm_pkg.sv	2026-12-24 22:08:10.556447736 +0000
 @@ -26,6 +26,7 @@
    localparam logic [3:0] CMD_INSERT = 4'd1;
    localparam logic [3:0] CMD_DELETE = 4'd2;
@@ -61,8 +61,8 @@ diff -ruN a/rtl/alpm_pkg.sv b/rtl/alpm_pkg.sv
    // response record kinds
    localparam logic [1:0] RECORD_ROUTE = 2'd1;
 diff -ruN a/rtl/alpm_result_select.sv b/rtl/alpm_result_select.sv
---- a/rtl/alpm_result_select.sv	2026-12-24 14:20:08.826381543 +0000
-+++ b/rtl/alpm_result_select.sv	2026-12-24 14:23:23.002388459 +0000
+--- a/rtl/alpm_result_select.sv	2026-12-24 22:08:10.549274231 +0000
++++ b/rtl/alpm_result_select.sv	2026-12-24 22:08:10.556569945 +0000
 @@ -18,7 +18,9 @@
    output logic                        res_valid,
    output logic                        res_hit,
@@ -87,8 +87,8 @@ diff -ruN a/rtl/alpm_result_select.sv b/rtl/alpm_result_select.sv
    end
  
 diff -ruN a/rtl/alpm_sequencer.sv b/rtl/alpm_sequencer.sv
---- a/rtl/alpm_sequencer.sv	2026-12-24 14:20:08.826620050 +0000
-+++ b/rtl/alpm_sequencer.sv	2026-12-24 14:23:23.004935998 +0000
+--- a/rtl/alpm_sequencer.sv	2026-12-24 22:08:10.549333543 +0000
++++ b/rtl/alpm_sequencer.sv	2026-12-24 22:08:17.809191627 +0000
 @@ -12,6 +12,9 @@
    input  logic        rsp_ready,
    output logic [63:0] rsp_data,
@@ -115,32 +115,51 @@ diff -ruN a/rtl/alpm_sequencer.sv b/rtl/alpm_sequencer.sv
      .tag(command_tag),
      .length(route_length),
      .vrf(route_vrf),
-@@ -671,11 +676,23 @@
+@@ -671,25 +676,39 @@
      end
    end
  
-+  // a stats reply sends the two snapshots as its count beats
-+  logic stats_reply;
++  // A stats reply sends the two snapshots as its count beats. The beat of every other reply is
++  // kept as a net of its own (keep), so that the functional ECO on the routed top leaves the logic
++  // that forms it as it is and adds only the select after it.
++  logic                  stats_reply;
++  logic                  stats_send;
++  logic [COUNT_BITS-1:0] stats_count;
++  (* keep *) logic [63:0] reply_next;
 +
 +  assign stats_reply = status == STATUS_STATS;
++  assign stats_send = state == SEND && stats_reply;
++  assign stats_count = response_beat == 3'd1 ? lookup_count : hit_count;
 +
    always_comb begin
      logic [7:0] reply_tag;
      reply_tag = status == STATUS_CORE_RESET ? 8'd0 : command_tag;
-     response_next = {status, reply_tag, 1'b0, response_beats, new_flag, new_flag ? new_bucket : 10'd0, 21'd0, epoch_reply ? epoch_value : 16'd0};
--    if (state == SEND) begin
-+    if (state == SEND && stats_reply) begin
-+      response_next = '0;
-+      if (response_beat == 3'd1) begin
-+        response_next[COUNT_BITS-1:0] = lookup_count;
-+      end else begin
-+        response_next[COUNT_BITS-1:0] = hit_count;
-+      end
-+    end else if (state == SEND) begin
-       response_next = '0;
+-    response_next = {status, reply_tag, 1'b0, response_beats, new_flag, new_flag ? new_bucket : 10'd0, 21'd0, epoch_reply ? epoch_value : 16'd0};
++    reply_next = {status, reply_tag, 1'b0, response_beats, new_flag, new_flag ? new_bucket : 10'd0, 21'd0, epoch_reply ? epoch_value : 16'd0};
+     if (state == SEND) begin
+-      response_next = '0;
++      reply_next = '0;
        for (int b = 0; b < (ENTRIES + 1) / 2; b++) begin
          if (response_beat == 3'(b + 1)) begin
-@@ -727,6 +744,7 @@
+           if (4'(2 * b) < record_count) begin
+-            response_next[31:0] = records[2 * b];
++            reply_next[31:0] = records[2 * b];
+           end
+           if (2 * b + 1 < ENTRIES && 4'(2 * b + 1) < record_count) begin
+-            response_next[63:32] = records[2 * b + 1];
++            reply_next[63:32] = records[2 * b + 1];
+           end
+         end
+       end
+     end
+   end
+ 
++  assign response_next = stats_send ? {(64 - COUNT_BITS)'(0), stats_count} : reply_next;
++
+   assign response_load = state == RESET_REPLY || state == REPLY || (state == SEND && rsp_ready && !rsp_last);
+ 
+   clock_gate u_response_gate (
+@@ -727,6 +746,7 @@
    always_ff @(posedge core_clk) begin
      slot_valid <= 1'b0;
      update_valid <= 4'd0;
@@ -148,7 +167,7 @@ diff -ruN a/rtl/alpm_sequencer.sv b/rtl/alpm_sequencer.sv
  
      if (readback_valid) begin
        readback_rank_q <= readback_beat;
-@@ -798,6 +816,11 @@
+@@ -798,6 +818,11 @@
          end else if (command_epoch) begin
            status <= STATUS_EPOCH;
            state <= REPLY;
@@ -160,7 +179,7 @@ diff -ruN a/rtl/alpm_sequencer.sv b/rtl/alpm_sequencer.sv
          end else begin
            state <= READ_KEY;
          end
-@@ -1122,6 +1145,7 @@
+@@ -1122,6 +1147,7 @@
        update_valid <= 4'd0;
        rsp_valid <= 1'b0;
        rsp_last <= 1'b0;
@@ -170,7 +189,7 @@ diff -ruN a/rtl/alpm_sequencer.sv b/rtl/alpm_sequencer.sv
        capture_other <= 1'b0;
 diff -ruN a/rtl/alpm_stats_counter.sv b/rtl/alpm_stats_counter.sv
 --- a/rtl/alpm_stats_counter.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/alpm_stats_counter.sv	2026-12-24 14:45:24.280681094 +0000
++++ b/rtl/alpm_stats_counter.sv	2026-12-24 22:08:10.556993980 +0000
 @@ -0,0 +1,52 @@
 +module alpm_stats_counter
 +  import alpm_pkg::*;
@@ -225,8 +244,8 @@ diff -ruN a/rtl/alpm_stats_counter.sv b/rtl/alpm_stats_counter.sv
 +
 +endmodule
 diff -ruN a/rtl/alpm_top.sv b/rtl/alpm_top.sv
---- a/rtl/alpm_top.sv	2026-12-24 14:20:08.827391818 +0000
-+++ b/rtl/alpm_top.sv	2026-12-24 14:32:09.451364722 +0000
+--- a/rtl/alpm_top.sv	2026-12-24 22:08:10.549689620 +0000
++++ b/rtl/alpm_top.sv	2026-12-24 22:08:10.557110609 +0000
 @@ -138,6 +138,12 @@
    logic [9:0]                side_bucket;
    logic [11:0]               side_vrf;

@@ -11,38 +11,14 @@ gds = "build/alpm_top_stats/final.gds"
 [frozen]
 start = "build/alpm_top/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the STATS command is added on release 1.0's routed top with every start cell held in place; the cells under except are the gates of the old cones of the 66 changed register inputs (the response word, a status bit and a record-count bit), which the ECO removes once nothing reads them"
+reason = "the STATS command is added on release 1.0's routed top with every start cell held in place; the cells under except are the last gates of the old logic of the 66 changed register inputs (inverters before the response word, whose new select reads their inputs, and the last gates of a status bit and a record-count bit), which the ECO removes once nothing reads them"
 # begin except: written by flow/eco/frozen_except.py from the ECO stage's removed cells
 except = [
-    "_27234_", "_27236_", "_27237_", "_27238_", "_27243_", "_27244_", "_27247_", "_27249_",
-    "_27250_", "_27252_", "_27253_", "_27254_", "_27255_", "_27256_", "_27257_", "_27258_",
-    "_27259_", "_27260_", "_27261_", "_27262_", "_27263_", "_27264_", "_27265_", "_27266_",
-    "_27267_", "_27268_", "_27269_", "_27270_", "_27271_", "_27272_", "_27273_", "_27274_",
-    "_27275_", "_27276_", "_27277_", "_27278_", "_27279_", "_27280_", "_27281_", "_27282_",
-    "_27283_", "_27284_", "_27285_", "_27286_", "_27287_", "_27288_", "_27289_", "_27290_",
-    "_27291_", "_27292_", "_27293_", "_27294_", "_27295_", "_27296_", "_27297_", "_27298_",
-    "_27299_", "_27300_", "_27301_", "_27302_", "_27303_", "_27304_", "_27305_", "_27306_",
-    "_27307_", "_27308_", "_27309_", "_27310_", "_27311_", "_27312_", "_27313_", "_27314_",
-    "_27315_", "_27316_", "_27317_", "_27318_", "_27319_", "_27320_", "_27321_", "_27322_",
-    "_27323_", "_27324_", "_27325_", "_27326_", "_27327_", "_27328_", "_27329_", "_27330_",
-    "_27331_", "_27332_", "_27333_", "_27334_", "_27335_", "_27336_", "_27337_", "_27338_",
-    "_27339_", "_27340_", "_27341_", "_27342_", "_27343_", "_27344_", "_27345_", "_27346_",
-    "_27347_", "_27348_", "_27349_", "_27350_", "_27351_", "_27352_", "_27353_", "_27354_",
-    "_27355_", "_27356_", "_27357_", "_27358_", "_27359_", "_27360_", "_27361_", "_27362_",
-    "_27363_", "_27364_", "_27365_", "_27367_", "_27368_", "_27369_", "_27370_", "_27371_",
-    "_27372_", "_27373_", "_27374_", "_27375_", "_27376_", "_27377_", "_27378_", "_27379_",
-    "_27380_", "_27381_", "_27382_", "_27383_", "_27384_", "_27385_", "_27386_", "_27387_",
-    "_27388_", "_27389_", "_27390_", "_27391_", "_27392_", "_27393_", "_27394_", "_27395_",
-    "_27396_", "_27397_", "_27398_", "_27399_", "_27402_", "_27403_", "_27404_", "_27408_",
-    "_27409_", "_27410_", "_27413_", "_27414_", "_27415_", "_27416_", "_27417_", "_27418_",
-    "_27421_", "_27422_", "_27423_", "_27424_", "_27425_", "_27426_", "_27427_", "_27428_",
-    "_27429_", "_27430_", "_27431_", "_27432_", "_27433_", "_27434_", "_27435_", "_27436_",
-    "_27437_", "_27438_", "_27439_", "_27440_", "_27441_", "_27442_", "_27443_", "_27444_",
-    "_27445_", "_27446_", "_27447_", "_27448_", "_27449_", "_27450_", "_27451_", "_27452_",
-    "_27453_", "_27454_", "_27455_", "_27456_", "_27776_", "_27777_", "_27778_", "_27779_",
-    "_27902_", "_27903_", "_27904_", "_27905_", "_27906_", "fanout1311", "load_slew1239", "load_slew1240",
-    "load_slew1308", "load_slew1309", "load_slew1310", "load_slew1312", "load_slew1344", "rebuffer3423", "rebuffer3489", "rebuffer3490",
-    "rebuffer3491", "rebuffer3542", "rebuffer3543", "rebuffer3544", "rebuffer3545", "rebuffer3546", "rebuffer3547", "rebuffer3581",
+    "_27302_", "_27305_", "_27308_", "_27311_", "_27314_", "_27317_", "_27320_", "_27323_",
+    "_27326_", "_27329_", "_27335_", "_27338_", "_27344_", "_27347_", "_27353_", "_27356_",
+    "_27359_", "_27362_", "_27369_", "_27372_", "_27381_", "_27387_", "_27390_", "_27393_",
+    "_27396_", "_27776_", "_27777_", "_27778_", "_27779_", "_27903_", "_27904_", "_27905_",
+    "_27906_",
 ]
 # end except
 

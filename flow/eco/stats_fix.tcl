@@ -95,6 +95,13 @@ foreach net $kept_nets {
 puts "eco: [llength $kept_nets] nets of the start kept from repairs, [dict size $released] nets into endpoints under the hold margin open to them"
 set before [net_pins $block]
 
+# Start cells are locked through the repairs too, not only through legalization: a hold buffer's
+# own placement moved a start tie cell by three sites in one layout.
+foreach inst $start_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $fix_setup_margin -skip_buffering
 repair_timing -hold -hold_margin $fix_hold_margin
@@ -102,11 +109,6 @@ foreach net $kept_nets {
     $net setDoNotTouch 0
 }
 
-foreach inst $start_insts {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
 detailed_placement
 foreach inst $start_insts {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
