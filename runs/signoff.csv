@@ -36,16 +36,16 @@ alpm_top-stats,bench_split_count,18
 alpm_top-stats,bench_update_rate_permille,940
 alpm_top-stats,bench_workload_updates_end_ns,11043
 alpm_top-stats,bench_workload_updates_start_ns,9139
-alpm_top-stats,cell_area_um2,4074.05
+alpm_top-stats,cell_area_um2,4076.31
 alpm_top-stats,core_area_um2,63437.2
 alpm_top-stats,die_area_um2,63437.2
 alpm_top-stats,excepted_endpoints,660
 alpm_top-stats,exceptions,14
-alpm_top-stats,hold_slack_ns,0.005247
+alpm_top-stats,hold_slack_ns,0.006503
 alpm_top-stats,max_delays_ns,1
 alpm_top-stats,period_ns,1
-alpm_top-stats,power_mw,190.114
-alpm_top-stats,setup_slack_ns,0.068493
-alpm_top-stats,synth_cells,18191
+alpm_top-stats,power_mw,190.108
+alpm_top-stats,setup_slack_ns,0.082884
+alpm_top-stats,synth_cells,18432
 alpm_top-stats,timed_endpoints,26112
-alpm_top-stats,wire_length_um,216556
+alpm_top-stats,wire_length_um,214733
