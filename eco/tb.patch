@@ -1,6 +1,6 @@
 diff -ruN a/tb/alpm_stats_wrap_tb.sv b/tb/alpm_stats_wrap_tb.sv
 --- a/tb/alpm_stats_wrap_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/alpm_stats_wrap_tb.sv	2026-12-24 15:09:27.780277886 +0000
++++ b/tb/alpm_stats_wrap_tb.sv	2026-12-24 22:45:23.092535664 +0000
 @@ -0,0 +1,209 @@
 +`timescale 1ns/1ps
 +
@@ -212,8 +212,8 @@ diff -ruN a/tb/alpm_stats_wrap_tb.sv b/tb/alpm_stats_wrap_tb.sv
 +
 +endmodule
 diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
---- a/tb/alpm_tb.sv	2026-12-24 14:42:27.843047108 +0000
-+++ b/tb/alpm_tb.sv	2026-12-24 15:33:51.464843404 +0000
+--- a/tb/alpm_tb.sv	2026-12-24 22:45:23.087660761 +0000
++++ b/tb/alpm_tb.sv	2026-12-24 23:01:22.359551566 +0000
 @@ -23,6 +23,7 @@
    localparam bit [3:0] ST_NO_SPLIT = 4'd9;
    localparam bit [3:0] ST_CUT = 4'd10;
@@ -573,7 +573,54 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
        end else begin
          route_t route = present_route();
          if (route != '0)
-@@ -1888,9 +2011,10 @@
+@@ -1804,6 +1927,46 @@
+       lookup_burst(key_pool, 32);
+     end
+ 
++    // /19 pivot in the lower slot, /18 route under the upper /10
++    // A split takes the lower slot only when it is free, so a route of another VRF holds that slot while the
++    // /10 is made, and is then deleted.
++    begin
++      bit [9:0] region = 10'(211);
++      bit [8:0] extension = 9'h0d4;
++      route_t neighbour = make_route(12'h4d7, 24, split_dst(region, extension, 1));
++      route_t outside[$];
++      route_t members[$];
++      route_t shorter = make_route(VRF, 18, {region, extension, 13'h0});
++      for (int i = 0; i < 2; i++)
++        outside.push_back(make_route(VRF, 24, split_dst(region, extension ^ 9'h100, i + 1)));
++      for (int i = 0; i < 7; i++)
++        members.push_back(make_route(VRF, 24, split_dst(region, extension, i + 1)));
++      check_slots(insert_command(neighbour), ST_INSERTED, 3, "insert with no home");
++      check_slots(insert_command(outside[0]), ST_INSERTED, 3, "second VRF in a word");
++      check_slots(delete_command(neighbour), ST_DELETED, 2, "delete that frees the lower slot");
++      check_slots(insert_command(outside[1]), ST_INSERTED, 2, "insert into a free lane");
++      for (int i = 0; i < 6; i++)
++        check_slots(insert_command(members[i]), ST_INSERTED, 2, "insert into a free lane");
++      check_slots(insert_command(members[6]), ST_INSERTED, 4, "split into the lower slot");
++      check_slots(insert_command(shorter), ST_INSERTED, 4, "insert shorter than the lower slot's pivot");
++      if (route_copy[shorter] == NO_INDEX || bucket_of(route_copy[shorter]) != bucket_of(route_own[members[0]]) ||
++          bucket_of(route_own[shorter]) != bucket_of(route_own[outside[0]]))
++        fail($sformatf("%s placed at 0x%0h with copy 0x%0h, expected under the /10 with its copy under the /19",
++                       route_name(shorter), route_own[shorter], route_copy[shorter]));
++      key_pool = members;
++      key_pool.push_back(outside[0]);
++      lookup_burst(key_pool, 16);
++      for (int i = 0; i < 8; i++) begin
++        key_queue.push_back(new_key(VRF, {region, extension, 13'(i * 1021)}));
++        key_queue.push_back(new_key(VRF, {region, extension ^ 9'h001, 13'(i * 1021)}));
++      end
++      wait_keys();
++      check_slots(delete_command(shorter), ST_DELETED, 4, "delete shorter than the lower slot's pivot");
++      for (int i = 0; i < 8; i++)
++        key_queue.push_back(new_key(VRF, {region, extension ^ 9'h001, 13'(i * 1021)}));
++      lookup_burst(key_pool, 16);
++    end
++
+     // one key a cycle to every partition in turn
+     burst.delete();
+     foreach (route_state[route])
+@@ -1888,9 +2051,10 @@
  
      // core reset alone in mid-traffic, with commands in flight, then both ports used at once
      for (int i = 0; i < 6; i++)
@@ -585,7 +632,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      send(epoch_command(16'h0101));
      wait_core_ready();
      wait_commands();
-@@ -1944,7 +2068,7 @@
+@@ -1944,7 +2108,7 @@
      // management reset alone in mid-command: lookups keep hitting, responses in flight are dropped
      rsp_ready_rate = 50;
      for (int i = 0; i < 6; i++)
@@ -594,7 +641,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      mgmt_cycles(10);
      accepted_before = measure_accepted;
      measuring = 1'b1;
-@@ -1954,6 +2078,7 @@
+@@ -1954,6 +2118,7 @@
        fail($sformatf("%0d keys accepted during a management reset", measure_accepted - accepted_before));
      rsp_ready_rate = 100;
      settle_unsettled();
@@ -602,7 +649,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      check_status(epoch_command(16'h0303), ST_EPOCH, "epoch after a management reset");
      if (last_status == ST_EPOCH && epoch_value != 16'h0303)
        fail("epoch register lost in a management reset");
-@@ -1975,6 +2100,7 @@
+@@ -1975,6 +2140,7 @@
        send(insert_command(next_fresh_route(12'h1e3)));
      mgmt_cycles(8);
      pulse_reset(1'b1, 1'b1);
@@ -610,7 +657,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      send(epoch_command(16'h0404));
      wait_core_ready();
      wait_commands();
-@@ -2025,6 +2151,7 @@
+@@ -2025,6 +2191,7 @@
          real offset = MGMT_PERIOD_NS * (real'(point) + real'((point * 3) % 10) / 10.0);
          key_pool.push_back(route);
          send(command);
@@ -618,7 +665,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
          wait_accepted(command, 1);
          #(offset);
          if (which == 0) begin
-@@ -2041,6 +2168,7 @@
+@@ -2041,6 +2208,7 @@
            check_status(insert_command(route), ST_DUPLICATE, "insert after a management reset");
          end
          lookup_burst(key_pool, 16);
@@ -626,7 +673,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
        end
      key_rate = 0;
      wait_keys();
-@@ -2060,7 +2188,10 @@
+@@ -2060,7 +2228,10 @@
        for (int i = 0; i < 24; i++) begin
          route_t route = next_fresh_route(12'h35c);
          routes.push_back(route);
@@ -638,7 +685,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
        end
        measure_cycles = 0;
        measure_accepted = 0;
-@@ -2208,6 +2339,7 @@
+@@ -2208,6 +2379,7 @@
          #(RESET_NS / 2.0);
          for (int i = 0; i < 8; i++)
            key_queue.push_back(new_key(VRF, route_prefix(long_routes[0][i])));
@@ -646,7 +693,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
          foreach (long_routes[0][i])
            send(insert_command(long_routes[0][i]));
        end
-@@ -2215,6 +2347,209 @@
+@@ -2215,6 +2387,209 @@
      wait_core_ready();
      wait_commands();
      probe_neighbours(long_routes[0]);
@@ -856,7 +903,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
    endtask
  
    // run control
-@@ -2244,6 +2579,7 @@
+@@ -2244,6 +2619,7 @@
            counts = {counts, $sformatf(" %0d:%0d", status, status_count[status])};
        $display("responses by status:%s", counts);
      end
@@ -864,7 +911,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      if (error_count > 0) begin
        $display("%0d errors", error_count);
        $display("BENCH FAIL");
-@@ -2258,6 +2594,7 @@
+@@ -2258,6 +2634,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -872,7 +919,7 @@ diff -ruN a/tb/alpm_tb.sv b/tb/alpm_tb.sv
      void'($urandom(seed));
      fork
        begin
-@@ -2276,6 +2613,7 @@
+@@ -2276,6 +2653,7 @@
        "reset_sweep": test_reset_sweep();
        "backpressure": test_backpressure();
        "partitions": test_partitions();
