@@ -309,7 +309,7 @@ latency and rates, ordering behind a split, and the flip-flop count.
        a gate each. A new gate is clocked from the net of the nearest core
        clock gate, which the tree balanced with a gate's delay included.
      - the ECO configuration's ``clocks`` and ``electrical`` checks on
-       s-eco-16, which pass; with ICGx1 they failed at 120 ps of clock slew at
+       s-eco-16 and s-eco-18, which pass; with ICGx1 they failed at 120 ps of clock slew at
        TT (s-eco-8), so new gates are ICGx4
    * - The stitch rule let a group join chain 8 (``mgmt_clk``, no lockup
        latch) or split a synchronizer's two stages.
@@ -318,7 +318,7 @@ latency and rates, ordering behind a split, and the flip-flop count.
        scan flip-flop directly, outside the management link, the partitions
        and the synchronizers.
      - the ECO stage's chain report and the scan shift simulation of
-       s-eco-16 (chains 0 to 7 take 24 or 25 flip-flops each, behind lockup
+       s-eco-16 and s-eco-18 (chains 0 to 7 take 24 or 25 flip-flops each, behind lockup
        latches; shift passes)
    * - The ECO's estimates came from the RTL, not from a comparison of the
        cones, so a re-encoded state register could have changed many more

@@ -283,7 +283,7 @@ Release 1.1 adds 194 scan flip-flops to the top's ``core_clk`` chains, 24 or
 enters a counter slice's gated flip-flops. The pins and the chains' order
 are those of release 1.0.
 
-.. list-table:: Scan chains of release 1.1 (scan shift check after s-eco-16)
+.. list-table:: Scan chains of release 1.1 (scan shift check after s-eco-18)
    :header-rows: 1
 
    * - chain

@@ -997,11 +997,18 @@ place of a copy of its cone only where the two are proved equal on the logic
 between registers. Random patterns propose such pairs and never decide them,
 and a net that depends on a new register is always copied.
 
+The patched sequencer forms the beat of every reply other than STATS as a
+net of its own (``reply_next``, kept through synthesis), and selects the
+count beats after it. That net has the function of the response register's
+input in release 1.0, so the plan proves each bit of it, or its complement,
+equal to a net of the routed top and adds only the select, while the logic
+that forms the beat stays as routed. Without the kept net, the plan copied that logic whole and removed
+the old one (833 cells planned and 232 removed in s-eco-16).
+
 The estimates and goals above were set from the first plan, before the first
-ECO run, and are kept. That plan took 321 gate inputs from the routed top's
-nets by random patterns; the proved plan adds 833 cells, and the ECO'd top
-of s-eco-16 has 958 cells added, 232 removed and 1,874 nets routed again,
-over the goal (Release notes, Release 1.1).
+ECO run, and are kept. The plan now adds 710 cells, and the ECO'd top of
+s-eco-18 has 799 cells added, 33 removed, none moved or resized, and 1,190
+nets routed again (Release notes, Release 1.1).
 
 The new flip-flops are scan flip-flops. Each counter slice's twelve count and
 twelve snapshot flip-flops form one unit, and ``hit_event`` and

@@ -405,6 +405,29 @@ so. The commit is given where the run record names it.
      - 958 cells added, 232 removed, 1,874 nets routed again (goal 1,600)
      - 82c425b
      - ``stats_eco_closure.rst``
+   * - s-eco-17
+     - alpm_top-stats
+     - ECO on t-release-1's layout with the reply beat kept, routed; frozen
+       check only
+     - +56.8 (the stage's own timing, not sign-off)
+     - not recorded
+     - +7.0 (the stage's own timing)
+     - not recorded
+     - not judged
+     - 798 cells added, 33 removed, 1 moved, 1,195 nets routed again
+     - not committed (797b930 without the repair stage's earlier lock)
+     - ``stats_eco_closure.rst``
+   * - s-eco-18
+     - alpm_top-stats
+     - ECO on t-release-1's layout, routed; sign-off with ``--record``
+     - +82.9 (sign-off)
+     - 0
+     - +6.5
+     - not recorded
+     - 0 (sign-off drc passed)
+     - 799 cells added, 33 removed, 0 moved, 1,190 nets routed again
+     - 797b930
+     - ``stats_eco_closure.rst``
    * - p-release-2, t-release-2, s-release-1
      - all three
      - clean ``make signoff SIGNOFF_FLAGS=--release`` of 82c425b

@@ -2,18 +2,18 @@ Release 1.1, ECO closure
 ========================
 
 The ECO layouts after the first attempts (Release 1.1, first ECO attempts),
-at commits 3505512 to 82c425b. Each run is ``make eco-layout`` at eight
+at commits 3505512 to 8e57355. Each run is ``make eco-layout`` at eight
 threads (two to four minutes from the plan to the GDS), and the runs that
 decided something were signed off with ``signoff run
-signoff/alpm_top_stats.toml`` (about 35 minutes at four jobs). The last,
-s-eco-16, passes every check of the ECO's configuration but two: the goal
-on nets routed again, and ``levels``, which fails in the working folder only
-(see below).
+signoff/alpm_top_stats.toml`` (about 35 minutes at four jobs). s-eco-16
+passed every check but the goal on nets routed again (1,874 against 1,600).
+s-eco-18, whose plan keeps release 1.0's reply logic, passes every check of
+the configuration with 1,190 nets routed again.
 
 .. image:: stats_eco.png
    :width: 420
 
-The picture (``make eco-picture``, s-eco-16) shows the 958 added cells
+The picture (``make eco-picture``, s-eco-18) shows the 799 added cells
 alone on the routed top: they stand in one cluster about 30 um across in the
 top's own logic below the index macros (x 99 to 127 um, y 154 to 187 um),
 beside the key port, whose accepted keys the lookup count counts, and the
@@ -75,6 +75,17 @@ Runs
    * - s-eco-16
      - new tree-clocked flip-flops on a tree leaf (commit 82c425b)
      - sign-off: 28 checks pass; goals (nets routed again) and levels fail
+   * - s-eco-17
+     - the patched sequencer keeps the reply beat of release 1.0 as a net,
+       so that the plan reuses it and adds only the select
+     - 710 cells planned (833 before); ``frozen``: 798 added, 33 removed,
+       1,195 nets routed again, and one start tie cell moved by three sites
+       in the repair stage
+   * - s-eco-18
+     - start cells locked through the repair stage's repairs too (commit
+       797b930)
+     - sign-off with ``--record``: every check passes; 799 added, 33
+       removed, none moved, 1,190 nets routed again
 
 The 73 registers of s-eco-8 were the counter bits from 13 or 14 up, the
 response bit 51, two status and record-count bits and ``stats_sample``. The
@@ -174,6 +185,95 @@ notch, frozen-list and LEF-equality checks passed on s-eco-16 in the working
 folder. Flat timing, the clock-tree check, IR share and the bench figures
 need the partition's own sign-off run of the same build, and run in
 ``make signoff``.
+
+s-eco-17 and s-eco-18
+---------------------
+
+In s-eco-16 the response register's input, a 64-bit select of the header and
+the record beats, changed for the count beats, so the plan copied its whole
+logic from the patched netlist and the stage removed the old logic. In the
+patched RTL that select now forms the beat of every reply other than STATS
+as a net of its own (``reply_next``, kept through synthesis), with the
+stats select after it. The plan proved each bit of that net equal to a net
+of the routed top and reused it: the response register's input for 39 bits,
+and for the other 25, where the new select reads the complement, the input
+of the inverter before the register. The plan went
+from 833 cells to 710 (94 reused nets, all proved), and the stage removed 33
+start cells in place of 232: 25 inverters before response bits, whose
+inputs the new select reads, and the last four gates each of a status bit
+and a record-count bit.
+
+s-eco-17 moved one start cell, a tie cell beside a flip-flop of the record
+buffer, by 0.162 um. The repair stage had locked the start cells only
+around its legalization, and a hold buffer's own placement pushed the tie
+cell aside. The repair stage now locks them before its repairs, and
+s-eco-18 moves none.
+
+Sign-off of ``alpm_top-stats`` on s-eco-18 in the working folder, after a
+run of ``alpm_partition`` there (``--record``)::
+
+    PASS  frozen       5 of 5 items passed, 96 s
+    PASS  slack        42 of 42 items passed, 277 s
+    PASS  mutants      2 of 2 items passed, 1938 s
+    FAIL  goals        10 of 11 items passed, 0 s
+            fail pending/nets_rerouted: nothing fails under the pending row alpm_top-stats:goals:nets_rerouted: remove the row
+    SIGNOFF FAIL alpm_top-stats (not signed off): 29 passed; failed: goals
+
+The only failure was the pending row of the goal, which was removed (commit
+8e57355).
+
+.. list-table:: ECO figures from the ``frozen`` check against the plan's goals
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - s-eco-16
+     - s-eco-18
+   * - cells added
+     - at most 1,200
+     - 958
+     - 799
+   * - cells removed
+     - at most 400
+     - 232
+     - 33 (all listed under ``except``)
+   * - cells moved, resized
+     - 0
+     - 0, 0
+     - 0, 0
+   * - nets routed again
+     - at most 1,600
+     - 1,874 (fails)
+     - 1,190
+
+.. list-table:: Timing of release 1.0 (t-release-1), s-eco-16 and s-eco-18, sign-off
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - s-eco-16
+     - s-eco-18
+   * - setup, SS, functional mode
+     - +120.0 ps
+     - +68.5 ps
+     - +82.9 ps, ``u_lookup_count.count[6]`` to ``count[47]`` (the
+       counter's carry)
+   * - hold, FF
+     - +9.4 ps
+     - +5.2 ps
+     - +6.5 ps, ``u_key_port.stage_vrf[8]`` to
+       ``u_index_memory.stage_word[33]`` (release 1.0's path; the
+       flip-flop's clock leaf also clocks the lockup latch of chain 5)
+   * - hold, SS
+     - not recorded
+     - +16.7 ps
+     - +21.2 ps, the same path
+
+The ECO stage's own timing on its extracted wires read setup +56.7 ps and
+hold +7.0 ps. Its routed stage had left hold at -38.7 ps on the scan input
+of ``u_sequencer.epoch_value[7]``, behind a new unit; the repair stage added
+25 hold buffers. The scan shift simulation of s-eco-18 passed 3,579 bits
+through every chain, with the chain lengths of s-eco-16.
 
 Not checked
 -----------
