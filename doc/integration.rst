@@ -415,9 +415,9 @@ size, pins with every shape, obstructions). For the chip, nothing changes
 at the pins, the outline or the LEF; the scan chains are longer, as the
 table under Scan gives; the netlists, SPEF, GDS and Liberty views are new,
 and the Liberty arcs of the ports move by the new cells' load on the
-clock tree's leaves. The hand-off refuses a sign-off run that did not pass,
-so release 1.1's views are collected only once ``alpm_top-stats`` is signed
-off (Release notes, Release 1.1).
+clock tree's leaves. The hand-off refuses a sign-off run that did not pass.
+Release 1.1's views were collected from s-release-2 (handoff-3), where they
+read the ports' timing at most 0.6 ps optimistic against sign-off.
 
 Every view rests on the memories' typical-only timing view, which stands in
 at every corner with a 10% derate, and on the assumed 6 mW a macro, so

@@ -1,8 +1,8 @@
 Release notes
 =============
 
-Release 1.1 (not signed off)
-----------------------------
+Release 1.1
+-----------
 
 Release 1.1 adds the STATS management command (opcode 4, status 12): two
 48-bit counts of the core domain, keys accepted at the key port and results
@@ -14,44 +14,51 @@ top's pins, outline and every placed cell of release 1.0 are kept, and
 to a copy of the RTL, model, cases and testbench, and the ECO stage
 (``make eco-layout``) brings the new logic into the routed top.
 
-Release 1.1 is not signed off. Its sign-off configuration
-(``alpm_top-stats``) fails one goal of its own: the ECO routes 1,874 nets
-again against the goal of 1,600 (s-eco-16, Release 1.1, ECO closure). The
-goal was set from a plan that took 321 nets of the routed top by random
-patterns; sign-off showed that reuse wrong, and the proved plan copies more
-logic. Every other check of the configuration passed on s-eco-16. One
-``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 82c425b
-signed off ``alpm_partition`` and ``alpm_top`` again (p-release-2,
-t-release-2, byte for byte release 1.0's layouts), failed ``alpm_top-stats``
-on the goal and on a stale record of its power (s-release-1), and passed
-every project check on both tops (Release 1.1, clean run of make signoff).
-``make handoff`` does not collect release 1.1's views while the
-configuration does not pass.
+Release 1.1 is signed off at commit ab729da. One ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of that commit rebuilt release
+1.0's layouts byte for byte, gave SIGNOFF PASS at ``alpm_partition``
+(p-release-3), ``alpm_top`` (t-release-3) and ``alpm_top-stats``
+(s-release-2), and passed every project check on both tops, and ``make
+handoff`` collected release 1.1's views under
+``build/handoff/alpm_top_stats/`` with a manifest that names the ECO and its
+commit (handoff-3; Release 1.1, clean run of make signoff). Figures that
+pass through the SRAM macros rest on their typical-only view and are
+estimates, as in release 1.0.
 
 What changed since 1.0:
 
-- the top's netlist: 958 cells added (194 scan flip-flops, 16 clock gates,
-  8 lockup latches, 8 scan-enable buffers, the counters, the response and
-  status logic, repair and hold buffers) and 232 removed (the old cones of
-  the 64 response bits, a status bit and a record-count bit), none moved or
-  resized;
+- the top's netlist: 799 cells added (194 scan flip-flops, 16 clock gates,
+  8 lockup latches, 8 scan-enable buffers, the two counters, the select of
+  the count beats, the status and record-count logic, repair and hold
+  buffers) and 33 removed (25 inverters before response bits, whose inputs
+  the new select reads, and the last gates of a status bit and a
+  record-count bit), none moved or resized, 1,190 nets routed again;
 - the scan chains: chains 0 to 7 hold 2,015 to 2,019 flip-flops, 24 or 25
   more than in 1.0 (Integration, Scan);
-- timing at sign-off: setup +68.5 ps at SS (+120.0 in 1.0), on the lookup
-  count's carry; hold +5.2 ps at FF (+9.4 in 1.0), on a path of release 1.0
-  whose clock leaf the new cells load;
+- timing at sign-off: setup +82.9 ps at SS (+120.0 in 1.0), on the lookup
+  count's carry; hold +6.5 ps at FF (+9.4 in 1.0), on a path of release 1.0
+  into a flip-flop whose clock leaf also clocks a new lockup latch;
 - nothing at the pins: the ECO'd top's LEF equals release 1.0's in size,
   pins and obstructions (``scripts/check_lef_equal.py``).
+- the patched testbench, model and cases: every STATS response checked
+  against the bench's own counts in every run, STATS back to back, during
+  splits, malformed, cut by a core reset and in the first cycle after each
+  reset, counts across the 48-bit wrap, and a directed test of a /19 pivot
+  in a word's lower slot.
 
 Known limits of release 1.1, beyond those of 1.0:
 
-- The nets routed again exceed the ECO's goal (1,874 against 1,600), so the
-  configuration is not signed off and the hand-off is not collected.
 - The management pins stand on every M4 and M6 track over 8 um at the
   north-west corner (156 pins); a neighbour must bring each wire in on the
   pin's own layer and track and fan out on its own side (Integration, Pins).
-- Six mutants of release 1.0's logic that survive the patched bench's
-  second draw (seed 2) are not analysed.
+- Five mutants of release 1.0's logic survive the patched bench's review
+  draw (seed 2). By a reading of the RTL and a trace of the bench's ports,
+  four change no output port, and one holds ``cfg_tready`` low while a beat
+  that is not pushed waits on a full command FIFO, which the interface
+  allows. No proof was run for them (Release 1.1 top, survivors of the
+  review draw).
+- The test of a /19 pivot in a word's lower slot, which that draw called
+  for, is in the patched bench only: release 1.0's bench stays as released.
 
 Release 1.0
 -----------

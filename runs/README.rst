@@ -439,3 +439,27 @@ so. The commit is given where the run record names it.
      - PASS, PASS, FAIL (goal nets_rerouted 1,874; record)
      - 82c425b
      - ``release_1_1.rst``
+   * - p-release-3, t-release-3, s-release-2
+     - all three
+     - clean ``make signoff SIGNOFF_FLAGS=--release`` of ab729da
+     - +55.4, +120.0, +82.9 (sign-off)
+     - 0
+     - +11.7, +9.4, +6.5
+     - as p-release-1, t-release-1 and s-eco-18
+     - 0 (sign-off drc passed)
+     - PASS, PASS, PASS (release bars)
+     - ab729da
+     - ``release_1_1.rst``
+   * - handoff-3
+     - all three
+     - ``make handoff`` after p-release-3, t-release-3 and s-release-2:
+       release 1.0's views and release 1.1's top
+     - as the sign-off runs (release 1.1's views at most 0.6 ps
+       optimistic)
+     - 0
+     - as the sign-off runs
+     - n/a
+     - LEF of release 1.1 equal to release 1.0's
+     - as s-release-2
+     - ab729da
+     - ``release_1_1.rst``
