@@ -144,8 +144,8 @@ removed cells, 435 nets whose pins changed (the start nets that new gates
 read, the old cones' inputs, the anchors' scan nets, enables and clock
 leaves) and 250 nets whose pins did not change but whose wires detailed
 routing moved aside to make way. The goal was set from the first plan, whose
-321 reused nets were wrong; it is not loosened, and stands in the pending
-list.
+321 reused nets were wrong; it was not loosened, and stood in the pending
+list until s-eco-18 met it.
 
 .. list-table:: Timing before (t-release-1) and after (s-eco-16), sign-off
    :header-rows: 1
