@@ -25,7 +25,7 @@ commit (handoff-3; Release 1.1, clean run of make signoff). Figures that
 pass through the SRAM macros rest on their typical-only view and are
 estimates, as in release 1.0.
 
-What changed since 1.0:
+What changed since 1.0 (figures from s-release-2, commit ab729da):
 
 - the top's netlist: 799 cells added (194 scan flip-flops, 16 clock gates,
   8 lockup latches, 8 scan-enable buffers, the two counters, the select of

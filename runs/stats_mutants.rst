@@ -133,28 +133,29 @@ Draws before and after
      - all
      - control
      - survivors
-   * - review draw (``build/signoff/mut2``), bench as before
+   * - review draw (``build/signoff/mut2``), bench as before (commit 797b930)
      - seed 2
      - 26 of 30 (86.7%)
      - 18 of 20 (90%)
      - 2, 9, 16, 24, 106, 108
-   * - ``build/signoff/m2``, with the new test
+   * - ``build/signoff/m2``, with the new test (commit 410be57)
      - seed 2
      - 27 of 30 (90%)
      - 18 of 20 (90%)
      - 2, 9, 24, 106, 108
-   * - ``build/signoff/m0``, bench as before
+   * - ``build/signoff/m0``, bench as before (commit 797b930)
      - default
      - 27 of 30 (90%)
      - 18 of 20 (90%)
      - 15, 19, 29, 92, 110
-   * - ``build/signoff/m1``, with the new test
+   * - ``build/signoff/m1``, with the new test (commit 410be57)
      - default
      - 27 of 30 (90%)
      - 18 of 20 (90%)
      - 15, 19, 29, 92, 110
 
-Design, bench and coverage passed with the new test (``build/signoff/b1``). The default draw's
+Design, bench and coverage passed with the new test (``build/signoff/b1``, commit 410be57), and
+the release run s-release-2 (commit ab729da) gave the default draw's figures again. The default draw's
 survivors are those of release 1.0's top, which the record "Top, mutants that survive its design
 bench" explains.
 
