@@ -31,6 +31,7 @@
     "rtl/alpm_sort_network.sv",
     "rtl/alpm_sort_stage.sv",
     "rtl/alpm_split_select.sv",
+    "rtl/alpm_stats_counter.sv",
     "rtl/alpm_top.sv",
     "rtl/alpm_update_bus.sv",
     "rtl/clock_gate.sv",
@@ -85,7 +86,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=backpressure",
-      "+test=partitions"
+      "+test=partitions",
+      "+test=stats"
     ]
   },
   "spec": "doc/specification.rst",

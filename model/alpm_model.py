@@ -3,6 +3,7 @@ from collections import namedtuple
 INSERT = 1
 DELETE = 2
 EPOCH_COMMAND = 3
+STATS_COMMAND = 4
 
 INSERTED = 0
 DUPLICATE = 1
@@ -16,6 +17,7 @@ MALFORMED = 8
 NO_SPLIT = 9
 CUT = 10
 EPOCH = 11
+STATS = 12
 
 STATUS_NAMES = {
     INSERTED: "INSERTED",
@@ -30,6 +32,7 @@ STATUS_NAMES = {
     NO_SPLIT: "NO_SPLIT",
     CUT: "CUT",
     EPOCH: "EPOCH",
+    STATS: "STATS",
 }
 
 ROUTE = 1
@@ -45,6 +48,9 @@ NOT_PLACED = 0x3FFF
 
 # no header or record beat can take this value
 CUT_BEAT = 0xAFFFFFFFFFFFFFFF
+
+COUNT_BITS = 48
+COUNT_MASK = (1 << COUNT_BITS) - 1
 
 Route = namedtuple("Route", "vrf prefix length")
 Pivot = namedtuple("Pivot", "slot vrf prefix length bucket")
@@ -78,6 +84,10 @@ def command_beat(opcode, tag, vrf, prefix, length, reserved=0):
 
 def epoch_beat(tag, value, upper=0):
     return EPOCH_COMMAND << 60 | tag << 52 | upper << 16 | value
+
+
+def stats_beat(tag, extra=0):
+    return STATS_COMMAND << 60 | tag << 52 | extra
 
 
 # index word
@@ -138,15 +148,20 @@ def lane_matches(bits, pivot_length, dst):
 
 
 class Response:
-    def __init__(self, status, tag, records=(), new_bucket=None, slots=0, epoch=0):
+    def __init__(self, status, tag, records=(), new_bucket=None, slots=0, epoch=0, counts=None):
         self.status = status
         self.tag = tag
         self.records = list(records)
         self.new_bucket = new_bucket
         self.slots = slots
         self.epoch = epoch
+        self.counts = counts
 
     def beats(self):
+        if self.status == STATS:
+            data = [STATS << 60 | self.tag << 52 | 2 << 48] + [count & COUNT_MASK for count in self.counts]
+            return [(word, int(n == 2)) for n, word in enumerate(data)]
+
         records = [record.kind << 30 | record.first << 16 | record.second for record in self.records]
         if len(records) % 2:
             records.append(0)
@@ -164,6 +179,8 @@ class Response:
         text = f"{name} tag {self.tag} records {self.records} new {self.new_bucket} slots {self.slots}"
         if self.status == EPOCH:
             text += f" epoch {self.epoch:#06x}"
+        if self.status == STATS:
+            text += f" lookups {self.counts[0]} hits {self.counts[1]}"
         return text
 
 
@@ -181,6 +198,8 @@ class AlpmModel:
         self.free = set(range(BUCKETS))
         self.pending = None
         self.epoch = 0
+        self.lookups = 0
+        self.hits = 0
         return Response(CORE_RESET, 0)
 
     # table access
@@ -228,6 +247,12 @@ class AlpmModel:
 
     # lookup
     def lookup(self, vrf, dst):
+        result = self.find_route(vrf, dst)
+        self.lookups = (self.lookups + 1) & COUNT_MASK
+        self.hits = (self.hits + result[0]) & COUNT_MASK
+        return result
+
+    def find_route(self, vrf, dst):
         address = word_address(vrf, dst)
         matching = [pivot for pivot in self.pivots(address)
                     if pivot.vrf == vrf and dst & mask(pivot.length) == pivot.prefix]
@@ -267,6 +292,11 @@ class AlpmModel:
             previous = self.epoch
             self.epoch = first & 0xFFFF
             return Response(EPOCH, tag, epoch=previous)
+
+        if opcode == STATS_COMMAND:
+            if first & ((1 << 52) - 1):
+                return Response(MALFORMED, tag)
+            return Response(STATS, tag, counts=(self.lookups, self.hits))
 
         malformed = (
             opcode not in (INSERT, DELETE)

@@ -2,7 +2,7 @@
 from pathlib import Path
 
 from alpm_model import (
-    DELETE, EPOCH, INSERT, STATUS_NAMES, WORDS, AlpmModel, command_beat, epoch_beat, mask,
+    DELETE, EPOCH, INSERT, STATS, STATUS_NAMES, WORDS, AlpmModel, command_beat, epoch_beat, mask, stats_beat,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -94,6 +94,25 @@ class CaseFile:
         note += f": {STATUS_NAMES[response.status]}"
         if response.status == EPOCH:
             note += f", previous {response.epoch:#06x}"
+        self.word(CMD, beat, note)
+        return self.expect(response)
+
+    # The counts are exact here only because every key has returned before the command is sent.
+    def stats(self, lookups=None, hits=None, extra=0, expected="STATS"):
+        if self.keys_open:
+            self.sync()
+        beat = stats_beat(self.next_tag(), extra)
+        response = self.model.command([beat])
+        if STATUS_NAMES[response.status] != expected:
+            raise SystemExit(f"{self.name}: stats gave {response}, expected {expected}")
+        if response.status == STATS and (lookups, hits) != (None, None) and response.counts != (lookups, hits):
+            raise SystemExit(f"{self.name}: stats gave {response}, expected {lookups} lookups and {hits} hits")
+        note = "stats"
+        if extra:
+            note += f" with bits 51:0 {extra:#x}"
+        note += f": {STATUS_NAMES[response.status]}"
+        if response.status == STATS:
+            note += f", {response.counts[0]} lookups, {response.counts[1]} hits"
         self.word(CMD, beat, note)
         return self.expect(response)
 
@@ -500,6 +519,69 @@ def epoch():
     case.write()
 
 
+def stats():
+    case = CaseFile("stats")
+
+    case.label("counts are 0 after a core reset")
+    case.stats(0, 0)
+    case.stats(0, 0)
+
+    case.label("lookups with hits and misses")
+    case.insert(1, "10.1.0.0/16")
+    case.insert(1, "10.1.2.0/24")
+    case.hit(1, "10.1.2.3", 24)
+    case.hit(1, "10.1.9.9", 16)
+    case.miss(1, "10.2.0.1")
+    case.miss(2, "10.1.2.3")
+    case.stats(4, 2)
+
+    case.label("back to back, with no lookup between")
+    case.stats(4, 2)
+    case.stats(4, 2)
+    case.stats(4, 2)
+
+    case.label("malformed stats commands")
+    for extra in (1, 1 << 15, 1 << 16, 1 << 31, 1 << 44, 1 << 50, 1 << 51, (1 << 52) - 1):
+        case.stats(extra=extra, expected="MALFORMED")
+    for opcode in [0] + list(range(5, 16)):
+        tag = case.next_tag()
+        case.packet([(opcode << 60 | tag << 52, 1)], f"opcode {opcode} with bits 51:0 zero")
+    good = stats_beat(case.next_tag())
+    case.packet([(good, 0), (good, 1)], "stats in two beats")
+    case.packet([(command_beat(INSERT, 0x33, 1, address("10.3.0.0"), 16), 0), (good, 1)],
+                "insert followed by a stats beat in one packet")
+    case.hit(1, "10.1.2.200", 24)
+    case.stats(5, 3)
+
+    case.label("stats between the inserts of a full bucket and its split")
+    fill = ["60.32.1.0/24", "60.36.1.0/24", "60.40.1.0/24", "60.44.1.0/24",
+            "60.48.1.0/24", "60.52.1.0/24", "60.56.1.0/24", "60.60.1.0/24"]
+    for n, route in enumerate(fill):
+        case.insert(5, route)
+        if n % 3 == 2:
+            case.stats(5, 3)
+    for route in fill:
+        case.hit(5, route.replace(".0/24", ".7"), 24)
+    case.stats(13, 11)
+    case.insert(5, "60.32.0.0/11", "SPLIT_PENDING")
+    case.stats(13, 11)
+    case.hit(5, "60.33.0.1", 11)
+    case.hit(5, "60.40.1.1", 24)
+    case.miss(5, "61.0.0.1")
+    case.stats(16, 13)
+    case.insert(5, "60.32.0.0/11")
+    case.stats(16, 13)
+    case.hit(5, "60.34.0.1", 11)
+    case.hit(5, "60.60.1.9", 24)
+    case.stats(18, 15)
+
+    case.label("an epoch command between two stats leaves the counts")
+    case.epoch(0x7777, previous=0)
+    case.stats(18, 15)
+
+    case.write()
+
+
 def orphan_scenario(case):
     case.label("split of a full /10 bucket leaves 10.0.0.0/12 pending")
     for route in ["10.1.0.0/24", "10.1.1.0/24", "10.1.2.0/24", "10.1.3.0/24",
@@ -678,7 +760,7 @@ def table_full():
 
 
 def lane_of(case, vrf, dst, partition, lane):
-    found, index, _ = case.model.lookup(vrf, address(dst))
+    found, index, _ = case.model.find_route(vrf, address(dst))
     bits = case.model.lane_bits
     if not found or index >> (bits + 8) != partition or index & ((1 << bits) - 1) != lane:
         raise SystemExit(f"{case.name}: key vrf {vrf} {dst} reaches {index:#x}, expected partition {partition} "
@@ -811,7 +893,7 @@ def lanes():
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for generate in (basic, copies, splits, limits, malformed, epoch, orphan_resend, orphan_delete, precedence,
-                     table_full, lanes):
+                     table_full, lanes, stats):
         generate()
 
 

@@ -2,9 +2,9 @@ import random
 import sys
 
 from alpm_model import (
-    COPY, CUT_BEAT, DELETE, DELETED, DUPLICATE, EPOCH, INSERT, INSERTED, MALFORMED, MOVED, NOT_FOUND, NOT_PLACED,
-    ROUTE, NO_SPLIT, SPLIT_PENDING, TABLE_FULL, WORD_FULL, AlpmModel, Pivot, Route, command_beat, decode_pivot,
-    encode_pivot, epoch_beat, mask,
+    COPY, COUNT_MASK, CUT_BEAT, DELETE, DELETED, DUPLICATE, EPOCH, INSERT, INSERTED, MALFORMED, MOVED, NOT_FOUND,
+    NOT_PLACED, ROUTE, NO_SPLIT, SPLIT_PENDING, STATS, TABLE_FULL, WORD_FULL, AlpmModel, Pivot, Route, Response,
+    command_beat, decode_pivot, encode_pivot, epoch_beat, mask, stats_beat,
 )
 
 
@@ -113,6 +113,60 @@ def test_epoch():
     model.command([epoch_beat(0x26, 0x0042)])
     model.reset()
     assert model.command([epoch_beat(0x27, 0)]).epoch == 0
+
+
+# The model keeps its own counts: every lookup() is a key accepted on the port, and every hit among them a hit.
+def test_stats_encoding():
+    model = AlpmModel()
+    assert model.command([stats_beat(0x31)]).beats() == [
+        (0xC312000000000000, 0), (0, 0), (0, 1)]
+
+    insert(model, 1, 0x0A010000, 16)
+    table = (list(model.index), [list(lanes) for lanes in model.buckets])
+    model.lookup(1, 0x0A010203)
+    model.lookup(1, 0x0A020304)
+    model.lookup(2, 0x0A010203)
+    response = model.command([stats_beat(0xFE)])
+    assert response.status == STATS and response.slots == 0 and response.records == []
+    assert response.beats() == [(0xCFE2000000000000, 0), (3, 0), (1, 1)]
+    assert model.command([stats_beat(0x01)]).beats()[1:] == [(3, 0), (1, 1)]
+    assert (list(model.index), [list(lanes) for lanes in model.buckets]) == table
+
+    model.lookups = COUNT_MASK
+    model.hits = COUNT_MASK - 1
+    model.lookup(1, 0x0A010203)
+    assert model.command([stats_beat(0x02)]).beats()[1:] == [(0, 0), (COUNT_MASK, 1)]
+    model.lookup(1, 0x0A010203)
+    assert model.command([stats_beat(0x03)]).beats()[1:] == [(1, 0), (0, 1)]
+
+    model.reset()
+    assert model.command([stats_beat(0x04)]).beats()[1:] == [(0, 0), (0, 1)]
+
+
+def test_stats_malformed():
+    model = AlpmModel()
+    model.lookup(1, 0x0A010203)
+    for extra in [1 << bit for bit in range(52)] + [(1 << 52) - 1, 0x3F << 44 | 0xFFF << 32]:
+        response = model.command([stats_beat(0x44, extra)])
+        assert response.beats() == [(0x8440000000000000, 1)], hex(extra)
+    good = stats_beat(0x45)
+    assert model.command([good, good]).beats() == [(0x8450000000000000, 1)]
+    assert model.command([good]).beats()[1:] == [(1, 0), (0, 1)]
+
+
+def test_stats_never_cut():
+    patterns = {0, COUNT_MASK, 1, 1 << 47}
+    patterns |= {COUNT_MASK ^ (1 << bit) for bit in range(48)}
+    patterns |= {(1 << bit) - 1 for bit in range(49)}
+    patterns |= {pattern * 0x111111111111 & COUNT_MASK for pattern in range(16)}
+    patterns |= {(0xAFFF << 48 | CUT_BEAT) & COUNT_MASK}
+    for lookups in patterns:
+        for hits in (0, COUNT_MASK, lookups, CUT_BEAT & COUNT_MASK):
+            for tag in (0, 0x5A, 0xFF):
+                beats = Response(STATS, tag, counts=(lookups, hits)).beats()
+                assert len(beats) == 3 and [last for _, last in beats] == [0, 0, 1]
+                assert all(data != CUT_BEAT for data, _ in beats), (hex(lookups), hex(hits), tag)
+                assert all(data >> 48 == 0 for data, _ in beats[1:])
 
 
 def orphan_scenario():

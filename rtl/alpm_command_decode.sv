@@ -6,6 +6,7 @@ module alpm_command_decode
   output logic        malformed,
   output logic        insert,
   output logic        epoch,
+  output logic        stats,
   output logic [7:0]  tag,
   output logic [5:0]  length,
   output logic [11:0] vrf,
@@ -20,6 +21,8 @@ module alpm_command_decode
   logic        prefix_bad;
   logic        route_bad;
   logic        epoch_bad;
+  logic        stats_bad;
+  logic        other_bad;
 
   assign opcode = beat[63:60];
   assign tag = beat[59:52];
@@ -29,6 +32,7 @@ module alpm_command_decode
 
   assign insert = opcode == CMD_INSERT;
   assign epoch = opcode == CMD_EPOCH;
+  assign stats = opcode == CMD_STATS;
   assign route_command = insert || opcode == CMD_DELETE;
 
   // route commands
@@ -41,6 +45,10 @@ module alpm_command_decode
   // epoch command: value in bits 15:0, the rest zero
   assign epoch_bad = beat[51:16] != 36'd0;
 
-  assign malformed = link_malformed || (route_command ? route_bad : !epoch || epoch_bad);
+  // stats command: opcode and tag alone
+  assign stats_bad = beat[51:0] != 52'd0;
+
+  assign other_bad = epoch ? epoch_bad : !stats || stats_bad;
+  assign malformed = link_malformed || (route_command ? route_bad : other_bad);
 
 endmodule

@@ -26,6 +26,7 @@ package alpm_pkg;
   localparam logic [3:0] CMD_INSERT = 4'd1;
   localparam logic [3:0] CMD_DELETE = 4'd2;
   localparam logic [3:0] CMD_EPOCH = 4'd3;
+  localparam logic [3:0] CMD_STATS = 4'd4;
 
   // response status codes
   localparam logic [3:0] STATUS_INSERTED = 4'd0;
@@ -40,6 +41,10 @@ package alpm_pkg;
   localparam logic [3:0] STATUS_NO_SPLIT = 4'd9;
   localparam logic [3:0] STATUS_CUT = 4'd10;
   localparam logic [3:0] STATUS_EPOCH = 4'd11;
+  localparam logic [3:0] STATUS_STATS = 4'd12;
+
+  // statistics counts
+  localparam int COUNT_BITS = 48;
 
   // response record kinds
   localparam logic [1:0] RECORD_ROUTE = 2'd1;

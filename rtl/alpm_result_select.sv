@@ -18,7 +18,9 @@ module alpm_result_select
   output logic                        res_valid,
   output logic                        res_hit,
   output logic [INDEX_BITS-1:0]       res_index,
-  output logic [5:0]                  res_length
+  output logic [5:0]                  res_length,
+
+  output logic                        hit_event
 );
 
   logic [1:0]           partition;
@@ -35,9 +37,11 @@ module alpm_result_select
     if (core_reset) begin
       res_valid <= 1'b0;
       res_hit <= 1'b0;
+      hit_event <= 1'b0;
     end else begin
       res_valid <= side_valid;
       res_hit <= side_valid && hit;
+      hit_event <= res_valid && res_hit;
     end
   end
 

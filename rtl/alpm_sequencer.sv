@@ -12,6 +12,9 @@ module alpm_sequencer
   input  logic        rsp_ready,
   output logic [63:0] rsp_data,
   output logic        rsp_last,
+  output logic        stats_sample,
+  input  logic [COUNT_BITS-1:0] lookup_count,
+  input  logic [COUNT_BITS-1:0] hit_count,
   output logic        slot_valid,
   output logic [2:0]  slot_op,
   output logic [11:0] slot_vrf,
@@ -113,6 +116,7 @@ module alpm_sequencer
   logic        command_bad;
   logic        command_insert;
   logic        command_epoch;
+  logic        command_stats;
   logic [7:0]  command_tag;
   logic [5:0]  route_length;
   logic [11:0] route_vrf;
@@ -126,6 +130,7 @@ module alpm_sequencer
     .malformed(command_bad),
     .insert(command_insert),
     .epoch(command_epoch),
+    .stats(command_stats),
     .tag(command_tag),
     .length(route_length),
     .vrf(route_vrf),
@@ -671,24 +676,36 @@ module alpm_sequencer
     end
   end
 
+  // stats reply: the two snapshots as its count beats
+  logic                  stats_reply;
+  logic                  stats_send;
+  logic [COUNT_BITS-1:0] stats_count;
+  logic [63:0]           reply_next;
+
+  assign stats_reply = status == STATUS_STATS;
+  assign stats_send = state == SEND && stats_reply;
+  assign stats_count = response_beat == 3'd1 ? lookup_count : hit_count;
+
   always_comb begin
     logic [7:0] reply_tag;
     reply_tag = status == STATUS_CORE_RESET ? 8'd0 : command_tag;
-    response_next = {status, reply_tag, 1'b0, response_beats, new_flag, new_flag ? new_bucket : 10'd0, 21'd0, epoch_reply ? epoch_value : 16'd0};
+    reply_next = {status, reply_tag, 1'b0, response_beats, new_flag, new_flag ? new_bucket : 10'd0, 21'd0, epoch_reply ? epoch_value : 16'd0};
     if (state == SEND) begin
-      response_next = '0;
+      reply_next = '0;
       for (int b = 0; b < (ENTRIES + 1) / 2; b++) begin
         if (response_beat == 3'(b + 1)) begin
           if (4'(2 * b) < record_count) begin
-            response_next[31:0] = records[2 * b];
+            reply_next[31:0] = records[2 * b];
           end
           if (2 * b + 1 < ENTRIES && 4'(2 * b + 1) < record_count) begin
-            response_next[63:32] = records[2 * b + 1];
+            reply_next[63:32] = records[2 * b + 1];
           end
         end
       end
     end
   end
+
+  assign response_next = stats_send ? {(64 - COUNT_BITS)'(0), stats_count} : reply_next;
 
   assign response_load = state == RESET_REPLY || state == REPLY || (state == SEND && rsp_ready && !rsp_last);
 
@@ -727,6 +744,7 @@ module alpm_sequencer
   always_ff @(posedge core_clk) begin
     slot_valid <= 1'b0;
     update_valid <= 4'd0;
+    stats_sample <= 1'b0;
 
     if (readback_valid) begin
       readback_rank_q <= readback_beat;
@@ -797,6 +815,11 @@ module alpm_sequencer
           state <= REPLY;
         end else if (command_epoch) begin
           status <= STATUS_EPOCH;
+          state <= REPLY;
+        end else if (command_stats) begin
+          status <= STATUS_STATS;
+          record_count <= 4'd4;
+          stats_sample <= 1'b1;
           state <= REPLY;
         end else begin
           state <= READ_KEY;
@@ -1122,6 +1145,7 @@ module alpm_sequencer
       update_valid <= 4'd0;
       rsp_valid <= 1'b0;
       rsp_last <= 1'b0;
+      stats_sample <= 1'b0;
       readback_valid_q <= 1'b0;
       capture_home <= 1'b0;
       capture_other <= 1'b0;

@@ -138,6 +138,12 @@ module alpm_top
   logic [9:0]                side_bucket;
   logic [11:0]               side_vrf;
 
+  // statistics
+  logic                      stats_sample;
+  logic                      hit_event;
+  logic [COUNT_BITS-1:0]     lookup_count;
+  logic [COUNT_BITS-1:0]     hit_count;
+
   // scan chains
   logic [3:0][3:0]           partition_scan_in;
   logic [3:0][3:0]           partition_scan_out;
@@ -180,6 +186,9 @@ module alpm_top
     .rsp_ready       (rsp_ready),
     .rsp_data        (rsp_data),
     .rsp_last        (rsp_last),
+    .stats_sample    (stats_sample),
+    .lookup_count    (lookup_count),
+    .hit_count       (hit_count),
     .slot_valid      (slot_valid),
     .slot_op         (slot_op),
     .slot_vrf        (slot_vrf),
@@ -481,7 +490,27 @@ module alpm_top
     .res_valid    (res_valid),
     .res_hit      (res_hit),
     .res_index    (res_index),
-    .res_length   (res_length)
+    .res_length   (res_length),
+    .hit_event    (hit_event)
+  );
+
+  // lookup and hit counts, sampled together for a stats reply
+  alpm_stats_counter u_lookup_count (
+    .core_clk    (core_clk),
+    .core_reset  (core_reset),
+    .scan_en     (scan_en),
+    .event_valid (key_stage_key),
+    .sample      (stats_sample),
+    .snapshot    (lookup_count)
+  );
+
+  alpm_stats_counter u_hit_count (
+    .core_clk    (core_clk),
+    .core_reset  (core_reset),
+    .scan_en     (scan_en),
+    .event_valid (hit_event),
+    .sample      (stats_sample),
+    .snapshot    (hit_count)
   );
 
 endmodule
