@@ -70,7 +70,7 @@ export SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
 export SDC_FUNC SDC_SHIFT
 export BUILD_LEVEL STAGES
 
-.PHONY: kit synth floorplan pdn place cts route final gds abstract scan-shift signoff ci ci-level check-flow equivalence early \
+.PHONY: kit synth floorplan pdn place spares cts route final gds abstract scan-shift signoff ci ci-level check-flow equivalence early \
 	withdrawn clean-level FORCE
 .DELETE_ON_ERROR:
 
@@ -128,10 +128,20 @@ $(BUILD_LEVEL)/place.odb: $(BUILD_LEVEL)/place.stamp
 	sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD_LEVEL)/picture.log > $(BUILD_LEVEL)/reports/place_congestion.txt
 	test -s $(BUILD_LEVEL)/reports/place_congestion.txt
 
+# spare cells after placement, by the level's plan, legalized among the placed cells
+spares: $(BUILD_LEVEL)/spares.odb
+
+$(BUILD_LEVEL)/spares.stamp: $(BUILD_LEVEL)/place.odb FORCE
+	$(call stamp,$< $(SDC_FUNC) flow/common/spares.tcl $(STAGES)/spare_plan.tcl flow/common/views.tcl,$(PNR_VERSION))
+
+$(BUILD_LEVEL)/spares.odb: $(BUILD_LEVEL)/spares.stamp
+	$(call PNR_STAGE,spares)
+	cat $(BUILD_LEVEL)/reports/spares.txt
+
 cts: $(BUILD_LEVEL)/cts.odb
 route: $(BUILD_LEVEL)/route.odb
 
-$(BUILD_LEVEL)/cts.stamp: $(BUILD_LEVEL)/place.odb FORCE
+$(BUILD_LEVEL)/cts.stamp: $(BUILD_LEVEL)/spares.odb FORCE
 	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) $(STAGES)/cts.tcl $(wildcard $(STAGES)/clock_taps.tcl) flow/common/port_buffers.tcl \
 		flow/common/clock_tree.tcl flow/common/clock_arrival.tcl flow/common/cts_reports.tcl flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
@@ -208,38 +218,38 @@ $(BUILD_LEVEL)/reports/scan_shift.txt: $(BUILD_LEVEL)/final.def scripts/scan_shi
 	mv $@.log $@
 	tail -n 5 $@
 
-# CI: the partition through global placement, with the flow's checks, equivalence and the early sign-off
+# CI: the partition through placement and its spares, with the flow's checks, equivalence and the early sign-off
 ci:
 	sh scripts/ci.sh
 
 ci-level: check-flow equivalence early check-floorplan check-slvt
 
-# floorplan, scan and SLVT targets held on the placed layout of a level
-PLACED_DEF ?= $(BUILD_LEVEL)/place.def
+# floorplan, scan and SLVT targets held on the placed layout of a level, with its spares
+PLACED_DEF ?= $(BUILD_LEVEL)/spares.def
 .PHONY: check-floorplan check-slvt top-checks
 
-check-floorplan: $(BUILD_LEVEL)/place.odb
+check-floorplan: $(BUILD_LEVEL)/spares.odb
 	STAGES=$(STAGES) PLACED_DEF=$(PLACED_DEF) $(PNR_RUN) -log $(BUILD_LEVEL)/check_floorplan.log \
 		scripts/check_floorplan.tcl > /dev/null; status=$$?; \
 		grep -E '^(PASS|FAIL|INFO|check_floorplan)|rror' $(BUILD_LEVEL)/check_floorplan.log; exit $$status
 
-check-slvt: $(BUILD_LEVEL)/place.odb
+check-slvt: $(BUILD_LEVEL)/spares.odb
 	tclsh scripts/check_slvt.tcl $(LEVEL) $(PLACED_DEF)
 
 top-checks:
 	$(MAKE) LEVEL=alpm_top check-floorplan check-slvt
 
-check-flow: $(BUILD_LEVEL)/place.odb
+check-flow: $(BUILD_LEVEL)/spares.odb
 	$(call PNR_STAGE,check_place)
 	tclsh scripts/check_flow_logs.tcl "$(PNR_LOG_FAILURES)" $(BUILD_LEVEL)/floorplan.log $(BUILD_LEVEL)/pdn.log \
-		$(BUILD_LEVEL)/place.log $(BUILD_LEVEL)/check_place.log
-	sh scripts/check_withdrawn_macro.sh $(BUILD_LEVEL)/synth.v $(BUILD_LEVEL)/place.v $(BUILD_LEVEL)/place.def
+		$(BUILD_LEVEL)/place.log $(BUILD_LEVEL)/spares.log $(BUILD_LEVEL)/check_place.log
+	sh scripts/check_withdrawn_macro.sh $(BUILD_LEVEL)/synth.v $(BUILD_LEVEL)/spares.v $(BUILD_LEVEL)/spares.def
 
-equivalence: $(BUILD_LEVEL)/place.odb
-	$(EQUIV_CHECK) $(LEVEL) $(BUILD_LEVEL) "$(RTL_FILES)"
+equivalence: $(BUILD_LEVEL)/spares.odb
+	$(EQUIV_CHECK) $(LEVEL) $(BUILD_LEVEL) "$(RTL_FILES)" $(BUILD_LEVEL)/spares.v
 
-early: $(BUILD_LEVEL)/place.odb
-	signoff run signoff/$(LEVEL).toml --early $(BUILD_LEVEL)/place.def
+early: $(BUILD_LEVEL)/spares.odb
+	signoff run signoff/$(LEVEL).toml --early $(BUILD_LEVEL)/spares.def
 
 withdrawn:
 	sh scripts/check_withdrawn_macro.sh $(wildcard $(BUILD_LEVEL)/*.v $(BUILD_LEVEL)/*.def $(BUILD_LEVEL)/*.gds)

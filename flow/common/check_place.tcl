@@ -1,6 +1,6 @@
 source flow/common/views.tcl
 
-read_db $build/place.odb
+read_db $build/spares.odb
 read_sdc $env(SDC_FUNC)
 
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 source flow/common/corners.tcl
 
-read_db $build/place.odb
+read_db $build/spares.odb
 read_sdc $env(SDC_FUNC)
 source $env(SETRC)
 set_dont_use $env(PNR_DONT_USE)
