@@ -235,6 +235,7 @@ set macros {}
 set blocks {}
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -245,11 +246,18 @@ foreach inst [$block getInsts] {
         }
         continue
     }
+    # spare flops stay off the chains until an ECO uses one (Specification, Spare cells)
+    if {[string match spare_* [$inst getName]] && [flop_kind $inst] ne ""} {
+        lappend spare_flops $inst
+        continue
+    }
     switch [flop_kind $inst] {
         scan {lappend scan_flops $inst}
         plain {lappend plain_flops $inst}
     }
 }
+puts "INFO spare flops: [llength $spare_flops], off every chain by plan"
+
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 
 # signal layers
@@ -420,13 +428,20 @@ if {$level eq "alpm_partition"} {
             [expr {100 * $figure}] $area $core_area [expr {100 * $utilization}] [expr {100 * $rounding}]]
     }
     set area 0.0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![physical_only [$master getName]]} {
-            set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+            set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+            if {[string match spare_* [$inst getName]]} {
+                set spare_area [expr {$spare_area + $cell_area}]
+            } else {
+                set area [expr {$area + $cell_area}]
+            }
         }
     }
-    puts [format "INFO placed utilization: %.1f%%" [expr {100 * $area / $core_area}]]
+    puts [format "INFO placed utilization: %.1f%% without the spares, %.1f%% with them" \
+        [expr {100 * $area / $core_area}] [expr {100 * ($area + $spare_area) / $core_area}]]
 
     # core size
     # The height holds a column of ceil(M/2) macros with the pin cluster beside it, every second M4

@@ -3,7 +3,7 @@
 build=${1:-build}
 files=""
 for level in alpm_partition alpm_top; do
-    for name in synth.v place.v place.def final.v final.def final.gds; do
+    for name in synth.v place.v place.def spares.v spares.def final.v final.def final.gds; do
         files="$files $build/$level/$name"
     done
 done

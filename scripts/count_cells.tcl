@@ -22,12 +22,19 @@ foreach lef $lefs {
     close $channel
 }
 
-# instances: one per line, master then name
+# instances: one per line, master then name; spares are counted apart
 set counts {}
+set spare_cells 0
+set spare_area 0.0
 set channel [open $netlist]
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\S+)\s*\(} $line -> master name] && [dict exists $size $master]} {
-        dict incr counts $master
+        if {[string match spare_* $name]} {
+            incr spare_cells
+            set spare_area [expr {$spare_area + [dict get $size $master]}]
+        } else {
+            dict incr counts $master
+        }
     }
 }
 close $channel
@@ -58,5 +65,6 @@ if {!$instances} {
     puts stderr "count_cells: no instance of a known cell in $netlist"
     exit 1
 }
-puts [format "instances %d\ncells %d\nmacros %d\nflops %d\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\nslvt_cells %d\nslvt_pct %.1f" \
-    $instances $cells [expr {$instances - $cells}] $flops $cell_area $macro_area $slvt [expr {100.0 * $slvt / $cells}]]
+puts [format "instances %d\ncells %d\nmacros %d\nflops %d\ncell_area_um2 %.1f\nmacro_area_um2 %.1f\nslvt_cells %d\nslvt_pct %.1f\nspare_cells %d\nspare_area_um2 %.1f" \
+    $instances $cells [expr {$instances - $cells}] $flops $cell_area $macro_area $slvt [expr {100.0 * $slvt / $cells}] \
+    $spare_cells $spare_area]
