@@ -7,31 +7,12 @@ HANDOFF_MODES := func shift
 HANDOFF_RUN = $(BUILD)/signoff/$(LEVEL)
 HANDOFF_DIR = $(HANDOFF)/$(LEVEL)
 
-.PHONY: handoff handoff-level handoff-sdc handoff-eco
+.PHONY: handoff handoff-level handoff-sdc
 
-# release 1.0's two levels, then release 1.1's top
+# Both levels, each with its abstract held to release 1.0's, so that the chip takes the release as
+# a drop-in.
 handoff:
 	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff-level || exit 1; done
-	$(MAKE) --no-print-directory handoff-eco
-
-# Release 1.1 is release 1.0's partition, unchanged, and the top with the STATS ECO, collected as the
-# top's views are, from the ECO's build folder and sign-off run. Its abstract must equal release
-# 1.0's, and the manifest names the ECO and the last commit that changed it.
-HANDOFF_ECO_DIR := $(HANDOFF)/alpm_top_stats
-ECO_SOURCES := eco flow/eco flow/eco.mk signoff/alpm_top_stats.toml designs/alpm_top_stats.json
-
-handoff-eco:
-	$(MAKE) --no-print-directory LEVEL=alpm_top BUILD_LEVEL=$(BUILD)/alpm_top_stats HANDOFF_RUN=$(BUILD)/signoff/alpm_top_stats \
-		HANDOFF_DIR=$(HANDOFF_ECO_DIR) handoff-level
-	$(PYTHON_EXE) scripts/check_lef_equal.py $(HANDOFF)/alpm_top/alpm_top.lef $(HANDOFF_ECO_DIR)/alpm_top.lef \
-		> $(HANDOFF_ECO_DIR)/lef_equal.txt; status=$$?; cat $(HANDOFF_ECO_DIR)/lef_equal.txt; exit $$status
-	{ echo "release 1.1: alpm_top with the STATS command as a functional ECO on release 1.0's routed top"; \
-		echo "ECO commit $$(git log -1 --format=%h -- $(ECO_SOURCES)) (last change to $(ECO_SOURCES))"; \
-		echo "partition: release 1.0's, in $(HANDOFF)/alpm_partition"; \
-		echo "abstract against release 1.0's: $$(tail -n 1 $(HANDOFF_ECO_DIR)/lef_equal.txt)"; \
-		cat $(HANDOFF_ECO_DIR)/manifest.txt; } > $(HANDOFF_ECO_DIR)/manifest.new
-	mv $(HANDOFF_ECO_DIR)/manifest.new $(HANDOFF_ECO_DIR)/manifest.txt
-	cat $(HANDOFF_ECO_DIR)/manifest.txt
 
 # The hand-off SDC is the working constraints evaluated on the routed database and written out
 # plainly, so that it sources nothing from the sign-off command's installation.
@@ -69,6 +50,10 @@ handoff-level: handoff-sdc
 		status=$$?; grep '^check_abstract_lef:' $(BUILD_LEVEL)/handoff_lef.log || tail -n 20 $(BUILD_LEVEL)/handoff_lef.log; exit $$status
 	LEVEL=$(LEVEL) HANDOFF_DIR=$(HANDOFF_DIR) RUN=$(HANDOFF_RUN) sh scripts/check_handoff_timing.sh \
 		> $(BUILD_LEVEL)/handoff_timing.txt; status=$$?; cat $(BUILD_LEVEL)/handoff_timing.txt; exit $$status
+	$(PYTHON_EXE) scripts/check_lef_equal.py views/release_1_0/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef \
+		> $(HANDOFF_DIR)/lef_equal.txt; status=$$?; cat $(HANDOFF_DIR)/lef_equal.txt; exit $$status
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
-		echo "sign-off $(HANDOFF_RUN)/report.json"; cd $(HANDOFF_DIR) && sha256sum $(LEVEL)*; } > $(HANDOFF_DIR)/manifest.txt
+		echo "sign-off $(HANDOFF_RUN)/report.json"; \
+		echo "abstract against release 1.0's: $$(tail -n 1 $(HANDOFF_DIR)/lef_equal.txt)"; \
+		cd $(HANDOFF_DIR) && sha256sum $(LEVEL)*; } > $(HANDOFF_DIR)/manifest.txt
 	cat $(HANDOFF_DIR)/manifest.txt

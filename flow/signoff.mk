@@ -1,5 +1,5 @@
-# sign-off of release 1.0's two levels and of release 1.1's ECO on its top: layouts from the checkout,
-# the command on each configuration, then the project's own checks on both tops
+# sign-off of both levels: layouts from the checkout, the command on each level, then the project's
+# own checks
 
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_OUT := $(SIGNOFF_OUT)/project
@@ -14,7 +14,7 @@ SIGNOFF_MEMORY := fakeram_256x64
 # top's list holds the partition's abstract and flat timing must read its netlist instead.
 CHECK_ENV = MEMORY_LEFS="$(call memory_view,$(SIGNOFF_MEMORY),2)" MEMORY_LIBS="$(call memory_view,$(SIGNOFF_MEMORY),3)"
 
-.PHONY: signoff-levels signoff-runs signoff-checks flat-timing clock-tree ir-share figures withdrawn-all notch
+.PHONY: signoff-levels signoff-runs signoff-checks flat-timing clock-tree ir-share figures withdrawn-all notch lef-equal
 
 # The runs and both tops' checks all go on when one of them fails, so that one pass shows every
 # open item, and the target fails at the end.
@@ -23,21 +23,19 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
-# layouts to GDS, the partition and its abstracts first, then the top's, then the ECO on that top
+# layouts to GDS, the partition and its abstracts first, then the top's
 signoff-levels:
-	if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(BUILD)/alpm_partition $(BUILD)/alpm_top $(BUILD)/alpm_top_stats; fi
+	if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(BUILD)/alpm_partition $(BUILD)/alpm_top; fi
 	$(MAKE) LEVEL=alpm_partition ECO=$(PARTITION_ECO) kit gds abstract
 	$(MAKE) LEVEL=alpm_top ECO=$(TOP_ECO) gds abstract
-	$(MAKE) eco-abstract
 
 # The command runs one level at a time. Each level is run even when the other fails, so that one
 # pass shows every open item, and the target fails at the end.
 signoff-runs:
 	status=0; \
-	for level in alpm_partition alpm_top alpm_top_stats; do \
+	for level in alpm_partition alpm_top; do \
 		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
@@ -49,13 +47,25 @@ signoff-checks:
 		$(MAKE) --no-print-directory LEVEL=alpm_partition $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=alpm_top top-scan-shift || { echo "signoff: top-scan-shift FAIL"; status=1; }; \
-	$(MAKE) --no-print-directory LEVEL=alpm_top check-floorplan check-slvt PLACED_DEF=$(BUILD)/alpm_top/place.def \
+	$(MAKE) --no-print-directory LEVEL=alpm_top check-floorplan check-slvt PLACED_DEF=$(BUILD)/alpm_top/spares.def \
 		|| { echo "signoff: top floorplan and SLVT FAIL"; status=1; }; \
+	for level in alpm_partition alpm_top; do \
+		$(MAKE) --no-print-directory LEVEL=$$level lef-equal || { echo "signoff: $$level lef-equal FAIL"; status=1; }; \
+	done; \
 	exit $$status
+
+# Each level's abstract must equal release 1.0's in size, pins and obstructions, so that the chip
+# takes a later release as a drop-in. The released abstracts are kept in views/release_1_0.
+RELEASED_LEF = views/release_1_0/$(LEVEL).lef
+
+lef-equal: $(BUILD_LEVEL)/$(LEVEL).lef
+	@mkdir -p $(CHECKS_OUT)
+	$(PYTHON_EXE) scripts/check_lef_equal.py $(RELEASED_LEF) $< > $(CHECKS_OUT)/lef_equal_$(LEVEL).txt; \
+		status=$$?; cat $(CHECKS_OUT)/lef_equal_$(LEVEL).txt; exit $$status
 
 # flat timing of the top with its four partitions, on the command's netlists and parasitics, set
 # against each level timed alone, the top through the partition's views; FLAT_TOP_RUN and
-# FLAT_OUT name another top's run and folder (the ECO'd top's, in eco-flat-timing)
+# FLAT_OUT name another top's run and folder
 FLAT_TOP_RUN ?= $(SIGNOFF_OUT)/alpm_top
 FLAT_OUT ?= $(CHECKS_OUT)
 

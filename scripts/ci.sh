@@ -31,7 +31,7 @@ step partition-function signoff run signoff/alpm_partition.toml --only design,be
   --out build/signoff/ci_partition_function
 step xcheck sh tools/xcheck.sh
 
-# partition through global placement, its checks, equivalence and the early sign-off
+# partition through placement and its spares, its checks, equivalence and the early sign-off
 step partition make LEVEL=alpm_partition ci-level
 
 # top: its synthesized netlist against its constraints, with the partition read through its abstract
@@ -39,11 +39,7 @@ step partition-views make LEVEL=alpm_partition abstract
 step top-synthesis make LEVEL=alpm_top synth
 step top-early signoff run signoff/alpm_top.toml --early build/alpm_top/synth.v --out build/signoff/ci_top_early
 
-# release 1.1: the STATS command, as patches applied to a copy of the checkout
-step stats-source make eco-src
-step stats-model python3 build/alpm_top_stats/src/model/test_model.py
-step stats-function signoff run signoff/alpm_top_stats.toml --only lock,design,bench,coverage,mutants -j 8 \
-  --out build/signoff/ci_stats_function
+# the statistics counts across their 48-bit wrap
 step stats-wrap make stats-wrap
 
 if [ $failed -ne 0 ]; then
