@@ -130,7 +130,8 @@ def raise_slvt(path, share):
     start = text.index("\nCOMPONENTS ")
     end = text.index("\nEND COMPONENTS", start)
     section = text[start:end]
-    masters = re.findall(r"^\s*- \S+ (\S+)", section, re.M)
+    # spares are counted apart by the check, so they are neither counted nor swapped here
+    masters = re.findall(r"^\s*- (?!spare_)\S+ (\S+)", section, re.M)
     logic = [master for master in masters if not re.match(r"(TAPCELL|FILLER|DECAP)", master)]
     count = {flavor: sum(master.endswith(f"_ASAP7_75t_{flavor}") for master in logic) for flavor in ("R", "L", "SL")}
     cells = sum(count.values())
@@ -146,7 +147,7 @@ def raise_slvt(path, share):
         swapped += 1
         return f"{match.group(1)}_ASAP7_75t_SL "
 
-    section = re.sub(r"^(\s*- \S+ (?!TAPCELL|FILLER|DECAP)\S+?)_ASAP7_75t_R ", swap, section, flags=re.M)
+    section = re.sub(r"^(\s*- (?!spare_)\S+ (?!TAPCELL|FILLER|DECAP)\S+?)_ASAP7_75t_R ", swap, section, flags=re.M)
     replace_file(path, text[:start] + section + text[end:])
     return f"{swapped} RVT cells swapped for SLVT"
 
@@ -258,6 +259,174 @@ def route_wire_in_notch(def_path):
                         f"\nNETS {count + 1} ;\n    - planted_wire + USE SIGNAL\n      + ROUTED M4 ( {x} {y} ) ( {x + 2 * units} * ) ;\n", 1)
     replace_file(def_path, text)
     return f"an M4 wire at ({x / units:.3f}, {y / units:.3f}) um in the DEF"
+
+
+# A database copy is changed in the router's Tcl, through make in the checkout. The spares and
+# their tie nets are dont_touch, which refuses every edit, so an edit lifts it and sets it again.
+SPARE_EDIT_PROCS = """
+set block [ord::get_db_block]
+proc find {kind name} {
+    set object [$::block find$kind $name]
+    if {$object eq "NULL"} {
+        error "no $kind $name"
+    }
+    return $object
+}
+proc touched {objects body} {
+    set kept {}
+    foreach object $objects {
+        lappend kept [$object isDoNotTouch]
+        $object setDoNotTouch 0
+    }
+    uplevel 1 $body
+    foreach object $objects flag $kept {
+        $object setDoNotTouch $flag
+    }
+}
+proc rewire {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    set objects [list $inst $net]
+    if {$old ne "NULL"} {
+        lappend objects $old
+    }
+    touched $objects {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+"""
+
+
+def edit_database(root, database, body):
+    if database.is_symlink():
+        source = database.resolve()
+        database.unlink()
+        shutil.copyfile(source, database)
+    script = root / "edit.tcl"
+    script.write_text(f"read_db {database}\n{SPARE_EDIT_PROCS}\n{body}\nwrite_db {database}\n")
+    status, output, _ = run(make(f"FAULT_EDIT={script}", "fault-edit"), ".", root / "edit.log", 600)
+    said = re.findall(r"^planted: (.*)$", output, re.M)
+    if status != 0 or not said:
+        raise ValueError(f"the edit of {database.name} failed: {output.strip()[-300:]}")
+    return said[-1]
+
+
+# the first logic net that a logic cell's input reads
+FIND_LOGIC_NET = """
+set logic_net ""
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+            set logic_net $net
+            break
+        }
+    }
+    if {$logic_net ne ""} {
+        break
+    }
+}
+"""
+
+# the gated clock net of the first clock gate of the logic
+FIND_GATED_NET = """
+set gated_net ""
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        set gated_net [[$inst findITerm GCLK] getNet]
+        if {$gated_net ne "NULL"} {
+            break
+        }
+    }
+}
+"""
+
+
+def spare_edit(fault, cluster, neighbour):
+    spare = f"spare_{cluster}"
+    edits = {
+        "output_connected": FIND_LOGIC_NET + f"""
+rewire [find Inst {spare}_inv_0] Y $logic_net
+puts "planted: {spare}_inv_0/Y on [$logic_net getName]"
+""",
+        "spare_removed": f"""
+set inst [find Inst {spare}_inv_3]
+set nets [lmap iterm [$inst getITerms] {{expr {{[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]}}}}]
+touched $nets {{
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+}}
+puts "planted: {spare}_inv_3 removed"
+""",
+        "spare_moved": f"""
+set inst [find Inst {spare}_inv_0]
+lassign [$inst getLocation] x y
+touched [list $inst] {{
+    $inst setLocation [expr {{$x + 10 * [$block getDbUnitsPerMicron]}}] $y
+}}
+puts "planted: {spare}_inv_0 moved 10 um east"
+""",
+        "foreign_tie": f"""
+rewire [find Inst {spare}_nand2_0] A [find Net spare_{neighbour}_low_0]
+puts "planted: {spare}_nand2_0/A on spare_{neighbour}_low_0"
+""",
+        "tie_overload": f"""
+rewire [find Inst {spare}_nor2_0] A [find Net {spare}_low_0]
+puts "planted: {spare}_nor2_0/A joins the twelve inputs of {spare}_low_0"
+""",
+        "gated_clock": FIND_GATED_NET + f"""
+rewire [find Inst {spare}_flop_0] CLK $gated_net
+puts "planted: {spare}_flop_0/CLK on the gated net [$gated_net getName]"
+""",
+        "dont_touch_cleared": f"""
+[find Inst {spare}_nand2_1] setDoNotTouch 0
+puts "planted: dont_touch cleared on {spare}_nand2_1"
+""",
+        "tie_net_touchable": f"""
+[find Net {spare}_low_2] setDoNotTouch 0
+puts "planted: dont_touch cleared on the net {spare}_low_2"
+""",
+        "supply_open": f"""
+set inst [find Inst {spare}_nor2_1]
+touched [list $inst] {{
+    [$inst findITerm VDD] disconnect
+}}
+puts "planted: {spare}_nor2_1/VDD disconnected"
+""",
+    }
+    return edits[fault]
+
+
+# a plan copy without one cluster, whose logic then has no spares near
+def drop_cluster(plan, cluster):
+    text = plan.read_text()
+    pattern = re.compile(rf"^\s*{re.escape(cluster)}\s+[\d.]+\s+[\d.]+\s+\w+\s*\n", re.M)
+    text, count = pattern.subn("", text, count=1)
+    if not count:
+        raise ValueError(f"no cluster {cluster} in {plan}")
+    replace_file(plan, text)
+    return f"cluster {cluster} taken out of a copy of the plan"
+
+
+# one rectangle of the first signal pin moved two M4 pitches north in a LEF copy
+def move_lef_pin(path):
+    text = path.read_text()
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        if re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", pin.group(2), re.M):
+            continue
+        rect = re.compile(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;")
+        found = rect.search(text, pin.start(2), pin.end(2))
+        if not found:
+            continue
+        x0, y0, x1, y1 = (float(value) for value in found.groups())
+        moved = f"RECT {x0:.4f} {y0 + 0.192:.4f} {x1:.4f} {y1 + 0.192:.4f} ;"
+        replace_file(path, text[:found.start()] + moved + text[found.end():])
+        return f"pin {pin.group(1)} moved 0.192 um north in a copy of {path.name}"
+    raise ValueError(f"no signal pin with a rectangle in {path}")
 
 
 # checks
@@ -385,7 +554,7 @@ class Withdrawn(Check):
 
 class WithdrawnAll(Check):
     name = "withdrawn-all"
-    passes = r"^check_withdrawn_macro: 16 files clean of .*"
+    passes = r"^check_withdrawn_macro: 20 files clean of .*"
     faults = {
         "gds_cell": rf"^check_withdrawn_all: .*alpm_partition/final\.gds names {WITHDRAWN} FAIL",
         "missing_file": r"^check_withdrawn_all: .*alpm_top/place\.v missing FAIL",
@@ -394,7 +563,8 @@ class WithdrawnAll(Check):
     def tree(self, root):
         copy_kit(self.build, root)
         self.link_built(root, *(f"{level}/{name}" for level in ("alpm_partition", "alpm_top")
-                                for name in ("synth.v", "place.v", "place.def", "final.v", "final.def", "final.gds")))
+                                for name in ("synth.v", "place.v", "place.def", "spares.v", "spares.def",
+                                             "final.v", "final.def", "final.gds")))
         self.link_built(root, *PARTITION_VIEWS)
 
     def plant(self, root, fault):
@@ -418,13 +588,13 @@ class Floorplan(Check):
 
     def tree(self, root):
         copy_kit(self.build, root)
-        self.link_built(root, "alpm_partition/floorplan.def", "alpm_partition/place.def")
+        self.link_built(root, "alpm_partition/floorplan.def", "alpm_partition/spares.def")
 
     def plant(self, root, fault):
-        return move_macro(root / "alpm_partition/place.def", r"u_bucket_memory.g_macro\[2\].u_sram.u_macro", -2160)
+        return move_macro(root / "alpm_partition/spares.def", r"u_bucket_memory.g_macro\[2\].u_sram.u_macro", -2160)
 
     def command(self, root):
-        return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/place.odb", "check-floorplan"), "."
+        return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/spares.odb", "check-floorplan"), "."
 
 
 class Slvt(Check):
@@ -434,13 +604,13 @@ class Slvt(Check):
 
     def tree(self, root):
         copy_kit(self.build, root)
-        self.link_built(root, "alpm_partition/place.def")
+        self.link_built(root, "alpm_partition/spares.def")
 
     def plant(self, root, fault):
-        return raise_slvt(root / "alpm_partition/place.def", 25.0)
+        return raise_slvt(root / "alpm_partition/spares.def", 25.0)
 
     def command(self, root):
-        return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/place.odb", "check-slvt"), "."
+        return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/spares.odb", "check-slvt"), "."
 
 
 # A top routed before the notch was blocked from its edge held two nets there, so the clean copy has
@@ -472,7 +642,91 @@ class Notch(Check):
         return make(f"BUILD={root}", "notch"), "."
 
 
-CHECKS = [ScanShift, TopScanShift, FlatTiming, IrShare, Withdrawn, WithdrawnAll, Floorplan, Slvt, Notch]
+# The spare check reads a database copy and a copy of the level's plan. Faults are planted in a
+# dense cluster, beside another dense one.
+class Spares(Check):
+    name = "spares"
+    level = "alpm_partition"
+    database = "spares.odb"
+    cluster, neighbour, removed = "lane_0", "lane_1", "port"
+    faults = ("output_connected", "spare_removed", "spare_moved", "out_of_reach", "foreign_tie", "tie_overload",
+              "gated_clock", "dont_touch_cleared", "tie_net_touchable", "supply_open")
+
+    def __init__(self, build):
+        super().__init__(build)
+        spare = f"spare_{self.cluster}"
+        cluster = self.cluster
+        reach = {"alpm_partition": r"20\.0", "alpm_top": r"35\.0"}[self.level]
+        says = {
+            "output_connected": rf"^FAIL cluster {cluster} wiring: .*{spare}_inv_0/Y on \S+",
+            "spare_removed": rf"^FAIL cluster {cluster} counts: .*wrong: inv 3 of 4",
+            "spare_moved": rf"^FAIL cluster {cluster} within 6\.0 um .*outside: {spare}_inv_0 \d+\.\d+ um",
+            "out_of_reach": rf"^FAIL logic cells within {reach} um of a cluster: \d+ logic cells, [1-9]\d* beyond",
+            "foreign_tie": rf"^FAIL cluster {cluster} wiring: .*{spare}_nand2_0/A on spare_{self.neighbour}_low_0 driven by spare_{self.neighbour}_tie_0",
+            "tie_overload": rf"^FAIL cluster {cluster} wiring: .*{spare}_tie_0 drives 13 inputs",
+            "gated_clock": rf"^FAIL cluster {cluster} wiring: .*{spare}_flop_0/CLK on \S+, off the core_clk tree",
+            "dont_touch_cleared": rf"^FAIL cluster {cluster} dont_touch: missing on {spare}_nand2_1",
+            "tie_net_touchable": rf"^FAIL cluster {cluster} dont_touch: missing on net {spare}_low_2 of {spare}_tie_2",
+            "supply_open": rf"^FAIL cluster {cluster} supplies: {spare}_nor2_1/VDD on none",
+        }
+        self.faults = {fault: says[fault] for fault in self.faults}
+        self.passes = rf"^check_spares: {self.level} {re.escape(self.database)} clean"
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        self.link_built(root, f"{self.level}/{self.database}")
+        stages = {"alpm_partition": "partition", "alpm_top": "top"}[self.level]
+        plan = root / self.level / "spare_plan.tcl"
+        shutil.copyfile(Path("flow") / stages / "spare_plan.tcl", plan)
+
+    def plant(self, root, fault):
+        if fault == "out_of_reach":
+            return drop_cluster(root / self.level / "spare_plan.tcl", self.removed)
+        return edit_database(root, root / self.level / self.database, spare_edit(fault, self.cluster, self.neighbour))
+
+    def command(self, root):
+        database = root / self.level / self.database
+        return make(f"BUILD={root}", f"LEVEL={self.level}", "-o", str(database), f"SPARES_DB={database}",
+                    f"SPARE_PLAN={root / self.level / 'spare_plan.tcl'}", "check-spares"), "."
+
+
+class SparesRouted(Spares):
+    name = "spares-routed"
+    database = "final.odb"
+    faults = ("output_connected", "gated_clock", "out_of_reach")
+
+
+class SparesTop(Spares):
+    name = "spares-top"
+    level = "alpm_top"
+    cluster, neighbour, removed = "sequencer_0", "sequencer_1", "management_0"
+    faults = ("foreign_tie", "spare_removed", "out_of_reach")
+
+
+class SparesTopRouted(SparesTop):
+    name = "spares-top-routed"
+    database = "final.odb"
+    faults = ("output_connected", "gated_clock")
+
+
+class LefEqual(Check):
+    name = "lef-equal"
+    passes = r"^check_lef_equal: equal; alpm_partition, .* PASS"
+    faults = {"pin_moved": r"^check_lef_equal: pin \S+: shapes differs"}
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        self.link_built(root, "alpm_partition/alpm_partition.lef")
+
+    def plant(self, root, fault):
+        return move_lef_pin(root / "alpm_partition/alpm_partition.lef")
+
+    def command(self, root):
+        return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/alpm_partition.lef", "lef-equal"), "."
+
+
+CHECKS = [ScanShift, TopScanShift, FlatTiming, IrShare, Withdrawn, WithdrawnAll, Floorplan, Slvt, Notch,
+          Spares, SparesRouted, SparesTop, SparesTopRouted, LefEqual]
 
 
 def first_line(pattern, output):
