@@ -248,3 +248,106 @@ without wires), and each failed it (Clock trees against the partition's views).
 After the driver's file links were gathered into one function, ``make check-faults THREADS=4`` (the
 quick checks, without the top's scan shift) on the same build ended with ``plant_faults: 11 faults
 caught, 0 runs wrong PASS``.
+
+Spare cells
+-----------
+
+Release 2.0 adds ``make check-spares``, which holds each level's spare cells to its plan, and the
+LEF check of each level's abstract against release 1.0's. Both were added to the driver, which
+plants the spare faults in copies of the databases under its output folder. A copy is changed in
+the router's Tcl through ``make fault-edit``, and an edit of a spare or a tie net lifts its
+dont_touch and sets it again, since dont_touch refuses every connection change. The reach fault
+is a copy of the level's plan with one cluster taken out, which the check reads through
+``SPARE_PLAN``. The faults are planted in a dense cluster beside another dense one (``lane_0``
+beside ``lane_1`` in the partition, ``sequencer_0`` beside ``sequencer_1`` at the top).
+
+The floorplan, SLVT and withdrawn-macro cases were changed with the placed checks, which now read
+``spares.def``. The SLVT fault swaps logic cells alone, since the check counts the spares apart,
+and the withdrawn-macro case links both levels' ``spares.v`` and ``spares.def`` and expects 20
+files.
+
+The run was made from a clean export of commit c517a7f with ``build`` linked to the checkout's
+build folder, whose databases were written on 2026-12-25 (the partition's spares.odb at 02:41
+and final.odb at 02:42, the top's at 02:42 and 02:46). ``python3 scripts/plant_faults.py --build
+build --out OUT --cases
+floorplan,slvt,withdrawn-all,lef-equal,spares,spares-routed,spares-top,spares-top-routed`` took 11
+seconds and ended with ``plant_faults: 23 faults caught, 0 runs wrong PASS``. Every clean copy
+passed and every fault failed on its own line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - database
+     - fault planted
+     - line with the fault
+   * - ``output_connected``
+     - partition placed and routed, top routed
+     - ``Y`` of ``inv_0`` joined to the first logic net that a logic cell reads
+     - ``FAIL cluster lane_0 wiring: ... 22 of 23 outputs open, wrong: spare_lane_0_inv_0/Y on _00001_``
+   * - ``spare_removed``
+     - partition and top placed
+     - ``inv_3`` deleted
+     - ``FAIL cluster lane_0 counts: set dense, 22 spares of 9 kinds, ... wrong: inv 3 of 4``
+   * - ``spare_moved``
+     - partition placed
+     - ``inv_0`` moved 10 um east
+     - ``FAIL cluster lane_0 within 6.0 um of (31, 24): 28 cells, farthest 8.62 um``
+   * - ``out_of_reach``
+     - partition placed and routed, top placed
+     - cluster ``port`` (partition) or ``management_0`` (top) taken out of the plan copy
+     - ``FAIL logic cells within 20.0 um of a cluster: 9304 logic cells, 160 beyond`` (257 routed,
+       366 of 22,496 at the top)
+   * - ``foreign_tie``
+     - partition and top placed
+     - input A of ``nand2_0`` moved to the neighbour's first tie net
+     - ``... wrong: spare_lane_0_nand2_0/A on spare_lane_1_low_0 driven by spare_lane_1_tie_0``
+   * - ``tie_overload``
+     - partition placed
+     - input A of ``nor2_0`` moved to ``tie_0``, which already drives 12
+     - ``... wrong: spare_lane_0_tie_0 drives 13 inputs``
+   * - ``gated_clock``
+     - partition placed and routed, top routed
+     - CLK of ``flop_0`` on the gated clock net of the first clock gate of the logic
+     - ``... 1 of 2 flop clocks on the core_clk tree, ... spare_lane_0_flop_0/CLK on _02965_, off the core_clk tree``
+   * - ``dont_touch_cleared``
+     - partition placed
+     - dont_touch cleared on ``nand2_1``
+     - ``FAIL cluster lane_0 dont_touch: missing on spare_lane_0_nand2_1``
+   * - ``tie_net_touchable``
+     - partition placed
+     - dont_touch cleared on the tie net ``spare_lane_0_low_2``
+     - ``FAIL cluster lane_0 dont_touch: missing on net spare_lane_0_low_2 of spare_lane_0_tie_2``
+   * - ``supply_open``
+     - partition placed
+     - VDD of ``nor2_1`` disconnected
+     - ``FAIL cluster lane_0 supplies: spare_lane_0_nor2_1/VDD on none``
+   * - ``pin_moved`` (``lef-equal``)
+     - partition LEF
+     - one rectangle of ``core_clk`` moved 0.192 um north in a LEF copy
+     - ``check_lef_equal: pin core_clk: shapes differs``
+
+The clean copies printed::
+
+    check_spares: alpm_partition spares.odb clean
+    check_spares: alpm_partition final.odb clean
+    check_spares: alpm_top spares.odb clean
+    check_spares: alpm_top final.odb clean
+    check_lef_equal: equal; alpm_partition, size 81.648 BY 112.32, 200 pins with 249 shapes, 12 obstruction shapes PASS
+    check_floorplan: alpm_partition clean
+    PASS alpm_partition SLVT share: 4.3% (400 SLVT of 9304 logic cells, 760 LVT, 8144 RVT), limit 25%; 200 spares (0 SLVT) apart, 4.2% with them
+    check_withdrawn_macro: 20 files clean of fakeram_256x128
+
+The spare stage's first databases (the partition's of 02:35 and the top's of 02:39) left the clock
+pin of every spare flip-flop and clock gate unconnected, because the stage tied only pins of the
+SIGNAL type and a clock pin is of the CLOCK type. The check failed every cluster's wiring on them,
+for example::
+
+    FAIL cluster lane_0 wiring: 52 of 53 inputs on the cluster's ties, 0 of 2 flop clocks on the core_clk tree, 23 of 23 outputs open, wrong: spare_lane_0_flop_0/CLK floating, spare_lane_0_flop_1/CLK floating, spare_lane_0_gate_0/CLK floating
+
+The databases above were written by a stage that takes pins of both types and pass. The stage as
+committed at c517a7f still takes SIGNAL pins alone, so a build from that commit fails the check
+as the first databases did.
+
+The driver's other cases (both scan shifts, flat timing, IR share, the withdrawn macro in the
+partition's routed files and the notch) were not run again on release 2.0's build.
