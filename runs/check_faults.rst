@@ -349,5 +349,22 @@ The databases above were written by a stage that takes pins of both types and pa
 committed at c517a7f still takes SIGNAL pins alone, so a build from that commit fails the check
 as the first databases did.
 
+The top was then laid out again (its spares.odb of 02:48, final.odb of 02:50). The same two top
+cases ended with ``plant_faults: 5 faults caught, 1 runs wrong FAIL``, since the placed check
+fails on its clean copy. Four buffers of the placement's repair stand in the channel between
+partitions 1 and 2 at x 173.3 um and y 43.6 to 48.5 um, 36.6 to 41.5 um from the nearest centre
+(``channel_east`` at 176, 85) against the reach of 35 um::
+
+    FAIL logic cells within 35.0 um of a cluster: 22448 logic cells, 4 beyond, worst 41.49 um (rebuffer2144)
+    INFO beyond reach: rebuffer2144 41.49 um
+    INFO beyond reach: rebuffer2146 40.68 um
+    INFO beyond reach: load_slew713 37.71 um
+    INFO beyond reach: rebuffer2143 36.64 um
+
+The routed top of the same run passes (worst 32.16 um), since the later repairs removed three of
+those buffers and moved the fourth. On that placed top the reach fault shows nothing of its own,
+because its line fails on the clean copy too. The plan needs a cluster lower in that channel before
+the placed top can pass.
+
 The driver's other cases (both scan shifts, flat timing, IR share, the withdrawn macro in the
 partition's routed files and the notch) were not run again on release 2.0's build.
