@@ -74,7 +74,7 @@ foreach name {spare_kinds spare_sets spare_clusters spare_tie spare_tie_fanout s
     }
 }
 report "read $database and [file tail $plan]" [expr {![llength $missing]}] \
-    [expr {[llength $missing] ? "plan lacks $missing" : "[llength [$block getInsts]] instances, [expr {[llength $spare_clusters] / 4}] clusters"}]
+    [expr {[llength $missing] ? "plan lacks $missing" : "[llength [$block getInsts]] instances, [expr {[llength $spare_clusters] / 5}] clusters"}]
 if {[llength $missing]} {
     finish
 }
@@ -96,31 +96,42 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The core_clk tree runs from the port through buffers and inverters, which include the top's clock
+# A clock tree runs from its port through buffers and inverters, which include the top's clock
 # taps. A clock gate ends it, so that a spare flop is never clocked from a gated branch. A net that
-# drives no further tree cell is a leaf.
-set clock_port [$block findBTerm core_clk]
-set clock_root [expr {$clock_port eq "NULL" ? "NULL" : [$clock_port getNet]}]
-set clock_nets {}
-set tree_cells 0
-set pending [list $clock_root]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL" || [dict exists $clock_nets [$net getName]]} {
-        continue
-    }
-    dict set clock_nets [$net getName] 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-            incr tree_cells
-            dict set clock_nets [$net getName] 0
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal]} {
-                    lappend pending [$out getNet]
+# drives no further tree cell is a leaf. Each clock that the plan names has its tree.
+proc clock_tree {port_name} {
+    global block tree_cells
+    set port [$block findBTerm $port_name]
+    set nets {}
+    set pending [list [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+                incr tree_cells
+                dict set nets [$net getName] 0
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend pending [$out getNet]
+                    }
                 }
             }
+        }
+    }
+    return $nets
+}
+set tree_cells 0
+set trees {}
+foreach {cluster x y set_name clocks} $spare_clusters {
+    foreach clock $clocks {
+        if {![dict exists $trees $clock]} {
+            dict set trees $clock [clock_tree $clock]
         }
     }
 }
@@ -132,7 +143,7 @@ set all_ties 0
 set spare_area 0
 set tie_area 0
 set centres {}
-foreach {cluster x y set_name} $spare_clusters {
+foreach {cluster x y set_name clocks} $spare_clusters {
     lappend centres [list $cluster $x $y]
     if {![dict exists $spare_sets $set_name]} {
         report "cluster $cluster" 0 "set $set_name is not in the plan"
@@ -208,7 +219,7 @@ foreach {cluster x y set_name} $spare_clusters {
     # inputs tied within the cluster, flop clocks on the tree, outputs open
     set problems {}
     set inputs {0 0}
-    set clocks {0 0}
+    set clocked {0 0}
     set outputs {0 0}
     foreach name $members {
         set inst [dict get $spares $name]
@@ -262,15 +273,19 @@ foreach {cluster x y set_name} $spare_clusters {
                 continue
             }
             if {$is_flop && $pin eq "CLK"} {
-                lset clocks 1 [expr {[lindex $clocks 1] + 1}]
+                # the cluster's clocks take its flops in turn
+                lset clocked 1 [expr {[lindex $clocked 1] + 1}]
+                regexp {_flop_(\d+)$} $name -> index
+                set clock [lindex $clocks [expr {$index % [llength $clocks]}]]
+                set clock_nets [dict get $trees $clock]
                 if {$net eq "NULL"} {
                     lappend problems "$name/CLK floating"
                 } elseif {![dict exists $clock_nets [$net getName]]} {
-                    lappend problems "$name/CLK on [$net getName], off the core_clk tree"
+                    lappend problems "$name/CLK on [$net getName], off the $clock tree"
                 } elseif {$tree_cells && ![dict get $clock_nets [$net getName]]} {
                     lappend problems "$name/CLK on [$net getName], which drives the tree on, not a leaf"
                 } else {
-                    lset clocks 0 [expr {[lindex $clocks 0] + 1}]
+                    lset clocked 0 [expr {[lindex $clocked 0] + 1}]
                 }
                 continue
             }
@@ -289,8 +304,8 @@ foreach {cluster x y set_name} $spare_clusters {
         }
     }
     report "cluster $cluster wiring" [expr {![llength $problems]}] \
-        [format "%d of %d inputs on the cluster's ties, %d of %d flop clocks on the core_clk tree, %d of %d outputs open%s" \
-        {*}$inputs {*}$clocks {*}$outputs [expr {[llength $problems] ? ", wrong: [some $problems]" : ""}]]
+        [format "%d of %d inputs on the cluster's ties, %d of %d flop clocks on the %s tree, %d of %d outputs open%s" \
+        {*}$inputs {*}$clocked [join $clocks " and "] {*}$outputs [expr {[llength $problems] ? ", wrong: [some $problems]" : ""}]]
 
     # kept as they are, on their supplies
     set loose {}

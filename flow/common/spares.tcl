@@ -10,7 +10,6 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 set tie_master [$db findMaster $spare_tie]
-set clock_net [[$block findBTerm core_clk] getNet]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # A cluster is laid out as a block of rows around its centre, a few cells to a row, and the
@@ -38,11 +37,12 @@ set spare_total 0
 set spare_area 0
 set tie_nets {}
 set summary {}
-foreach {cluster x y set_name} $spare_clusters {
+foreach {cluster x y set_name clocks} $spare_clusters {
     set cluster_cells {}
     set tie_net ""
     set tie_load 0
     set tie_count 0
+    set flop_count 0
 
     # spares of each kind, inputs tied low, outputs open
     foreach {kind count} [dict get $spare_sets $set_name] {
@@ -55,12 +55,15 @@ foreach {cluster x y set_name} $spare_clusters {
             lappend cluster_cells $inst
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
                     continue
                 }
-                # a spare flop is clocked from the start, so that an ECO needs no new tree branch
+                # A spare flop is clocked from the start, so that an ECO needs no new tree branch. The
+                # cluster's clocks take its flops in turn.
                 if {$kind eq "flop" && [$mterm getName] eq "CLK"} {
-                    $iterm connect $clock_net
+                    set clock [lindex $clocks [expr {$flop_count % [llength $clocks]}]]
+                    $iterm connect [[$block findBTerm $clock] getNet]
+                    incr flop_count
                 } else {
                     tie_input $iterm
                 }
@@ -89,7 +92,8 @@ foreach {cluster x y set_name} $spare_clusters {
         set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
     }
     incr spare_total [llength $cluster_cells]
-    lappend summary [format "%-14s %6.1f %6.1f %-6s %3d cells, %d ties" $cluster $x $y $set_name [llength $cluster_cells] $tie_count]
+    lappend summary [format "%-16s %6.1f %6.1f %-8s %3d cells, %d ties, flops on %s" $cluster $x $y $set_name \
+        [llength $cluster_cells] $tie_count [join $clocks {, }]]
 }
 
 # tie nets are kept as they are, as the cells are
@@ -106,13 +110,13 @@ check_placement
 # spares are counted apart from the logic cells
 set dbu [$block getDbUnitsPerMicron]
 set report [open $reports/spares.txt w]
-puts $report "cluster          x_um   y_um set    cells"
+puts $report "cluster            x_um   y_um set      cells"
 foreach line $summary {
     puts $report $line
 }
 puts $report [format "spares: %d cells, %.2f um2" $spare_total [expr {double($spare_area) / $dbu / $dbu}]]
 close $report
-puts "spares: $spare_total cells in [expr {[llength $spare_clusters] / 4}] clusters"
+puts "spares: $spare_total cells in [expr {[llength $spare_clusters] / 5}] clusters"
 
 estimate_parasitics -placement
 report_wns > $reports/spares_wns.txt

@@ -1,50 +1,59 @@
 # spare cells of the top: kinds, sets and clusters
 
-# kind and cell, all RVT
+# kind and cell; the fast kinds are SLVT, for a fix on a path that needed SLVT
 set spare_kinds {
-    inv   INVx2_ASAP7_75t_R
-    nand2 NAND2x1_ASAP7_75t_R
-    nor2  NOR2x1_ASAP7_75t_R
-    aoi21 AOI21x1_ASAP7_75t_R
-    oai21 OAI21x1_ASAP7_75t_R
-    xor2  XOR2x1_ASAP7_75t_R
-    ao22  AO22x1_ASAP7_75t_R
-    flop  SDFHx1_ASAP7_75t_R
-    gate  ICGx1_ASAP7_75t_R
+    inv        INVx2_ASAP7_75t_R
+    nand2      NAND2x1_ASAP7_75t_R
+    nor2       NOR2x1_ASAP7_75t_R
+    nand3      NAND3x1_ASAP7_75t_R
+    aoi21      AOI21x1_ASAP7_75t_R
+    oai21      OAI21x1_ASAP7_75t_R
+    xor2       XOR2x1_ASAP7_75t_R
+    ao22       AO22x1_ASAP7_75t_R
+    nand2_fast NAND2x2_ASAP7_75t_SL
+    inv_fast   INVx4_ASAP7_75t_SL
+    flop       SDFHx1_ASAP7_75t_R
+    gate       ICGx1_ASAP7_75t_R
 }
 
 # inputs are tied low, at most this many to a tie cell
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 12
 
-# cells of each kind in a cluster
+# cells of each kind in a cluster; a compare set holds the XOR2 and NAND3 of a 6-bit equality
 set spare_sets {
-    plain {inv 2 nand2 2 nor2 2 aoi21 1 oai21 1 xor2 1 ao22 1 flop 1 gate 1}
-    dense {inv 4 nand2 4 nor2 4 aoi21 2 oai21 2 xor2 2 ao22 2 flop 2 gate 1}
+    plain   {inv 2 nand2 2 nor2 2 nand3 1 aoi21 1 oai21 1 xor2 1 ao22 1 nand2_fast 1 inv_fast 1 flop 1 gate 1}
+    dense   {inv 4 nand2 4 nor2 4 nand3 1 aoi21 2 oai21 2 xor2 2 ao22 2 nand2_fast 2 inv_fast 1 flop 2 gate 1}
+    compare {inv 4 nand2 4 nor2 4 nand3 2 aoi21 2 oai21 2 xor2 6 ao22 2 nand2_fast 2 inv_fast 1 flop 2 gate 1}
 }
 
-# name, centre (um) and set; the update sequencer, the management crossing and the response
-# path get dense sets
+# name, centre (um, die coordinates), set and the clocks of its spare flops in turn; the update
+# sequencer and the management crossing get dense sets, and the management clusters, which hold
+# the response FIFO's core side and the framer and response port on mgmt_clk, a flop on each clock
 set spare_clusters {
-    sequencer_0   100 140 dense
-    sequencer_1   130 140 dense
-    sequencer_2   160 140 dense
-    sequencer_3   100 175 dense
-    sequencer_4   130 175 dense
-    sequencer_5   160 175 dense
-    index_0       105 212 plain
-    index_1       151 212 plain
-    index_2       140 237 plain
-    management_0   25 237 dense
-    management_1   60 237 dense
-    management_2  100 237 dense
-    result_0       86  30 plain
-    result_1       86  85 plain
-    channel_east  176  85 plain
-    channel_west   45 116 plain
+    sequencer_0      100 140 dense core_clk
+    sequencer_1      130 140 dense core_clk
+    sequencer_2      160 140 dense core_clk
+    sequencer_3      100 175 dense core_clk
+    sequencer_4      130 175 dense core_clk
+    sequencer_5      160 175 dense core_clk
+    index_0          105 212 plain core_clk
+    index_1          151 212 plain core_clk
+    index_2          150 237 plain core_clk
+    management_0      25 237 dense {core_clk mgmt_clk}
+    management_1      60 237 dense {core_clk mgmt_clk}
+    management_2     100 237 dense {core_clk mgmt_clk}
+    result_0          86  30 plain core_clk
+    result_1          86  85 plain core_clk
+    channel_east_0   176  30 plain core_clk
+    channel_east_1   176  85 plain core_clk
+    channel_west_0    18 116 plain core_clk
+    channel_west_1    52 116 plain core_clk
+    channel_notch_0  214 116 plain core_clk
+    channel_notch_1  246 116 plain core_clk
 }
 
 # Every logic cell lies within spare_reach of a cluster centre, and every spare within
 # spare_radius of its own centre (um).
 set spare_reach 35.0
-set spare_radius 6.0
+set spare_radius 4.0
