@@ -107,7 +107,7 @@ pdn: $(BUILD_LEVEL)/pdn.odb
 place: $(BUILD_LEVEL)/place.odb
 
 $(BUILD_LEVEL)/floorplan.stamp: $(BUILD_LEVEL)/synth.v FORCE
-	$(call stamp,$< $(SDC_FUNC) $(STAGES)/floorplan.tcl flow/common/scan_swap.tcl flow/common/views.tcl $(MACRO_LEFS),$(PNR_DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(SDC_FUNC) $(STAGES)/floorplan.tcl flow/common/scan_swap.tcl flow/common/views.tcl $(MACRO_LEFS) $(wildcard views/release_1_0/$(LEVEL).lef),$(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/floorplan.odb: $(BUILD_LEVEL)/floorplan.stamp
 	$(call PNR_STAGE,floorplan)
@@ -178,6 +178,10 @@ $(BUILD_LEVEL)/final.def: $(BUILD_LEVEL)/final.stamp
 		openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/final_picture.tcl \
 		> $(BUILD_LEVEL)/final_picture.log 2>&1 || { tail -n 20 $(BUILD_LEVEL)/final_picture.log; exit 1; }
 	convert $(BUILD_LEVEL)/reports/final.png -resize 480x -colors 32 -strip $(BUILD_LEVEL)/reports/final_small.png
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_LEVEL)/final.def PICTURE=$(BUILD_LEVEL)/reports/spares.png \
+		openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/spares_picture.tcl \
+		> $(BUILD_LEVEL)/spares_picture.log 2>&1 || { tail -n 20 $(BUILD_LEVEL)/spares_picture.log; exit 1; }
+	convert $(BUILD_LEVEL)/reports/spares.png -resize 480x -colors 32 -strip $(BUILD_LEVEL)/reports/spares_small.png
 
 # GDS: the routed DEF merged with the cells' own layout; macros without layout stay empty cells
 gds: $(BUILD_LEVEL)/final.gds
@@ -222,7 +226,7 @@ $(BUILD_LEVEL)/reports/scan_shift.txt: $(BUILD_LEVEL)/final.def scripts/scan_shi
 ci:
 	sh scripts/ci.sh
 
-ci-level: check-flow equivalence early check-floorplan check-slvt
+ci-level: check-flow equivalence early check-floorplan check-slvt check-spares
 
 # floorplan, scan and SLVT targets held on the placed layout of a level, with its spares
 PLACED_DEF ?= $(BUILD_LEVEL)/spares.def

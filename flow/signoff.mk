@@ -51,6 +51,9 @@ signoff-checks:
 		|| { echo "signoff: top floorplan and SLVT FAIL"; status=1; }; \
 	for level in alpm_partition alpm_top; do \
 		$(MAKE) --no-print-directory LEVEL=$$level lef-equal || { echo "signoff: $$level lef-equal FAIL"; status=1; }; \
+		$(MAKE) --no-print-directory LEVEL=$$level check-spares || { echo "signoff: $$level placed check-spares FAIL"; status=1; }; \
+		$(MAKE) --no-print-directory LEVEL=$$level check-spares SPARES_DB=$(BUILD)/$$level/final.odb \
+			|| { echo "signoff: $$level check-spares FAIL"; status=1; }; \
 	done; \
 	exit $$status
 

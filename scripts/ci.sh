@@ -34,10 +34,12 @@ step xcheck sh tools/xcheck.sh
 # partition through placement and its spares, its checks, equivalence and the early sign-off
 step partition make LEVEL=alpm_partition ci-level
 
-# top: its synthesized netlist against its constraints, with the partition read through its abstract
+# top: its synthesized netlist against its constraints, with the partition read through its abstract,
+# then its placement with spares against the floorplan, SLVT and spare plans
 step partition-views make LEVEL=alpm_partition abstract
 step top-synthesis make LEVEL=alpm_top synth
 step top-early signoff run signoff/alpm_top.toml --early build/alpm_top/synth.v --out build/signoff/ci_top_early
+step top-placement make LEVEL=alpm_top check-floorplan check-slvt check-spares
 
 # the statistics counts across their 48-bit wrap
 step stats-wrap make stats-wrap

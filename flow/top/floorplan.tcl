@@ -168,15 +168,37 @@ foreach name $key_ports {
     set y [expr {$y - 4 * $track_pitch}]
 }
 
-# results on the south edge between partitions 0 and 1
-# The region keeps 0.5 um from both partitions, whose blocked edges would otherwise crowd the outer pins.
-set_io_pin_constraint -pin_names [get_ports {res_*}] -region [format "bottom:%.3f-%.3f" [expr {$w + 0.5}] [expr {$w + $c - 0.5}]]
-
-# management streams, their clock and reset, and scan on the west edge of the management band (y 2h + c to H)
-set west_ports [get_ports {cfg_* rsp_* mgmt_clk mgmt_rst_n scan_*}]
-set_io_pin_constraint -pin_names $west_ports -region [format "left:%.3f-%.3f" [expr {2 * $h + $c}] $die_height]
-# The band's west edge is only c tall, so its pins take every track of M4 and M6, not every second.
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0.5 -min_distance 1 -min_distance_in_tracks
+# results on the south edge between partitions 0 and 1, and the management streams, their clock and
+# reset, and scan on the west edge of the management band (y 2h + c to H)
+# The pin placer chose these places for release 1.0 from its netlist, and would choose others for a
+# later one. The chip takes every release as a drop-in, so they are read from release 1.0's abstract.
+set released_lef views/release_1_0/alpm_top.lef
+set channel [open $released_lef]
+set released [read $channel]
+close $channel
+set placed_ports 0
+foreach {all name body} [regexp -all -inline -line -- {^  PIN (\S+)\n((?:(?!  END ).*\n)*?)  END \1$} $released] {
+    if {![string match {res_*} $name] && ![regexp {^(cfg_|rsp_|mgmt_clk$|mgmt_rst_n$|scan_)} $name]} {
+        continue
+    }
+    if {![regexp {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x1 y1 x2 y2]} {
+        error "floorplan: no pin shape for $name in $released_lef"
+    }
+    # the shape as drawn there, since some have an odd width that a centre and size would round
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+    $bpin setPlacementStatus PLACED
+    incr placed_ports
+}
+set wanted [llength [get_ports {res_* cfg_* rsp_* mgmt_clk mgmt_rst_n scan_*}]]
+if {$placed_ports != $wanted} {
+    error "floorplan: $placed_ports of $wanted south and west pins found in $released_lef"
+}
 
 # scan flops before the grid and placement
 source flow/common/scan_swap.tcl
