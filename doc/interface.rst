@@ -159,7 +159,7 @@ Every command is one beat with ``cfg_tlast`` high.
      - values
    * - 63:60
      - opcode
-     - 1 insert, 2 delete, 3 epoch, 4 stats (release 1.1)
+     - 1 insert, 2 delete, 3 epoch, 4 stats (from release 1.1)
    * - 59:52
      - tag
      - returned in the response
@@ -315,7 +315,7 @@ in bits 63:32. An unused record is 0.
      - none
    * - 12
      - STATS
-     - the lookup and hit counts (release 1.1)
+     - the lookup and hit counts (from release 1.1)
      - two count beats
 
 A CUT beat is ``64'hAFFF_FFFF_FFFF_FFFF``. It takes the place of the beats
@@ -337,7 +337,8 @@ staying route (kind 2) in the order of their lanes in the new bucket.
 Statistics
 ----------
 
-Release 1.1 counts two events of the core domain from the last core reset.
+The design counts two events of the core domain from the last core reset
+(from release 1.1).
 
 .. list-table:: Counts
    :header-rows: 1

@@ -231,12 +231,11 @@ costs no lookups.
 Statistics counters
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds the lookup and hit counts of Interface, Statistics. Each
-count is an ``alpm_stats_counter``: a 48-bit counter and a 48-bit snapshot
-register, each cut into four slices of twelve flip-flops with a clock gate
-each. The gates are added after the clock tree is built and get no tree of
-their own, so a slice of twelve keeps the gate's load, and the clock slew,
-near that of the tree's leaves. The lookup count (``u_lookup_count``) is
+The lookup and hit counts of Interface, Statistics came in release 1.1 and
+are part of the RTL from release 2.0. Each count is an
+``alpm_stats_counter``: a 48-bit counter and a 48-bit snapshot register,
+each cut into four slices of twelve flip-flops with a clock gate each. The
+lookup count (``u_lookup_count``) is
 placed beside the key port and counts the key port's ``stage_key`` register,
 which is set at the edge that accepts a key. The hit count (``u_hit_count``)
 is placed beside the result select and counts the result select's
@@ -255,8 +254,8 @@ are taken from the snapshots while the counters run on. Because the
 snapshots feed only the response beats, the counters' carry chains and the
 wires from the key port and the result select to the sequencer each have a
 whole cycle. The sequencer's state codes are those of release 1.0, and STATS
-is carried by the status register, so that the ECO changes as few cones as
-possible.
+is carried by the status register, which kept release 1.1's ECO to few
+cones.
 
 .. list-table:: Statistics registers
    :header-rows: 1
@@ -501,8 +500,8 @@ cycles runs after the core reset is released and is not part of its low
 time.
 
 In scan mode ``scan_mode`` holds every synchronized reset inactive, so that
-shifting never resets a register. The reset synchronizers are the only
-flip-flops outside the scan chains.
+shifting never resets a register. The reset synchronizers and the spare
+flip-flops (Spare cells) are the only flip-flops outside the scan chains.
 
 Clock gating
 ------------
@@ -514,7 +513,8 @@ register group with a reset is reset like any other. Data registers without
 a reset tie that input low. Gates are placed by stage in the lookup path
 (one for each request and side-pipeline stage, one for each lookup bus and
 update bus copy), by macro for the staged words and row registers, by word
-in the bitmap and the FIFO storage, and by stage in the sort network. In
+in the bitmap and the FIFO storage, by stage in the sort network, and by
+twelve-bit slice in each statistics counter and snapshot (16 gates). In
 shift mode ``scan_en`` keeps every gate open.
 
 Scan
@@ -562,6 +562,191 @@ routed netlist and checks it at ``scan_out``. It passed with 1,026 bits on
 the partition (p-route-3) and 3,548 bits on the top with the partitions'
 routed netlist inside (Top, first routing). A netlist with one scan input
 tied low failed it on the one chain that holds that flip-flop, at each level.
+
+Spare cells
+-----------
+
+From release 2.0 each level carries spare cells, so that a late fix can be
+made in the metal layers alone. A fix of that kind usually inverts a
+condition, adds a term to an enable or a select, compares a few more bits,
+or holds a value one more cycle, so the spares are the gates that such a
+cone is built from, with a few flip-flops and a clock gate. The kit has no
+2:1 multiplexer cell, so ``AO22`` with an inverter for the select's
+complement serves as one.
+
+.. list-table:: Spare kinds and sets
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - plain
+     - dense
+     - compare
+   * - inverter
+     - ``INVx2`` (RVT)
+     - 2
+     - 4
+     - 4
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1`` (RVT)
+     - 2 each
+     - 4 each
+     - 4 each
+   * - NAND3
+     - ``NAND3x1`` (RVT)
+     - 1
+     - 1
+     - 2
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1`` (RVT)
+     - 1 each
+     - 2 each
+     - 2 each
+   * - XOR2
+     - ``XOR2x1`` (RVT)
+     - 1
+     - 2
+     - 6
+   * - 2:1 select
+     - ``AO22x1`` (RVT)
+     - 1
+     - 2
+     - 2
+   * - fast NAND2, fast inverter
+     - ``NAND2x2``, ``INVx4`` (SLVT)
+     - 1 each
+     - 2 and 1
+     - 2 and 1
+   * - scan flip-flop
+     - ``SDFHx1`` (RVT)
+     - 1
+     - 2
+     - 2
+   * - clock gate
+     - ``ICGx1`` (RVT)
+     - 1
+     - 1
+     - 1
+   * - tie
+     - ``TIELOx1``, at most 12 inputs each
+     - 3
+     - 6
+     - 6
+
+A plain set (15 spares) holds one fix of about a dozen gates with a new
+register, and a dense set (27) two such fixes. A compare set (32) adds the
+XOR2 and NAND3 of a 6-bit equality, which a change to the lane select's
+rule for one pair of lanes needs (six XOR2, then NOR2, NAND3 and the terms
+of both lanes). A change of that rule for every pair of lanes needs about
+170 XOR-class cells and new base layers. A metal-only change cannot change
+a cell's threshold, so each set holds SLVT gates for a fix on a path that
+needed SLVT. They add 0.1 point to each level's SLVT share.
+
+Spares stand in clusters, placed by the data flow. Every cluster holds
+every kind, and every logic cell of a level lies within the level's reach
+of a cluster's centre. Centres are in die coordinates, and they were
+placed so that every free site of the placeable area, not only the cells of
+one layout, lies within the reach: within 18.5 um in the partition and
+31.8 um at the top.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - reach
+     - spares and ties
+   * - partition
+     - 11: four compare sets over the lanes and the row registers beside
+       the macros' read pins (x 31 and 52 um, y 15 and 38 um), four plain
+       sets over the sort network (y 60 and 80 um), a compare set at the
+       match select (46, 100) and plain sets at the west end of the band
+       above the macros (16, 101) and at the port registers (72, 100)
+     - 20 um
+     - 250 spares and 48 ties, 36.3 um2
+   * - top
+     - 20: six dense sets over the update sequencer (x 100, 130 and 160 um,
+       y 140 and 175 um), three dense sets along the band at y 237 um (x 25,
+       60 and 100 um), which holds the management crossing and the response
+       path, and plain sets between and above the index macro pairs (105,
+       212), (151, 212) and (150, 237), in the result channel between
+       partitions 0 and 1 (86, 30) and (86, 85), in the channel between
+       partitions 1 and 2 (176, 30) and (176, 85), and in the horizontal
+       channel (18, 116), (52, 116), (214, 116) and (246, 116)
+     - 35 um
+     - 408 spares and 87 ties, 58.0 um2
+
+The spares and ties are 3.2% of the partition's 9,304 placed logic cells
+and add 0.4 point to its placed utilization (53.3% without them, 53.7%
+with them), and 2.2% of the top's 22,212 (p-spare-3, t-spare-3). They are
+counted apart from the logic cells in every size, area and utilization
+figure. The partition's starting utilization of 53% is measured on the
+synthesized netlist at the floorplan, before the spares exist.
+
+The reach is set from what a fix costs. A spare is joined to the logic it
+serves by a wire in and a wire out, each up to 1.4 times the distance from
+the farthest spare of the nearest cluster (the reach and the cluster's 4 um
+radius) in Manhattan wire. ``make spare-fix-cost`` times a spare NAND2
+inserted between two flip-flops at SS with both wires as lumped loads.
+With 34 um wires (the partition's 24 um) it costs 128 ps with the RVT
+``NAND2x1`` and 94 ps with the SLVT ``NAND2x2``, and with 55 um wires (the
+top's 39 um) 183 and 131 ps. The wires' own resistance adds about 6 and
+17 ps. At the top 90% of the endpoints keep 232 ps or more at SS, and the
+update sequencer's 213 ps, so a one-gate fix from any cluster fits most of
+the logic that the clusters serve. In the partition 10% of the endpoints
+keep 81 ps or less, nearly all in the sort network, and the lane compare
+and the match select keep 76 and 96 ps at the least (p-spare-3, on the
+routing stage's extraction). A fix there that adds a gate in series must
+use an SLVT spare within about 20 um of wire (69 ps), which the two rows of
+compare sets over the lanes and the one at the select provide, or retime
+the path. A shorter reach would not change this, since the lanes' slack is
+less than the cost of one RVT gate with 10 um of wire (59 ps) and its
+setup uncertainty.
+
+The spare stage runs after placement, on the placed database. It adds each
+cluster as a compact block of rows at its centre, and the legalizer moves
+every cell to the nearest free site, so the placed logic cells move by at
+most a few sites. A spare is named ``spare_<cluster>_<kind>_<n>`` and a tie
+``spare_<cluster>_tie_<n>``, which drives the net
+``spare_<cluster>_low_<n>``. Every input of a spare is tied low to a tie of
+its own cluster, no output is connected, and the spares, ties and tie nets
+are marked dont_touch, so that no repair or resizing removes or changes
+them.
+
+A spare flip-flop is on a clock tree from the start: its clock pin joins
+the clock's net before the tree is built, so the tree builder balances it
+with its neighbours. An ECO that uses it then needs no clock wire of its
+own, which would arrive late by its own delay. The flip-flops of the
+clusters in the band at y 237 um take ``core_clk`` and ``mgmt_clk`` in
+turn, since the band holds the response FIFO's ``core_clk`` storage and the
+framer and response port on ``mgmt_clk``. Every other spare flip-flop is on
+``core_clk``. Its D, SE and SI are tied low, and it is on no scan chain,
+since a chain would connect its output. The reset synchronizers and the
+spare flip-flops are therefore the only flip-flops outside the chains.
+
+A fix that holds a value one more cycle uses a spare flip-flop on the
+ungated tree with a hold select: ``AO22`` selects between the new value
+and the flip-flop's own output (through an inverter, since ``SDFH`` drives
+only ``QN``), with the group's clock-gate enable as the select. A fix that
+needs a gated clock uses the spare clock gate: its clock pin moves from its
+tie to the net at the clock input of a neighbouring clock gate of the same
+clock (never to a gate's output, which would put two gates in series), SE
+moves to the scan enable net, and the spare flip-flop's clock pin moves
+from its leaf to the gate's output. A used spare flip-flop is stitched into
+the nearest chain of its clock in metal: the chain is cut between two
+neighbouring flip-flops, SI takes the first one's ``QN``, its own ``QN``
+goes to the second one's SI, SE joins the scan enable net, and the chain
+grows by one stage and changes its inversion at ``scan_out``. A chain of the
+partition is part of two of the top's chains (Scan), so a fix in the
+partition changes four of the top's chains, one in each pair of partition
+instances.
+
+``make check-spares`` holds each level's placed and routed spares to the
+plan (count and mix by cluster, every spare within 4 um of its centre,
+every logic cell within the reach, inputs tied within the cluster, each
+spare flip-flop on a leaf of its clock's tree, no output connected,
+dont_touch, supplies), and runs in CI's placement step and in ``make
+signoff``.
 
 Floorplan
 ---------
@@ -941,88 +1126,43 @@ not used.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d0e5adf, the last change to ``rtl/``. The whole
-sign-off of the partition passed on it (p-signoff-1), and the routed top met
-setup and hold at sign-off with margin (t-route-7), so no run called for a
-further RTL change. A later change to ``rtl/`` needs a reason from a report, a
-review or a failing test, given in its commit.
+Release 1.0's RTL was frozen at commit d0e5adf. Release 1.1 added the STATS
+command as a functional ECO on that release's routed top, with its RTL,
+model, case and testbench changes as patches applied to a copy of the
+checkout. Release 2.0 is the base of the next tape-out, and a base must be
+built from its own sources, so the signed-off ECO's patches are taken into
+``rtl/``, ``model/``, ``tests/cases`` and ``tb/`` as they were signed off
+(commit 1bd2133). The only edit is that the reply beat is no longer kept as
+a net of its own through synthesis, since it served only the ECO's plan. The
+partition's RTL does not change. The RTL is frozen again at commit 1bd2133
+for release 2.0, and a later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, given in its commit.
 
-Functional ECO
---------------
+Functional ECO of release 1.1
+-----------------------------
 
-Release 1.1 adds the STATS command as a functional ECO on release 1.0's
-routed top. The partitions, the pins, the outline and every placed cell of
-release 1.0 stay as they are, and ``rtl/`` keeps release 1.0's RTL, so the
-1.0 databases still build from it. The changes to the RTL, the reference
-model, the directed cases and the testbench are patches in ``eco/``, which
-make applies to a copy of the checkout before the patched RTL is
-synthesized.
+Release 1.1 added the STATS command as a functional ECO on release 1.0's
+routed top. Its stage took the cones that the patched netlist changed,
+proved each reused net equal to one of the routed top, added 799 cells,
+removed 33 and moved or resized none, and routed 1,190 nets again
+(s-eco-18). That stage, its patches and its sign-off configuration stay in
+the release commit ab729da, from which release 1.1 is rebuilt (Release
+notes, Rebuilding a release). From release 2.0 the function is in the
+sources, and the top is laid out anew with it.
 
-The ECO stage reads the routed top of release 1.0 and the netlist
-synthesized from the patched RTL. Every register of the new netlist that is
-not in the routed top, and every register and clock gate whose fan-in cone
-differs from the one in the netlist synthesized from release 1.0, gets its
-cone from the new netlist. The cone's gates are added to the database and
-joined to the routed top's registers, macros and ports by name. Gates that
-then drive nothing are removed. The new cells start at the mean place of the
-pins they join and are legalized into free sites while every cell of release
-1.0 is locked, and only the nets whose pins changed are routed again.
+Metal-only changes
+------------------
 
-.. list-table:: ECO plan at eight entries
-   :header-rows: 1
-
-   * - item
-     - estimate
-     - goal
-   * - flip-flops added
-     - 194 (two counters, two snapshots, ``hit_event``, ``stats_sample``)
-     - 
-   * - cells added
-     - about 750 (flip-flops, 4 clock gates, two 48-bit incrementers, the
-       response select, repair buffers)
-     - at most 1,200
-   * - cells removed
-     - about 200 (the old cones of the sequencer's response, status, state
-       and beat count registers, and their hold buffers)
-     - at most 400
-   * - cells moved or resized
-     - 0
-     - 0
-   * - nets routed again
-     - about 1,000
-     - at most 1,600
-
-A gate input of the new logic may take an existing net of the routed top in
-place of a copy of its cone only where the two are proved equal on the logic
-between registers. Random patterns propose such pairs and never decide them,
-and a net that depends on a new register is always copied.
-
-The patched sequencer forms the beat of every reply other than STATS as a
-net of its own (``reply_next``, kept through synthesis), and selects the
-count beats after it. That net has the function of the response register's
-input in release 1.0, so the plan proves each bit of it, or its complement,
-equal to a net of the routed top and adds only the select, while the logic
-that forms the beat stays as routed. Without the kept net, the plan copied that logic whole and removed
-the old one (833 cells planned and 232 removed in s-eco-16).
-
-The estimates and goals above were set from the first plan, before the first
-ECO run, and are kept. The plan now adds 710 cells, and the ECO'd top of
-s-eco-18 has 799 cells added, 33 removed, none moved or resized, and 1,190
-nets routed again (Release notes, Release 1.1).
-
-The new flip-flops are scan flip-flops. Each counter slice's twelve count and
-twelve snapshot flip-flops form one unit, and ``hit_event`` and
-``stats_sample`` one unit each. Each unit is stitched into one of the top's
-``core_clk`` chains (0 to 7), never into chain 8 (``mgmt_clk``), a partition
-or a synchronizer: after the nearest flip-flop that the tree clocks directly
-and whose successor the tree also clocks directly, on a chain that has not
-yet taken its share of the new flip-flops (a share of 25). A gated unit
-follows its anchor through a lockup latch on the anchor's clock, open while
-that clock is low, as where the chains leave the partitions, and its
-flip-flops and clock gates take the scan enable through a buffer of their
-own. The chain lengths that result are printed by the ECO stage and given in
-the integration notes. Each new clock gate (ICGx4, since it drives twelve
-flip-flops with no tree behind it) takes its clock from the net that clocks
-the nearest clock gate of the core's logic, which the tree has balanced with
-a gate's delay included. A new flip-flop clocked from the tree takes the
-leaf of the nearest core flip-flop that the tree clocks directly.
+A late fix on release 2.0 is made in the metal layers alone, on release
+2.0's routed database. Its stage takes spares by name from the clusters
+nearest the logic it changes, moves their inputs from the ties to the nets
+they need and connects their outputs, and routes the changed nets again. No
+cell is added, removed or moved, so the base layers stay as released. The
+fix has a sign-off configuration of its own with the same limits and a
+``[frozen]`` table that keeps the base layers, the pins, the pin order and
+the outline of release 2.0 and lists the spares it uses as the only changed
+cells. A used spare flip-flop is stitched into its chain as Spare cells
+describes, and the scan shift check is run on the changed chain lengths. A
+fix in the partition is also checked at the top: the top's scan shift
+simulation and flat timing are run again with the fixed partition's
+netlist inside, since four of the top's chains pass through it.

@@ -9,3 +9,16 @@ SPARES_LOG = $(BUILD_LEVEL)/check_spares_$(basename $(notdir $(SPARES_DB))).log
 check-spares: $(SPARES_DB)
 	SPARES_DB=$(SPARES_DB) SPARE_PLAN=$(SPARE_PLAN) $(PNR_RUN) -log $(SPARES_LOG) scripts/check_spares.tcl > /dev/null; \
 		status=$$?; grep -E '^(PASS|FAIL|INFO|check_spares)|rror' $(SPARES_LOG); exit $$status
+
+# cost at SS of a one-gate fix made with a spare, against the length of its wires
+# (Specification, Spare cells)
+SPARE_FIX_COST := $(BUILD)/spare_fix_cost
+
+.PHONY: spare-fix-cost
+
+spare-fix-cost:
+	@mkdir -p $(SPARE_FIX_COST)
+	WORK=$(SPARE_FIX_COST) $(PNR_RUN) -log $(SPARE_FIX_COST)/run.log scripts/spare_fix_cost.tcl > /dev/null \
+		|| { tail -n 20 $(SPARE_FIX_COST)/run.log; exit 1; }
+	grep -A10 '^wire_um' $(SPARE_FIX_COST)/run.log | tee $(SPARE_FIX_COST)/cost.txt
+	test $$(wc -l < $(SPARE_FIX_COST)/cost.txt) -eq 11
