@@ -346,3 +346,109 @@ latency and rates, ordering behind a split, and the flip-flop count.
      - The interface states both rules for the control plane.
      - ``make stats-wrap`` (counts across the wrap); the 78-hour rule is the
        control plane's and is not tested here
+
+Review of release 2.0 (STATS in the base, spare cells)
+------------------------------------------------------
+
+Release 2.0's plan, with STATS in the RTL and spare cells at both levels,
+was reviewed against the requirements and the changed specification and
+interface before its layouts were made. The cases worked were a late fix in
+the sequencer and one in the lane select, a fix that needs a new
+flip-flop, the spares against the scan chains, the SLVT share, the
+partition's utilization and the IR drop, and STATS in the base. The cases
+that held were the spare counts and areas, the tie fanout, the utilization
+with and without the spares (52.7% and 53.0% at the floorplan's sizes), the
+SLVT share, the IR drop of the ties and the spare flip-flops' clock pins,
+scan shift with a clocked spare flip-flop whose inputs are tied, a
+sequencer fix of about ten cells in one dense set, and the STATS sampling
+edges and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 34 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A fix in the response port must hold ``rsp_tlast`` one more
+       ``mgmt_clk`` cycle. Every spare flip-flop was on ``core_clk``, so the
+       management clusters' flip-flops could serve it only with a new
+       clock wire and a new crossing.
+     - high
+     - The clusters in the band take ``core_clk`` and ``mgmt_clk`` for
+       their flip-flops in turn, and the spare check holds each spare
+       flip-flop to its cluster's clock.
+     - ``make check-spares`` (flip-flop clocks by cluster); a trial fix is
+       planned
+   * - The reach was priced at the wire's RC alone (2 and 7 ps). A spare
+       NAND2x1 with its wires in and out costs about 90 to 190 ps at SS,
+       because the wires load an x1 driver, and a spare may stand away
+       from its centre.
+     - high
+     - The reach is set from the cost of a one-gate fix from the farthest
+       spare, timed by ``make spare-fix-cost``, against the slack of the
+       paths that the clusters serve, and each set holds SLVT gates. The
+       partition's lanes and select keep less slack than one RVT gate, and
+       the specification says so.
+     - ``make spare-fix-cost``; the endpoint slack of p-spare-3 and
+       t-spare-3 (Spare cells); a trial fix is planned
+   * - The clusters covered release 1.0's cells, not the placeable area. A
+       row register beside the lowest read pin of the south-west macro
+       would stand 23.9 um from a centre, and at the top the channel
+       between partitions 1 and 2 below y 50 um and the ends of the
+       horizontal channel were out of reach (repair buffers there failed
+       the check in a placement of t-spare-2).
+     - medium
+     - The partition has eleven clusters and the top twenty, placed so
+       that every free site lies within 18.5 um and 31.8 um of a centre,
+       in die coordinates.
+     - ``make check-spares`` at placement and on the routed layout, in CI
+       and ``make signoff``
+   * - The plan said that the reset synchronizers are the only flip-flops
+       off the chains, and a partition fix that stitches a spare changes
+       four of the top's chains, which the plan did not check.
+     - medium
+     - The specification names the spare flip-flops as off the chains, the
+       scan check lists them apart, and a partition fix reruns the top's
+       scan shift simulation and flat timing.
+     - ``make check-floorplan`` (spare flip-flops off every chain), ``make
+       check-spares`` (no output connected)
+   * - A change of the lane select's tie rule for one pair needs a 6-bit
+       equality (six XOR2), and the select's cluster held two.
+     - medium
+     - The lane and select clusters of the partition hold compare sets
+       (six XOR2 and two NAND3). A change for every pair needs base
+       layers, and the specification says so.
+     - ``make check-spares`` (mix by cluster)
+   * - A fix in a gated register group was not described: the spare
+       flip-flop is on the ungated tree, and joining the spare clock gate
+       to a neighbouring gate's output would put two gates in series
+       (about 60 ps at SS) and leave its SE tied low in shift.
+     - medium
+     - The specification gives the hold select for the ungated flip-flop
+       and the three steps for a gated one (gate clock from the
+       neighbouring gate's clock input, SE to the scan enable, flip-flop
+       clock to the gate's output).
+     - planned: a trial fix on a copy of the routed top
+   * - Every spare was RVT, so a fix on a path that needed SLVT could not
+       be made in metal.
+     - low
+     - Each set holds an SLVT NAND2x2 and INVx4 (one or two each). The
+       SLVT share moves by 0.1 point.
+     - ``make check-slvt`` (share with and without the spares)
+   * - The 48-bit counters' carry rested on no figure, and a plain
+       mapping of a 48-bit increment missed 1.0 GHz by 119 ps.
+     - low
+     - The base's synthesis meets it: the hit count's carry is the top's
+       worst setup path at SS after routing, with +63.6 ps in t-spare-3
+       (sign-off figures in the release record).
+     - the top's sign-off slack; ``make stats-wrap`` (the 48-bit wrap)
+   * - Figures and labels did not recompute: the top's spare area, the
+       percentages' bases, the distance between the macro columns, the
+       logic region's size, the band's extent and the release tags of
+       STATS in the interface.
+     - low
+     - The specification gives each figure with its base and run, and the
+       interface marks STATS as present from release 1.1.
+     - reading
