@@ -66,8 +66,12 @@ CELL
 } > "$work/delayed_cells.v"
 sed -i 's/^\( *\)SDFH\(x[0-9]\)_ASAP7_75t_R /\1SDFH\2_delayed /' $netlists
 
-# The partition's stitching cuts its flops into four equal chains, the last one shorter.
-partition_flops=$(grep -c '^ *SDFHx[0-9]_delayed ' "$work/alpm_partition.v" || true)
+# The partition's stitching cuts its flops into four equal chains, the last one shorter. Spare
+# flip-flops are on no chain (Specification, Spare cells).
+chained_flops() {
+    grep '^ *SDFHx[0-9]_delayed ' "$1" | grep -cv '_delayed spare_' || true
+}
+partition_flops=$(chained_flops "$work/alpm_partition.v")
 if [ "$partition_flops" -eq 0 ]; then
     echo "scan_shift: no scan flip-flops in the partition's netlist" >&2
     exit 1
@@ -87,7 +91,7 @@ if [ "$level" = alpm_partition ]; then
     lengths="$lengths +length3=$last"
     echo "scan_shift: $partition_flops scan flip-flops,$lengths"
 else
-    top_flops=$(grep -c '^ *SDFHx[0-9]_delayed ' "$work/alpm_top.v" || true)
+    top_flops=$(chained_flops "$work/alpm_top.v")
     listed=0
     while [ $chain -lt 9 ]; do
         segment=$(awk -v chain=$chain '$1 == "chain" && $2 == chain { print $6 }' "$chain_report")
