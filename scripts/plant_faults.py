@@ -404,7 +404,7 @@ puts "planted: {spare}_nor2_1/VDD disconnected"
 # a plan copy without one cluster, whose logic then has no spares near
 def drop_cluster(plan, cluster):
     text = plan.read_text()
-    pattern = re.compile(rf"^\s*{re.escape(cluster)}\s+[\d.]+\s+[\d.]+\s+\w+\s*\n", re.M)
+    pattern = re.compile(rf"^\s*{re.escape(cluster)}\s+[\d.]+\s+[\d.]+\s+\w+\s+(\w+|{{[\w ]+}})\s*\n", re.M)
     text, count = pattern.subn("", text, count=1)
     if not count:
         raise ValueError(f"no cluster {cluster} in {plan}")
@@ -613,8 +613,6 @@ class Slvt(Check):
         return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/spares.odb", "check-slvt"), "."
 
 
-# A top routed before the notch was blocked from its edge held two nets there, so the clean copy has
-# those routes taken out wherever they are found.
 class Notch(Check):
     name = "notch"
     passes = r"^check_notch: alpm_top DEF 0 GDS 0 shapes in the notch PASS"
@@ -622,7 +620,7 @@ class Notch(Check):
         "cell_in_notch": r"^check_notch: alpm_top DEF \d+ GDS [1-9]\d* shapes in the notch FAIL",
         "wire_in_notch": r"^check_notch: alpm_top DEF [1-9]\d* GDS \d+ shapes in the notch FAIL",
     }
-    nets = ("net3870", "_06781_")
+    nets = ()
 
     def tree(self, root):
         copy_kit(self.build, root)
@@ -660,7 +658,7 @@ class Spares(Check):
         says = {
             "output_connected": rf"^FAIL cluster {cluster} wiring: .*{spare}_inv_0/Y on \S+",
             "spare_removed": rf"^FAIL cluster {cluster} counts: .*wrong: inv 3 of 4",
-            "spare_moved": rf"^FAIL cluster {cluster} within 6\.0 um .*outside: {spare}_inv_0 \d+\.\d+ um",
+            "spare_moved": rf"^FAIL cluster {cluster} within 4\.0 um .*outside: {spare}_inv_0 \d+\.\d+ um",
             "out_of_reach": rf"^FAIL logic cells within {reach} um of a cluster: \d+ logic cells, [1-9]\d* beyond",
             "foreign_tie": rf"^FAIL cluster {cluster} wiring: .*{spare}_nand2_0/A on spare_{self.neighbour}_low_0 driven by spare_{self.neighbour}_tie_0",
             "tie_overload": rf"^FAIL cluster {cluster} wiring: .*{spare}_tie_0 drives 13 inputs",
