@@ -197,6 +197,14 @@ Commands are executed one at a time in arrival order, and each command's
 response is complete on the response stream before the next command's
 response starts.
 
+The configuration port holds one beat, and only one kind of beat waits in
+it: the last beat of a packet that is to be queued, while the command FIFO
+(8 commands) is full. ``cfg_tready`` is low while such a beat waits and high
+otherwise, so it is high in the cycle after a beat without ``cfg_tlast`` is
+taken. This holds from 100 ns after both reset pins are high. Before that the
+port may still be stopped by a reset or by the FIFO reset handshake that
+follows it (Resets below).
+
 Response packets
 ----------------
 
