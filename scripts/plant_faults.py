@@ -429,6 +429,49 @@ def move_lef_pin(path):
     raise ValueError(f"no signal pin with a rectangle in {path}")
 
 
+# every value of the pin's min and max clock tree path tables raised, rise and fall, in a view copy
+def raise_clock_tree_path(path, pin, delay):
+    text = path.read_text()
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        raise ValueError(f"no pin {pin} in {path}")
+    end = text.find("\n    pin(", start + 1)
+    end = len(text) if end < 0 else end
+    table = re.compile(r'(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\(")([^"]+)'
+                       r'("\);\s*\}\s*cell_fall\(\w+\)\s*\{\s*values\(")([^"]+)(")')
+
+    def raised(values):
+        return ",".join(f"{float(value) + delay:.2f}" for value in values.split(","))
+
+    section, count = table.subn(lambda match: match.group(1) + raised(match.group(2)) + match.group(3)
+                                + raised(match.group(4)) + match.group(5), text[start:end])
+    if count != 2:
+        raise ValueError(f"{count} clock tree path tables of {pin} in {path}, not 2")
+    replace_file(path, text[:start] + section + text[end:])
+    return f"{pin} clock tree path tables raised {delay:g} ps in a copy of {path.name}"
+
+
+def set_figure(path, name, value):
+    report = json.loads(path.read_text())
+    figures = report["figures"]
+    if name not in figures:
+        raise ValueError(f"no figure {name} in {path}")
+    if value is None:
+        del figures[name]
+        said = f"{name} taken out"
+    else:
+        figures[name] = value
+        said = f"{name} set to {value:g}"
+    replace_file(path, json.dumps(report, indent=1))
+    return f"{said} in a copy of {path.parent.name}'s report"
+
+
+def append_line(path, line):
+    text = path.read_text()
+    replace_file(path, text + line + "\n")
+    return f"'{line}' added to a copy of {path.name}"
+
+
 # checks
 PARTITION_VIEWS = tuple(f"alpm_partition/alpm_partition{suffix}"
                         for suffix in (".lef", "_slow.lib", "_typical.lib", "_fast.lib"))
@@ -481,6 +524,26 @@ class TopScanShift(Check):
                     "-o", f"{root}/alpm_partition/final.def", "top-scan-shift"), "."
 
 
+# The check runs the placement check stage in the copy, which writes its own log there, and then
+# reads the stage logs. The fault goes into a copy of the placement log.
+class FlowLogs(Check):
+    name = "flow-logs"
+    passes = r"^check_withdrawn_macro: 3 files clean of .*"
+    faults = {"sdc_warning": r"^\S+/place\.log: \[WARNING STA-0366\] port 'planted_port' not found\."}
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        self.link_built(root, *(f"alpm_partition/{name}" for name in ("spares.odb", "synth.v", "spares.v", "spares.def",
+                                                                      "floorplan.log", "pdn.log", "place.log", "spares.log")))
+        (root / "alpm_partition/reports").mkdir()
+
+    def plant(self, root, fault):
+        return append_line(root / "alpm_partition/place.log", "[WARNING STA-0366] port 'planted_port' not found.")
+
+    def command(self, root):
+        return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/spares.odb", "check-flow"), "."
+
+
 # The check takes its constraints from the checkout, so it runs in a copy of the project whose
 # constraints folder can be changed. It times the top alone through the partition's abstract and views.
 class FlatTiming(Check):
@@ -517,6 +580,32 @@ class FlatTiming(Check):
         return make("BUILD=build", "flat-timing"), str(root)
 
 
+# Both levels are checked, each on its routed database and the sign-off run's parasitics, against
+# the partition's views in the copy.
+class ClockTree(Check):
+    name = "clock-tree"
+    passes = r"^check_clock_tree: alpm_top slow tap spread .* PASS"
+    faults = {
+        "view_raised": r"^check_clock_tree: alpm_partition slow min insertion delay .* difference -2\d\.\d ps \(limit 10\) FAIL",
+        "missing_spef": r"^check_clock_tree: input .*signoff/alpm_top/parasitics/SS\.spef missing FAIL",
+    }
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        self.link_built(root, "alpm_partition/final.odb", "alpm_top/final.odb", "alpm_partition/abstract.sdc", *PARTITION_VIEWS)
+        self.link_built(root, *(f"signoff/{level}/parasitics/{corner}.spef" for level in ("alpm_partition", "alpm_top")
+                                for corner in ("SS", "TT", "FF")))
+
+    def plant(self, root, fault):
+        if fault == "missing_spef":
+            (root / "signoff/alpm_top/parasitics/SS.spef").unlink()
+            return "the top's slow-corner SPEF left out"
+        return raise_clock_tree_path(root / "alpm_partition/alpm_partition_slow.lib", "core_clk", 20)
+
+    def command(self, root):
+        return make(f"BUILD={root}", "clock-tree"), "."
+
+
 class IrShare(Check):
     name = "ir-share"
     passes = r"^check_ir_share: drop/VDD partition and top .* PASS"
@@ -534,6 +623,30 @@ class IrShare(Check):
 
     def command(self, root):
         return make(f"BUILD={root}", "ir-share"), "."
+
+
+class Figures(Check):
+    name = "figures"
+    passes = r"^check_figures: bench_split_count .* PASS"
+    faults = {
+        "latency": r"^check_figures: bench_latency_cycles 11 \(at most 10\) FAIL",
+        "missing_figure": r"^check_figures: bench_split_count missing FAIL",
+    }
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        target = root / "signoff/alpm_top/report.json"
+        target.parent.mkdir(parents=True)
+        shutil.copyfile(self.build / "signoff/alpm_top/report.json", target)
+
+    def plant(self, root, fault):
+        report = root / "signoff/alpm_top/report.json"
+        if fault == "missing_figure":
+            return set_figure(report, "bench_split_count", None)
+        return set_figure(report, "bench_latency_cycles", 11)
+
+    def command(self, root):
+        return make(f"BUILD={root}", "figures"), "."
 
 
 class Withdrawn(Check):
@@ -597,6 +710,24 @@ class Floorplan(Check):
         return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/spares.odb", "check-floorplan"), "."
 
 
+# The top's checks read its placed DEF with spares, as the sign-off target gives it.
+class TopFloorplan(Check):
+    name = "top-floorplan"
+    passes = r"^check_floorplan: alpm_top clean"
+    faults = {"partition_moved": r"^FAIL u_partition_1: at 92\.448 0\.000 R0 \(want 90\.288 0\.000 R0\)"}
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        self.link_built(root, "alpm_top/spares.def", *PARTITION_VIEWS)
+
+    def plant(self, root, fault):
+        return move_macro(root / "alpm_top/spares.def", "u_partition_1", 2160)
+
+    def command(self, root):
+        return make(f"BUILD={root}", "LEVEL=alpm_top", "-o", f"{root}/alpm_top/spares.odb",
+                    f"PLACED_DEF={root}/alpm_top/spares.def", "check-floorplan"), "."
+
+
 class Slvt(Check):
     name = "slvt"
     passes = r"^PASS alpm_partition SLVT share: .*"
@@ -611,6 +742,23 @@ class Slvt(Check):
 
     def command(self, root):
         return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/spares.odb", "check-slvt"), "."
+
+
+class TopSlvt(Check):
+    name = "top-slvt"
+    passes = r"^PASS alpm_top SLVT share: .*"
+    faults = {"slvt_share": r"^FAIL alpm_top SLVT share: 25\.\d% .*"}
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        self.link_built(root, "alpm_top/spares.def")
+
+    def plant(self, root, fault):
+        return raise_slvt(root / "alpm_top/spares.def", 25.0)
+
+    def command(self, root):
+        return make(f"BUILD={root}", "LEVEL=alpm_top", "-o", f"{root}/alpm_top/spares.odb",
+                    f"PLACED_DEF={root}/alpm_top/spares.def", "check-slvt"), "."
 
 
 class Notch(Check):
@@ -709,22 +857,33 @@ class SparesTopRouted(SparesTop):
 
 class LefEqual(Check):
     name = "lef-equal"
-    passes = r"^check_lef_equal: equal; alpm_partition, .* PASS"
+    level = "alpm_partition"
     faults = {"pin_moved": r"^check_lef_equal: pin \S+: shapes differs"}
+
+    def __init__(self, build):
+        super().__init__(build)
+        self.passes = rf"^check_lef_equal: equal; {self.level}, .* PASS"
+        self.lef = f"{self.level}/{self.level}.lef"
 
     def tree(self, root):
         copy_kit(self.build, root)
-        self.link_built(root, "alpm_partition/alpm_partition.lef")
+        self.link_built(root, self.lef)
 
     def plant(self, root, fault):
-        return move_lef_pin(root / "alpm_partition/alpm_partition.lef")
+        return move_lef_pin(root / self.lef)
 
     def command(self, root):
-        return make(f"BUILD={root}", "LEVEL=alpm_partition", "-o", f"{root}/alpm_partition/alpm_partition.lef", "lef-equal"), "."
+        return make(f"BUILD={root}", f"LEVEL={self.level}", "-o", f"{root}/{self.lef}", "lef-equal"), "."
 
 
-CHECKS = [ScanShift, TopScanShift, FlatTiming, IrShare, Withdrawn, WithdrawnAll, Floorplan, Slvt, Notch,
-          Spares, SparesRouted, SparesTop, SparesTopRouted, LefEqual]
+class TopLefEqual(LefEqual):
+    name = "top-lef-equal"
+    level = "alpm_top"
+
+
+CHECKS = [ScanShift, TopScanShift, FlowLogs, FlatTiming, ClockTree, IrShare, Figures, Withdrawn, WithdrawnAll,
+          Floorplan, TopFloorplan, Slvt, TopSlvt, Notch, Spares, SparesRouted, SparesTop, SparesTopRouted, LefEqual,
+          TopLefEqual]
 
 
 def first_line(pattern, output):
