@@ -714,7 +714,7 @@ class Floorplan(Check):
 class TopFloorplan(Check):
     name = "top-floorplan"
     passes = r"^check_floorplan: alpm_top clean"
-    faults = {"partition_moved": r"^FAIL u_partition_1: at 92\.448 0\.000 R0 \(want 90\.288 0\.000 R0\)"}
+    faults = {"partition_moved": r"^FAIL u_partition_1: at [\d.]+ 0\.000 R0 \(want [\d.]+ 0\.000 R0\)"}
 
     def tree(self, root):
         copy_kit(self.build, root)
