@@ -368,3 +368,105 @@ the placed top can pass.
 
 The driver's other cases (both scan shifts, flat timing, IR share, the withdrawn macro in the
 partition's routed files and the notch) were not run again on release 2.0's build.
+
+Checks of release 2.0's sign-off
+--------------------------------
+
+Release 2.0's ``make signoff`` runs some project checks that had no case in the driver: the clock
+tree check at both levels, the testbench figures, the top's floorplan and SLVT checks on its placed
+DEF with spares, and the top's LEF check. The ``check-flow`` step of ``ci-level`` had none for its
+log check either. Each now has a case, run through the same make target as the sign-off or CI
+target with ``BUILD`` pointed at a copy under ``build/faults``. The clock tree case links both
+levels' routed databases, the partition's views and the sign-off runs' parasitics, and its fault is
+a copy of the partition's slow view. The ``flow-logs`` case runs ``make check-flow`` whole in the
+copy, so the placement check stage writes its own log there before the logs are read. The log check
+prints nothing when it passes, so the clean copy is recognized by the withdrawn-macro line that
+follows it in the same recipe.
+
+The run was made from a clean export of commit fcd5a71 with ``build`` linked to the checkout's build
+folder, whose files were written on 2026-12-25 (the partition's spares.odb at 02:54 and final.odb
+at 02:55, the top's spares.def at 02:55 and final.odb at 02:58, the sign-off parasitics at 03:08
+and 03:17, the top's report.json at 03:53). ``make check-faults
+FAULT_CASES=flow-logs,clock-tree,figures,top-floorplan,top-slvt,top-lef-equal THREADS=4`` took 24
+seconds and ended with ``plant_faults: 8 faults caught, 0 runs wrong PASS``. No case takes a
+minute, so none is marked slow and all of them run in the default set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - make target
+     - fault planted
+     - line with the fault
+     - seconds, clean and faults
+   * - ``flow-logs``
+     - ``check-flow``
+     - ``[WARNING STA-0366] port 'planted_port' not found.`` added to a copy of the partition's
+       ``place.log``
+     - ``.../alpm_partition/place.log: [WARNING STA-0366] port 'planted_port' not found.``
+     - 1, 1
+   * - ``clock-tree``
+     - ``clock-tree``
+     - every value of the core_clk min and max clock tree path tables raised 20 ps in a copy of
+       ``alpm_partition_slow.lib``
+     - ``check_clock_tree: alpm_partition slow min insertion delay 210.0 ps, view 231.6 ps,
+       difference -21.6 ps (limit 10) FAIL``
+     - 8, 9
+   * - ``clock-tree``
+     - ``clock-tree``
+     - the top's SS SPEF of the sign-off run left out
+     - ``check_clock_tree: input .../signoff/alpm_top/parasitics/SS.spef missing FAIL``
+     - 4
+   * - ``figures``
+     - ``figures``
+     - ``bench_latency_cycles`` set to 11 in a copy of the top's report.json
+     - ``check_figures: bench_latency_cycles 11 (at most 10) FAIL``
+     - 0, 0
+   * - ``figures``
+     - ``figures``
+     - ``bench_split_count`` taken out of the copy
+     - ``check_figures: bench_split_count missing FAIL``
+     - 0
+   * - ``top-floorplan``
+     - ``check-floorplan``, ``LEVEL=alpm_top``
+     - ``u_partition_1`` moved 2.16 um east in a copy of the top's ``spares.def``
+     - ``FAIL u_partition_1: at 92.448 0.000 R0 (want 90.288 0.000 R0)``
+     - 0, 0
+   * - ``top-slvt``
+     - ``check-slvt``, ``LEVEL=alpm_top``
+     - 5,489 RVT logic cells swapped for SLVT in a copy of the top's ``spares.def``
+     - ``FAIL alpm_top SLVT share: 25.0% (5554 SLVT of 22212 logic cells, 571 LVT, 16087 RVT), limit 25%``
+     - 1, 1
+   * - ``top-lef-equal``
+     - ``lef-equal``, ``LEVEL=alpm_top``
+     - one rectangle of ``cfg_tdata[0]`` moved 0.192 um north in a copy of the top's LEF
+     - ``check_lef_equal: pin cfg_tdata[0]: shapes differs``
+     - 0, 0
+
+The clean copies printed::
+
+    check_withdrawn_macro: 3 files clean of fakeram_256x128
+    check_clock_tree: alpm_partition slow min insertion delay 210.0 ps, view 211.6 ps, difference -1.6 ps (limit 10) PASS
+    check_clock_tree: alpm_top slow tap spread 23.1 ps (limit 30) PASS
+    check_figures: bench_latency_cycles 9 (at most 10) PASS
+    check_figures: bench_split_count 18 (at least 16) PASS
+    check_floorplan: alpm_top clean
+    PASS alpm_top SLVT share: 0.3% (65 SLVT of 22212 logic cells, 571 LVT, 21576 RVT), limit 25%; 495 spares (49 SLVT) apart, 0.5% with them
+    check_lef_equal: equal; alpm_top, size 262.224 BY 241.92, 227 pins with 569 shapes, 32 obstruction shapes PASS
+
+The raised view fails more than its own line. Both slow insertion delays of the partition fail
+(-21.6 and -20.7 ps), and so does the top's slow tap spread, since each partition's tap carries the
+view's latency::
+
+    check_clock_tree: alpm_partition slow max insertion delay 266.8 ps, view 287.5 ps, difference -20.7 ps (limit 10) FAIL
+    check_clock_tree: alpm_top slow tap spread 43.1 ps (limit 30) FAIL
+
+With the latency fault left out on request (``make check-faults FAULT_CASES=figures
+FAULT_INERT=figures:latency``) the driver reports the missed fault and exits 2::
+
+    plant_faults: figures latency: fault left out on request; passes on its fault in 0 s: check_figures: bench_split_count 18 (at least 16) PASS FAIL
+    plant_faults: 1 faults caught, 1 runs wrong FAIL
+
+The log check was planted at the partition alone, which is the level that CI's ``ci-level`` runs.
+The other steps of ``ci-level`` (equivalence and early sign-off) belong to the equivalence tool and
+the sign-off command and get no case. The driver's earlier cases were not run again on this build.
