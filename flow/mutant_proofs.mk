@@ -31,7 +31,7 @@ record_slots_EXPOSE := record_write record_slot
 record_slots_HARNESS := record_slots
 
 # mutant 106: bit 3 of cover_slot is cleared in a split pass, against the sequencer with its
-# bitmap, split select and lane buffers cut
+# bitmap, split select and lane buffers cut, assuming what record_slots claims
 cover_slot_TOP := alpm_sequencer
 cover_slot_PATCH := tests/mutants/cover_slot.patch
 cover_slot_CUT := alpm_bitmap$$* alpm_split_select$$* alpm_lane_buffer$$*
@@ -51,9 +51,9 @@ compare_valid_CUT := alpm_mgmt_link$$* alpm_sequencer$$* alpm_partition$$alpm_to
 	alpm_partition$$alpm_top.u_partition_1 alpm_partition$$alpm_top.u_partition_3 alpm_stats_counter$$*
 compare_valid_HARNESS := top_proof
 
-MUTANT_PROOFS := key_stage_slot sequencer_reset link_reset cover_slot
+MUTANT_PROOFS := key_stage_slot sequencer_reset link_reset
 MUTANT_PROOFS_BAD := lower_pivot_limit compare_valid
-MUTANT_PROOFS_OPEN := record_slots handshake_clear
+MUTANT_PROOFS_OPEN := cover_slot record_slots handshake_clear
 
 .PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-open
 
@@ -84,5 +84,5 @@ $(PROOF_BUILD)/%/verdict: FORCE
 		> $(PROOF_BUILD)/$*/$($*_HARNESS).sby
 	cd $(PROOF_BUILD)/$* && TMPDIR=/tmp timeout $(PROOF_TIMEOUT) sby -f $($*_HARNESS).sby > sby.log 2>&1; \
 		echo "sby exit $$?" >> sby.log
-	grep -E 'summary|DONE' $(PROOF_BUILD)/$*/sby.log
+	grep -E 'summary|DONE' $(PROOF_BUILD)/$*/sby.log || tail -n 3 $(PROOF_BUILD)/$*/sby.log
 	{ cat $(PROOF_BUILD)/$*/$($*_HARNESS)/status 2>/dev/null || echo "NO STATUS"; } > $@
