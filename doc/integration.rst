@@ -263,7 +263,7 @@ held at 1. ``scan_in[k]`` feeds chain ``k``, which leaves at
 ``scan_out[k]``. Every stage inverts, since the scan flip-flop drives its
 inverted output, so a chain of odd length returns the pattern inverted.
 
-.. list-table:: Scan chains (scan shift check after t-release-1)
+.. list-table:: Scan chains of release 1.0 (scan shift check after t-release-1)
    :header-rows: 1
 
    * - chains
@@ -278,30 +278,23 @@ inverted output, so a chain of odd length returns the pattern inverted.
      - the top's ``mgmt_clk`` flip-flops
      - 762
 
-Release 1.1 adds 194 scan flip-flops to the top's ``core_clk`` chains, 24 or
-25 to each of chains 0 to 7, and eight lockup latches, one where each chain
-enters a counter slice's gated flip-flops. The pins and the chains' order
-are those of release 1.0.
+Release 1.1 added 194 scan flip-flops to the top's ``core_clk`` chains
+(the statistics counters), and release 2.0 builds them into the top's
+chains by location with the rest. The pins and the chains' order are those
+of release 1.0. The spare flip-flops of both levels (16 in each partition,
+29 at the top) are on no chain, since their outputs are open.
 
-.. list-table:: Scan chains of release 1.1 (scan shift check after s-eco-18)
+.. list-table:: Scan chains of release 2.0 (scan shift check on t-spare-3 and p-spare-3)
    :header-rows: 1
 
    * - chain
-     - top's flip-flops (1.0)
-     - flip-flops in all (1.0)
+     - flip-flops in all (release 1.0)
    * - 0, 2, 4, 6
-     - 664, 664, 665, 664 (640)
-     - 2,018, 2,018, 2,019, 2,018 (1,994)
+     - 2,018, 2,017, 2,018, 2,018 (1,994)
    * - 1, 3, 5, 7
-     - 663, 664, 663, 663 (639)
-     - 2,015, 2,016, 2,015, 2,015 (1,991)
+     - 2,016, 2,016, 2,015, 2,016 (1,991)
    * - 8
      - 762 (762)
-     - 762 (762)
-
-The partition's four chains hold 677, 677, 677 and 675 flip-flops
-(p-release-1). The shift simulation passed 3,548 bits through every chain of
-the routed top with the partitions' routed netlist inside.
 
 Supply and IR drop
 ------------------
@@ -407,17 +400,16 @@ present hand-off, which ``make signoff SIGNOFF_FLAGS=--release`` and
      - ``make handoff``, ``flow/common/handoff_sdc.tcl``
      - handoff-2
 
-Release 1.1 changes the top alone; the partition's views are release 1.0's.
-``make handoff`` collects the top with the STATS ECO under
-``build/handoff/alpm_top_stats/``, with the same files and checks as the
-top's, and compares its LEF with release 1.0's (``scripts/check_lef_equal.py``:
-size, pins with every shape, obstructions). For the chip, nothing changes
-at the pins, the outline or the LEF; the scan chains are longer, as the
-table under Scan gives; the netlists, SPEF, GDS and Liberty views are new,
-and the Liberty arcs of the ports move by the new cells' load on the
-clock tree's leaves. The hand-off refuses a sign-off run that did not pass.
-Release 1.1's views were collected from s-release-2 (handoff-3), where they
-read the ports' timing at most 0.6 ps optimistic against sign-off.
+Release 1.1 changed the top alone and was collected under
+``build/handoff/alpm_top_stats/`` from its release commit (Release notes,
+Rebuilding a release). Release 2.0 changes both levels. For the chip
+nothing changes at the pins, the outline or either LEF: ``make signoff``
+and ``make handoff`` hold each level's abstract to release 1.0's
+(``scripts/check_lef_equal.py``: size, pins with every shape,
+obstructions). The netlists, SPEF, GDS and Liberty views are new, the
+partition's clock arcs move with its new tree, and the scan chains are as
+the table under Scan gives. The spares are in the netlists and the GDS as
+cells whose outputs are open.
 
 Every view rests on the memories' typical-only timing view, which stands in
 at every corner with a 10% derate, and on the assumed 6 mW a macro, so
@@ -462,3 +454,18 @@ does (402.4 ps early and 465.3 ps late for ``core_clk`` at SS, handoff-2).
      - inputs within 0.6 ps on the optimistic side (stream inputs' hold,
        TT), against a limit of 5 ps; outputs 19 to 65 ps pessimistic (Top,
        timing views and hand-off)
+
+Metal-only changes
+------------------
+
+A late fix on release 2.0 is delivered as a new release of the same views
+on release 2.0's base layers: the same cells in the same places, with only
+the wires, vias and the connections of the spares that it uses changed
+(Specification, Metal-only changes). Its LEF equals release 2.0's, and its
+manifest names release 2.0 as its base. A fix in the partition changes all
+four partition instances, since they are one cell, and the chip takes the
+partition's new GDS, netlist, SPEF and Liberty views with the top's. Where
+the fix uses a spare flip-flop, the scan chain that it joins grows by one
+stage, and the fix's release notes give the new chain lengths for the
+chip's test patterns.
+

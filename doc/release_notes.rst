@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the base of the next tape-out. It holds release 1.1's
+function with STATS in the RTL, and both levels carry spare cells, so that a
+late fix can be made in the metal layers alone (Specification, Spare cells
+and Metal-only changes). Both levels are laid out anew from the checkout on
+release 1.0's floorplans: the outline, the pins and their order, the macro
+places and the supply grid are kept, and each level's abstract equals
+release 1.0's in size, pins and obstructions, so the chip takes release 2.0
+as a drop-in.
+
+What changed since 1.1:
+
+- the sources: release 1.1's patches to the RTL, the reference model, the
+  directed cases and the testbench are part of ``rtl/``, ``model/``,
+  ``tests/cases`` and ``tb/``, and the RTL is frozen again at commit
+  1bd2133; the partition's RTL is unchanged;
+- the top is synthesized and laid out with STATS, so its statistics logic
+  is placed and its clock gates built by the flow, not added to a routed
+  top; its south and west pins are placed from release 1.0's abstract;
+- spare cells at both levels, placed after placement by each level's plan
+  (Specification, Spare cells): 250 spares and 48 ties in 11 clusters in
+  each partition (36.3 um2) and 408 spares and 87 ties in 20 clusters at
+  the top (58.0 um2), every logic cell within 15.7 um and 30.6 um of a
+  cluster's centre against reaches of 20 and 35 um; the map is the picture
+  in Release 2.0, the base laid out anew with spares;
+- the scan chains: the partition's chains hold 677, 677, 677 and 675
+  flip-flops as before, and the top's chains 0 to 7 hold 2,015 to 2,018
+  and chain 8 holds 762 (Integration, Scan); the 16 spare flip-flops of
+  each partition and the 29 of the top are on no chain;
+- timing, power and IR drop at sign-off: partition setup +73.4 ps at SS
+  and hold +12.5 ps at FF (+55.4 and +11.7 in 1.0), top +73.9 and +7.9 ps
+  (+120.0 and +9.4 in 1.0, +82.9 and +6.5 in 1.1), flat +63.5 and +7.9 ps;
+  the top's clock taps spread 23.1 ps at SS (4.5 in 1.0, limit 30); power
+  37.6 mW a partition and 190.2 mW at the top at the bench's workload, and
+  static IR drop 0.24% in the partition, 1.34% at the top and 1.57%
+  together, with the spares and their ties placed and tied (the same as
+  release 1.0 at this precision);
+- CI checks the spares at placement at both levels, and the top's
+  placement with its floorplan, SLVT and spare checks;
+- release 1.1's ECO configuration, its patches and its stage leave main.
+
+Known limits of release 2.0, beyond those of 1.0 and 1.1:
+
+- Of the five mutants that survived release 1.1's review draw (seed 2),
+  108 is caught by the testbench's ``cfg_tready`` check, which the
+  interface now defines, and 2 is proved to change no port (``make
+  mutant-proofs``). Mutant 9 changes ``res_index`` and ``res_length`` for
+  one cycle with ``res_valid`` low inside a core reset, where the interface
+  defines neither, and the proofs for 24 and 106 are undecided. The three
+  stand in ``signoff/pending`` (Top, survivors of the seed 2 draw on the
+  released sources).
+
+- The partition's lane compare and match select keep 76 to 96 ps of setup
+  slack at SS, less than a one-gate fix with an RVT spare costs (about
+  128 ps from the farthest spare of a cluster). A fix there must use an
+  SLVT spare within about 20 um of wire, or new base layers (Specification,
+  Spare cells).
+- No metal-only change has been tried on release 2.0: the use of a spare
+  flip-flop in a gated group, the stitching of a used spare flip-flop and
+  the sign-off configuration of such a change are specified and unrun.
+- The spares' reach is checked on both levels' layouts; its cost figures
+  come from lumped wire loads (``make spare-fix-cost``), not from a routed
+  fix.
+
+Rebuilding a release
+~~~~~~~~~~~~~~~~~~~~
+
+Each release is rebuilt from its own commit in a fresh clone with an empty
+``build/``, where ``signoff lock`` must pass first::
+
+    git checkout 9aa0043     # release 1.0
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+    git checkout ab729da     # release 1.0 byte for byte, and release 1.1
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+Commit ab729da rebuilds release 1.0's layouts byte for byte and release
+1.1's ECO on its top, and its ``make handoff`` collects both releases
+(handoff-3).
+
 Release 1.1
 -----------
 

@@ -463,3 +463,70 @@ so. The commit is given where the run record names it.
      - as s-release-2
      - ab729da
      - ``release_1_1.rst``
+   * - p-spare-1
+     - alpm_partition
+     - detailed routing, first spare plan (nine clusters)
+     - +50.7 (routing stage)
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 4,668 (placed), spares 23.2
+     - 3edc39e
+     - ``release_2_0.rst`` (spare clock pins left open: structure fails)
+   * - p-spare-2
+     - alpm_partition
+     - detailed routing, spare clocks wired
+     - +103.7 (routing stage)
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - as p-spare-1
+     - 3edc39e with the stage's clock pin fix
+     - ``release_2_0.rst``
+   * - t-spare-1
+     - alpm_top
+     - clock-tap ECO, first top with STATS and spares
+     - +43.5 (routing stage)
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - not recorded
+     - 3edc39e with the stage's clock pin fix
+     - ``release_2_0.rst`` (145 pin shapes differ from release 1.0's LEF)
+   * - t-spare-2
+     - alpm_top
+     - clock-tap ECO, south and west pins from release 1.0's abstract
+     - +71.6 (routing stage)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - not recorded
+     - 4c2cbfd's floorplan with the 16-cluster plan
+     - ``release_2_0.rst`` (placed spare check fails, 41.5 um against 35)
+   * - p-spare-3, p-signoff-5
+     - alpm_partition
+     - reviewed spare plan (eleven clusters); sign-off
+     - +56.6 (routing stage), +73.4 (sign-off)
+     - 0
+     - +12.5
+     - 0
+     - 0 (sign-off drc passed)
+     - 4,700 (routed), spares and ties 36.3
+     - 4c2cbfd
+     - ``release_2_0.rst`` (sign-off: every check but record, then recorded)
+   * - t-spare-3, t-signoff-7
+     - alpm_top
+     - reviewed spare plan (twenty clusters); sign-off
+     - +63.6 (routing stage), +73.9 (sign-off)
+     - 0
+     - +7.9
+     - 0
+     - 0 (sign-off drc passed)
+     - 43,668 (routed), spares and ties 58.0
+     - 4c2cbfd
+     - ``release_2_0.rst`` (sign-off: every check but levels and record,
+       then recorded)
