@@ -49,6 +49,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory LEVEL=alpm_top top-scan-shift || { echo "signoff: top-scan-shift FAIL"; status=1; }; \
 	$(MAKE) --no-print-directory LEVEL=alpm_top check-floorplan check-slvt PLACED_DEF=$(BUILD)/alpm_top/spares.def \
 		|| { echo "signoff: top floorplan and SLVT FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory mutant-proofs || { echo "signoff: mutant-proofs FAIL"; status=1; }; \
 	for level in alpm_partition alpm_top; do \
 		$(MAKE) --no-print-directory LEVEL=$$level lef-equal || { echo "signoff: $$level lef-equal FAIL"; status=1; }; \
 		$(MAKE) --no-print-directory LEVEL=$$level check-spares || { echo "signoff: $$level placed check-spares FAIL"; status=1; }; \

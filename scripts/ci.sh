@@ -41,8 +41,9 @@ step top-synthesis make LEVEL=alpm_top synth
 step top-early signoff run signoff/alpm_top.toml --early build/alpm_top/synth.v --out build/signoff/ci_top_early
 step top-placement make LEVEL=alpm_top check-floorplan check-slvt check-spares
 
-# the statistics counts across their 48-bit wrap
+# the statistics counts across their 48-bit wrap, and the proofs that survivors change no port
 step stats-wrap make stats-wrap
+step mutant-proofs make mutant-proofs
 
 if [ $failed -ne 0 ]; then
   echo "failed:$failures"
