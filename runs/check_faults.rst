@@ -267,8 +267,8 @@ and the withdrawn-macro case links both levels' ``spares.v`` and ``spares.def`` 
 files.
 
 The run was made from a clean export of commit c517a7f with ``build`` linked to the checkout's
-build folder, whose databases were written on 2026-12-25 (the partition's spares.odb at 02:41
-and final.odb at 02:42, the top's at 02:42 and 02:46). ``python3 scripts/plant_faults.py --build
+build folder, which held p-spare-2 and t-spare-1 (Release 2.0, the base laid out anew with
+spares). ``python3 scripts/plant_faults.py --build
 build --out OUT --cases
 floorplan,slvt,withdrawn-all,lef-equal,spares,spares-routed,spares-top,spares-top-routed`` took 11
 seconds and ended with ``plant_faults: 23 faults caught, 0 runs wrong PASS``. Every clean copy
@@ -384,9 +384,7 @@ prints nothing when it passes, so the clean copy is recognized by the withdrawn-
 follows it in the same recipe.
 
 The run was made from a clean export of commit fcd5a71 with ``build`` linked to the checkout's build
-folder, whose files were written on 2026-12-25 (the partition's spares.odb at 02:54 and final.odb
-at 02:55, the top's spares.def at 02:55 and final.odb at 02:58, the sign-off parasitics at 03:08
-and 03:17, the top's report.json at 03:53). ``make check-faults
+folder, which held p-spare-3 and t-spare-3 with their sign-off runs p-signoff-5 and t-signoff-7. ``make check-faults
 FAULT_CASES=flow-logs,clock-tree,figures,top-floorplan,top-slvt,top-lef-equal THREADS=4`` took 24
 seconds and ended with ``plant_faults: 8 faults caught, 0 runs wrong PASS``. No case takes a
 minute, so none is marked slow and all of them run in the default set.
