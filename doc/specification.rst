@@ -542,9 +542,9 @@ together in one chain, first stage first.
      - ``2p``, ``2p + 1``
      - chains 0 and 1 of partition ``p`` for top chain ``2p``, its chains 2
        and 3 for ``2p + 1``, joined in the RTL, then a ``DLLx1`` lockup latch
-       just outside the partition's scan output, then a segment of 639 or
-       640 ``core_clk`` flip-flops of the top
-     - 1,991 to 1,994
+       just outside the partition's scan output, then a segment of 663 or
+       664 ``core_clk`` flip-flops of the top (639 or 640 in release 1.0)
+     - 2,015 to 2,018 (1,991 to 1,994 in release 1.0)
    * - top
      - 8
      - the ``mgmt_clk`` flip-flops
@@ -555,7 +555,8 @@ flip-flops, because the partition's clock insertion delay differs from the
 top's. It is open while ``core_clk`` is low, so the partition's last
 flip-flop gains half a cycle of hold. In shift mode ``scan_en`` and
 ``scan_mode`` are held at 1. The figures are those of the stitch and its
-structure check in the placement stage of each level.
+structure check in the placement stage of each level (p-spare-3,
+t-spare-3). The spare flip-flops are on no chain (Spare cells).
 
 The scan shift simulation loads a random pattern through every chain of the
 routed netlist and checks it at ``scan_out``. It passed with 1,026 bits on
