@@ -25,6 +25,18 @@ handshake_clear_TOP := alpm_mgmt_link
 handshake_clear_PATCH := tests/mutants/handshake_clear.patch
 handshake_clear_HARNESS := link_proof
 
+# mutant 24 on the specification's clocks and reset lengths, with the states in which the two
+# sides may differ stated and proved beside the ports
+handshake_spec_TOP := alpm_mgmt_link
+handshake_spec_PATCH := tests/mutants/handshake_clear.patch
+handshake_spec_LOOSE := u_cfg_fifo.write_* u_rsp_fifo.read_* u_cfg_fifo.g_pointer_sync*u_write_pointer_sync* \
+	u_rsp_fifo.g_pointer_sync*u_read_pointer_sync*
+handshake_spec_SHOW := u_cfg_fifo.write_binary u_cfg_fifo.write_gray u_rsp_fifo.read_binary u_rsp_fifo.read_gray \
+	u_mgmt_handshake.state u_core_handshake.state u_core_handshake.u_mgmt_reset_sync.second_stage core_reset \
+	u_core_handshake.u_acknowledge_sync.first_stage u_core_handshake.u_acknowledge_sync.second_stage \
+	u_mgmt_handshake.u_request_sync.first_stage u_mgmt_handshake.u_request_sync.second_stage
+handshake_spec_HARNESS := link_spec
+
 # mutant 106: no record write of the sequencer falls outside the eight record slots
 record_slots_TOP := alpm_sequencer
 record_slots_EXPOSE := record_write record_slot
@@ -45,15 +57,29 @@ lower_pivot_limit_PATCH := tests/mutants/lower_pivot_limit.patch
 lower_pivot_limit_CUT := $(KEY_PATH_CUT)
 lower_pivot_limit_HARNESS := top_proof
 
+# bit 0 of cover_slot cleared in a split pass, which moves copy records within the eight slots
+cover_slot_low_TOP := alpm_sequencer
+cover_slot_low_PATCH := tests/mutants/cover_slot_low.patch
+cover_slot_low_CUT := $(cover_slot_CUT)
+cover_slot_low_EXPOSE := record_write record_slot
+cover_slot_low_HARNESS := cover_slot
+
+# the core side active in reset, which lets it take a command from the FIFO
+core_active_TOP := alpm_mgmt_link
+core_active_PATCH := tests/mutants/core_active.patch
+core_active_LOOSE := $(handshake_spec_LOOSE)
+core_active_SHOW := $(handshake_spec_SHOW)
+core_active_HARNESS := link_spec
+
 compare_valid_TOP := alpm_top
 compare_valid_PATCH := tests/mutants/compare_valid.patch
 compare_valid_CUT := alpm_mgmt_link$$* alpm_sequencer$$* alpm_partition$$alpm_top.u_partition_0 \
 	alpm_partition$$alpm_top.u_partition_1 alpm_partition$$alpm_top.u_partition_3 alpm_stats_counter$$*
 compare_valid_HARNESS := top_proof
 
-MUTANT_PROOFS := key_stage_slot sequencer_reset link_reset
-MUTANT_PROOFS_BAD := lower_pivot_limit compare_valid
-MUTANT_PROOFS_OPEN := cover_slot record_slots handshake_clear
+MUTANT_PROOFS := key_stage_slot sequencer_reset link_reset cover_slot
+MUTANT_PROOFS_BAD := lower_pivot_limit compare_valid cover_slot_low core_active
+MUTANT_PROOFS_OPEN := record_slots handshake_clear handshake_spec
 
 .PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-open
 
@@ -78,6 +104,7 @@ $(PROOF_BUILD)/%/verdict: FORCE
 	mkdir -p $(PROOF_BUILD)/$*/src
 	$(if $($*_PATCH),cp -r rtl $(PROOF_BUILD)/$*/src/ && patch -s -p1 -d $(PROOF_BUILD)/$*/src < $($*_PATCH))
 	MITER_WORK=$(PROOF_BUILD)/$* MITER_TOP=$($*_TOP) MITER_CUT='$($*_CUT)' MITER_EXPOSE='$($*_EXPOSE)' \
+	MITER_LOOSE='$($*_LOOSE)' MITER_SHOW='$($*_SHOW)' \
 	MITER_GATE=$(if $($*_PATCH),$(PROOF_BUILD)/$*/src) MITER_OUT=$(PROOF_BUILD)/$*/design.il TMPDIR=/tmp \
 	yosys -q -l $(PROOF_BUILD)/$*/design.log -c tests/mutants/miter.tcl > /dev/null
 	sed -e 's#^rtl/#$(CURDIR)/rtl/#' -e 's#^tests/#$(CURDIR)/tests/#' tests/mutants/$($*_HARNESS).sby \

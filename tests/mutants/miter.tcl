@@ -74,8 +74,11 @@ yosys write_rtlil $raw
 set inputs {}
 set channel [open $raw]
 foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*wire (?:width (\d+) )?input \d+ \\(\S+)$} $line -> width port]} {
-    lappend inputs [list $port [expr {$width eq "" ? 1 : $width}]]
+  if {[regexp {^\s*wire (?:width (\d+) )?(input|output) \d+ \\(\S+)$} $line -> width direction port]} {
+    set widths($port) [expr {$width eq "" ? 1 : $width}]
+    if {$direction eq "input"} {
+      lappend inputs [list $port $widths($port)]
+    }
   }
 }
 close $channel
@@ -84,10 +87,23 @@ foreach input $inputs {
   append text "  input \[[expr {[lindex $input 1] - 1}]:0\] \\[lindex $input 0] ,\n"
 }
 foreach wire $::env(MITER_EXPOSE) {
-  append text "  output \\gold_$wire ,\n"
+  append text "  output \[[expr {$widths(gold_$wire) - 1}]:0\] \\gold_$wire ,\n"
 }
-append text "  output same_state,\n  output same_ports\n);\n"
+set shown [expr {[info exists ::env(MITER_SHOW)] ? $::env(MITER_SHOW) : {}}]
+foreach register $shown {
+  foreach side {gold gate} {
+    append text "  output \[[expr {$widths(${side}_$register) - 1}]:0\] \\${side}_$register ,\n"
+  }
+}
+set loose [expr {[info exists ::env(MITER_LOOSE)] ? $::env(MITER_LOOSE) : {}}]
+append text "  output \[[expr {max([llength $loose], 1) - 1}]:0\] same_loose,\n"
+append text "  output same_kept,\n  output same_state,\n  output same_ports\n);\n"
 set connections {}
+foreach register $shown {
+  foreach side {gold gate} {
+    lappend connections "    .\\${side}_$register (\\${side}_$register )"
+  }
+}
 foreach wire $::env(MITER_EXPOSE) {
   lappend connections "    .\\gold_$wire (\\gold_$wire )"
 }
@@ -103,10 +119,37 @@ foreach port [lsort -unique [concat $::ports $::registers]] {
 foreach port $::ports {
   lappend port_terms "\\cmp_$port "
 }
+# same_kept leaves out the registers that match a pattern of MITER_LOOSE, and bit k of
+# same_loose compares those that match its pattern k, so that a harness can relate them
+set kept_terms {1'b1}
+set loose_terms [lrepeat [llength $loose] {1'b1}]
 foreach register $::registers {
   lappend state_terms "\\cmp_$register "
+  set matched 0
+  set index 0
+  foreach pattern $loose {
+    if {[string match $pattern $register]} {
+      set matched 1
+      set terms [lindex $loose_terms $index]
+      lappend terms "\\cmp_$register "
+      lset loose_terms $index $terms
+    }
+    incr index
+  }
+  if {!$matched} {
+    lappend kept_terms "\\cmp_$register "
+  }
 }
 append text "  miter u_miter (\n" [join $connections ",\n"] "\n  );\n"
+append text "  assign same_kept = &{[join $kept_terms {, }]};\n"
+if {$loose eq ""} {
+  append text "  assign same_loose = 1'b1;\n"
+}
+set index 0
+foreach terms $loose_terms {
+  append text "  assign same_loose\[$index\] = &{[join $terms {, }]};\n"
+  incr index
+}
 append text "  assign same_state = &{[join $state_terms {, }]};\n"
 append text "  assign same_ports = &{[join $port_terms {, }]};\nendmodule\n"
 set checked [file join $::env(MITER_WORK) miter_checked.v]
