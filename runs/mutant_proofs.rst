@@ -38,13 +38,14 @@ test, a proof, or a counterexample from a failed proof.
    * - 24
      - FIFO reset handshake, management side
      - ``clear`` is also high in ``HALT``
-     - open: undecided after 2,400 s with the specification's clock rates, and not
-       equivalent with free rates
+     - open: on the specification's clocks and reset lengths the induction step passes at 20 ns
+       and its base case is undecided; with free rates not equivalent, by rules that the
+       specification excludes
    * - 106
      - sequencer, split pass
      - bit 3 of ``cover_slot`` is cleared in every pass cycle without a member record
-     - open: the proof found a difference that could not be read, and the bound that it
-       rests on is undecided
+     - open: the proof on the sequencer passes, and the bound that it rests on needs a
+       property of the readback that no proof covers yet
    * - 108
      - configuration framer
      - ``beat_done`` is ``!fifo_full`` alone
@@ -99,6 +100,12 @@ A first version of the miter used Yosys's ``-ignore_gold_x``, which in these two
 lets a compared bit pass whenever the design's value is 0, and with it ``cover_slot`` (below)
 passed in 755 s. The miter now compares every bit exactly, and the results below are from the exact
 version.
+
+The wrapper gives each exposed wire its own width. It also gives a harness ``same_kept``, the
+comparison of every register outside the patterns of ``MITER_LOOSE``, one bit of ``same_loose``
+for each pattern, and both sides' values of the registers named in ``MITER_SHOW``, so that a
+harness can state where the two sides may differ and prove it with the ports. Every harness sets
+``vcd_sim``, so a counterexample's trace is written by Yosys's simulator from pdr's witness.
 
 A proof passes only on PASS. FAIL, a time-out (``PROOF_TIMEOUT``, 1,800 s by default), an error
 or a missing status fails ``make mutant-proofs``. ``make mutant-proofs-bad`` runs proofs that must
@@ -183,12 +190,54 @@ the reading of the RTL a long reset leaves the core side in ``CLEAR`` or in ``RE
 on where it began.
 
 A first run with both clock rates free, on the first miter from all-zero registers, failed after
-162 s. In its counterexample a short management reset comes while the two clocks run at rates far
-from the specification's, and ``cmd_data`` differs. The specification's rates rule that out by the reading of the RTL: the
-pointer is cleared one ``mgmt_clk`` edge after ``HALT`` raises the stop, 2.5 ns later, so the core
-side sees the stop first and has stopped. With those rates the proof was still undecided when its
-2,400 s ran out, so mutant 24 is open. By the reading it changes no port, so no test was written
-for it.
+162 s at step 139. In its counterexample a short management reset comes while the two clocks run
+at rates far from the specification's, and ``cmd_data`` differs. Its trace was overwritten by a
+later run and was not read again, and a new run of that harness (both clocks free, both sides in
+the same state) had found nothing when it was stopped after 13 minutes. By the reading of the RTL
+such a difference needs two things that the specification rules out. The mutant's cleared pointer
+reaches the core two core edges after the management edge that follows entry into ``HALT``. The
+core stops at once when it sees the management reset, and only at the next edge when it sees the
+stop. The core therefore pops a stale command only if the management reset is too short for its
+synchronizer to catch, and if ``HALT`` and the clear both fall between the same two core edges,
+which needs ``mgmt_clk`` faster than ``core_clk``. The specification's clocks (1.0 and 2.5 ns)
+and the 40 ns minimum of each reset (Interface, Resets) allow neither.
+
+The proof ``handshake_spec`` (harness ``link_spec``) states that model. A step is 0.25 ns,
+``core_clk`` toggles every two steps and ``mgmt_clk`` every five, and the solver picks the phase
+of ``mgmt_clk``. With periods of exactly 1.0 and 2.5 ns the management edges fall either on core
+edges or a quarter of a core cycle from them for every phase, so the grid gives every order of
+edges that the two clocks allow. After the first reset, each pin that falls stays low for 40 core
+or 16 management edges of its own clock. The harness also asserts, beside the ports, where the two
+sides may differ and which states the handshake reaches, and these assertions are proved with the
+ports:
+
+- every register but the management side's pointers of the two FIFOs and the core side's copies
+  of them is equal (``same_kept``), which spares pdr learning the equality of the 1,560 FIFO word
+  bits one by one;
+- a management pointer differs only in ``HALT`` or ``ACKNOWLEDGE``, with the mutant's at 0;
+- the copies differ only while the core side is out of ``RUN``, in reset or sees the management
+  reset;
+- from the 30th core and 12th management edge of the first reset on, the two state machines are
+  in one of ten pairs of states, and in most of these pairs the synchronizers between them hold
+  the values that the pair implies.
+
+The pair and synchronizer assertions came from k-induction (smtbmc with Yices), whose failed
+steps started in states that no run reaches: a stale acknowledge in the core side's synchronizer
+while the management side is in ``HALT``, then a stale request at the management side, then a
+state of the first reset in which the assertions did not yet apply. With all of them the
+induction step passes at 80 steps (20 ns) in 91 s, and fails at 40 steps. A first version
+failed at step 2 on the copies' assertion, in the first reset from a power-up state, and now
+admits the core reset.
+
+A proof by k-induction needs its base case too, here the first 80 steps from any equal start,
+and that was not finished: it had reached step 12 in 5 minutes with smtbmc and step 34 in
+689 s with ABC's ``bmc3`` when both were stopped. pdr on the same harness was undecided when it
+was stopped after 790 s, and pdr on the first full version (the ports and the first three
+assertions) after 29 minutes. The induction step was run by hand (smtbmc ``--induction`` with
+Yices, depth 80, on the model that make writes for ``handshake_spec``), and the make target runs
+pdr. Mutant 24 therefore stays open, with ``handshake_spec`` in ``make mutant-proofs-open``. By
+the reading of the RTL and by the induction step it changes no port within the specification's
+rules, so no test was written for it.
 
 Mutant 106
 ----------
@@ -211,21 +260,56 @@ mutant puts into slot ``cover_slot - 8``.
        left out
      - every output and every pin into the removed blocks equal, assuming that every record
        write of the design lands in slots 0 to 7
-     - counterexample after 1,309 s, not read
+     - PASS in 71 s
    * - ``record_slots``
      - ``alpm_sequencer``
      - every record write lands in slots 0 to 7
-     - undecided after 2,400 s
+     - open, and by the reading of the RTL not true with the readback free
 
-The sequencer's outputs are all that the rest of the top sees of it, so the first proof would
-cover the top's ports. It ended with a counterexample of 302 cycles, which SymbiYosys could not
-turn into a trace because a signal of the mutated copy (``new_pivot``) was missing from its map,
-so the difference was not read. It may come from the removed split select, whose outputs the
-proof leaves free, rather than from anything that the design can do. The second proof rests on
-the split's rule that its moved entries, copies and the new route's copy fit one bucket
-(Interface, Update commands), which the split select works out over several cycles. pdr did not
-find that invariant by itself in 1,800 s in a first run and in 2,400 s in the run of the figures below. Mutant
-106 therefore stays open.
+The sequencer's outputs are all that the rest of the top sees of it, so ``cover_slot`` covers the
+top's ports once ``record_slots`` holds. Its earlier counterexample of 302 cycles came from the
+harness. The wrapper of the miter gave each exposed wire one bit, so the harness's
+``record_slot`` was the design's bit 0 with three free bits above it, and the assumption on bit 3
+bound a free input. The trace, replayed with Yosys's ``sim`` from the witness that pdr had
+written, shows the removed split select offering ``best_members`` 9 and ``cover_mask`` 0x80 with
+``best_allowed`` in cycle 300, which the real one never gives at eight entries. The pass then
+starts ``cover_slot`` at 9, and in cycle 302 the design writes a copy record to slot 9 and the
+mutant to slot 1::
+
+    cycle  state  step  cover_slot design/mutant  record lane design/mutant
+    301    PASS   0     0 / 0                     -
+    302    PASS   1     9 / 1                     9 / 1
+
+That write of the design is one that ``record_slots`` rules out. ``tests/mutants/miter.tcl`` now
+gives each exposed wire its width, and ``cover_slot`` passes. SymbiYosys could not write that trace
+because smtbmc's model lacks a register of the mutated copy (``new_pivot``), so every harness now
+sets ``vcd_sim``, and the trace is written by Yosys's simulator from pdr's witness.
+
+By the reading of the RTL ``record_slots`` cannot pass as it stands. The sequencer stores the lane of each readback beat in
+``rank_lane`` by its beat number, and the split pass visits the records in that order. A readback
+that gives one lane twice makes the pass write that record twice, and where the chosen split
+fills the bucket (``|M| + |C| + c = 8``) the last write lands in slot 8. The partitions never give
+such a readback: the sort network only exchanges its nine records, whose lanes are 0 to 7 and 15,
+and a new sorted set restarts the stream at beat 0. The claim therefore needs an assumption of the
+readback (beats 0 to 8 in consecutive cycles, no lane twice in one set), and that assumption
+needs a proof over the partitions' sort network, the readback merge and the sequencer's spacing
+of read slots, since two partitions that read back at once would merge their beats. Neither
+proof was written, and the runs below decided nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - BMC, smtbmc with Yices, 100 cycles, readback free
+     - no counterexample, in about a minute; the index clear alone takes 256 cycles after
+       the reset
+   * - BMC, ABC ``bmc3``, readback free
+     - no counterexample up to cycle 307 (433 s), stopped after 13 minutes within cycle 308
+   * - pdr, readback assumed as above
+     - undecided when stopped after 15 minutes
+
+Mutant 106 stays open on ``record_slots`` and the readback proof under it.
 
 Failing on a bad input
 ----------------------
@@ -240,15 +324,27 @@ cycle, where the result select, which loads its registers in every reset cycle, 
 Interface leaves free, and the change that the Interface does define is the one that the
 directed run catches.
 
+Two bad inputs check the harnesses added or changed here. ``cover_slot_low`` runs the proof of
+mutant 106 with bit 0 of ``cover_slot`` cleared instead of bit 3, which moves copy records within
+the eight slots. It fails after 1,554 s with a trace of 302 cycles, written by the simulator.
+``core_active`` runs ``link_spec`` with the core side of the handshake active in reset, and it
+fails after 4 s, in the first reset, with other ``cmd_data``. A bad input that differs only after
+the first reset was also tried (the management side active while it sees only the core reset, so
+that the response port takes a beat in that cycle). pdr had not found its counterexample when its
+1,800 s ran out, so it is not in the target, and no bad input yet shows that the clock and reset
+model of ``link_spec`` admits runs past the first reset.
+
 Figures
 -------
 
-The figures are from ``make -j 3 mutant-proofs`` (1 min 50 s of wall time),
+The earlier figures are from ``make -j 3 mutant-proofs`` (1 min 50 s of wall time),
 ``make mutant-proofs-bad`` (16 min 57 s) and ``make -j 2 mutant-proofs-open PROOF_TIMEOUT=2400``
-on the files of commit 8c137bd, each proof's seconds from its ``status`` file. ``cover_slot`` ran
-in ``make -j 2 mutant-proofs`` before it moved to the open proofs, and it and the two open proofs
-ran with the miter script before its last fix, which adds a unit's own output registers to the
-start condition.
+on the files of commit 8c137bd. ``cover_slot`` and the two open proofs of that column ran with the
+miter script before its fix of a unit's own output registers, and ``cover_slot`` before its fix of
+exposed widths. The later figures are from ``make -j 2 mutant-proofs`` (1 min 33 s of wall
+time) and from single proofs through their ``verdict`` targets, on the files of commit 799df8a.
+The runs of ``handshake_spec`` were made by hand with SymbiYosys on the model that make writes,
+with the engines named. Each time is the proof's seconds from its ``status`` file or log.
 
 .. list-table::
    :header-rows: 1
@@ -256,59 +352,85 @@ start condition.
    * - proof
      - target
      - mutant
-     - result
-     - time (s)
+     - earlier
+     - now
    * - ``key_stage_slot``
      - ``mutant-proofs``
      - 2
-     - PASS
-     - 107
+     - PASS, 107
+     - PASS, 91
    * - ``sequencer_reset``
      - ``mutant-proofs``
      - 2
-     - PASS
-     - 10
+     - PASS, 10
+     - PASS, 8
    * - ``link_reset``
      - ``mutant-proofs``
      - 2
-     - PASS
-     - 1
+     - PASS, 1
+     - PASS, 1
    * - ``cover_slot``
-     - ``mutant-proofs-open``
+     - ``mutant-proofs``
      - 106
-     - ERROR: pdr found a counterexample, no trace written
-     - 1,309
+     - counterexample, no trace, 1,309
+     - PASS, 71
    * - ``lower_pivot_limit``
      - ``mutant-proofs-bad``
      - 16
-     - FAIL, as required
-     - 10
+     - FAIL, 10
+     - FAIL, 11
    * - ``compare_valid``
      - ``mutant-proofs-bad``
      - 9
-     - FAIL, as required
-     - 1,007
+     - FAIL, 1,007
+     - not run again
+   * - ``cover_slot_low``
+     - ``mutant-proofs-bad``
+     - bit 0 of ``cover_slot``
+     -
+     - FAIL, 1,554, trace at cycles 301 and 302
+   * - ``core_active``
+     - ``mutant-proofs-bad``
+     - core side active in reset
+     -
+     - FAIL, 4
+   * - management side active on the core reset
+     - none
+     - ``active`` without ``core_reset_seen``
+     -
+     - undecided, 1,800
    * - ``record_slots``
      - ``mutant-proofs-open``
      - 106
-     - undecided (time-out)
-     - 2,400
+     - undecided, 2,400
+     - not run again as it stands (see Mutant 106)
    * - ``handshake_clear``
      - ``mutant-proofs-open``
      - 24
-     - undecided (time-out)
-     - 2,400
+     - undecided, 2,400
+     - not run again
+   * - ``handshake_spec``
+     - ``mutant-proofs-open``
+     - 24
+     -
+     - induction step PASS at 80 steps, 91; base case stopped at step 34, 689; pdr
+       undecided when stopped, 790
 
 Not checked
 -----------
 
 Mutants 9, 24 and 106 are neither caught nor proved, as the table at the top says, and each
-stays open with its proof. What the proofs that passed leave out:
+stays open with its proofs. What the proofs that passed leave out:
 
 - Each proof runs in functional mode, with ``scan_en`` and ``scan_mode`` at 0.
 - A synchronizer takes its input cleanly at each edge. Metastability is not modelled, beyond the
-  drift of ``mgmt_clk`` in mutant 24's proof.
+  drift of ``mgmt_clk`` in ``handshake_clear``. In ``handshake_spec`` edges that meet are taken
+  at once by both clocks, and the clocks keep their periods exactly.
 - That the management link makes the core reset with its own ``sync_reset`` of ``core_rst_n``,
   and that the removed blocks are the same in both tops, is read from the RTL and not proved.
 - The new bench check ran on the RTL and on the draw's mutated netlist only. Gate-level
   simulation and coverage were not run again with it.
+- ``cover_slot`` rests on ``record_slots``, which is open, so it settles nothing alone.
+- ``compare_valid`` was not run again after the changes to the miter's wrapper, and
+  ``make mutant-proofs-bad`` and ``make mutant-proofs-open`` were not run as whole targets.
+  Their proofs ran one at a time, and ``handshake_spec`` by hand.
