@@ -136,7 +136,7 @@ The budgets count from the mean clock arrival at the slice's own registers,
 as the sign-off reads them. The chip's tree must bring the neighbouring
 registers' clock to that time, which lies this far behind the clock pins.
 
-.. list-table:: Mean register clock arrival behind the clock pin (ps, t-release-1 and p-release-1)
+.. list-table:: Mean register clock arrival behind the clock pin (ps, t-release-4 and p-release-4; release 1.0 in parentheses)
    :header-rows: 1
 
    * - clock
@@ -144,17 +144,20 @@ registers' clock to that time, which lies this far behind the clock pins.
      - TT
      - FF
    * - ``core_clk``, top
-     - 433.9
-     - 303.5
-     - 229.4
+     - 416.8 (433.9)
+     - 292.2 (303.5)
+     - 221.4 (229.4)
    * - ``mgmt_clk``, top
-     - 246.2
-     - 170.4
-     - 127.4
+     - 274.0 (246.2)
+     - 189.8 (170.4)
+     - 142.2 (127.4)
    * - ``core_clk``, partition
-     - 262.1
-     - 181.6
-     - 136.8
+     - 253.0 (262.1)
+     - 176.3 (181.6)
+     - 133.3 (136.8)
+
+Release 2.0's trees are new, so the chip's tree must bring the neighbouring
+registers' clock to release 2.0's figures, not release 1.0's.
 
 The timing views carry this latency in their arcs, so the chip times them
 from the clock at the slice's pins and adds none for the slice.
@@ -284,7 +287,7 @@ chains by location with the rest. The pins and the chains' order are those
 of release 1.0. The spare flip-flops of both levels (16 in each partition,
 29 at the top) are on no chain, since their outputs are open.
 
-.. list-table:: Scan chains of release 2.0 (scan shift check on t-spare-3 and p-spare-3)
+.. list-table:: Scan chains of release 2.0 (scan shift check of t-release-4 and p-release-4)
    :header-rows: 1
 
    * - chain
@@ -319,16 +322,16 @@ assumed to draw 6 mW, because the kit gives the memories no power model.
      - run
    * - partition
      - 1.0%
-     - 0.24% (VSS, 1.66 mV, at bucket macro 1)
-     - p-release-1
+     - 0.24% (VSS, 1.66 mV)
+     - p-release-4
    * - top
      - 1.5%
-     - 1.33% (VSS, 9.34 mV, at index macro 1)
-     - t-release-1
+     - 1.34% (VSS, 9.35 mV)
+     - t-release-4
    * - both, added
      - 2.5%
      - 1.57%
-     - ``make ir-share`` after t-release-1
+     - ``make ir-share`` after t-release-4
 
 Memory list
 -----------
@@ -366,7 +369,7 @@ manifest with the commit and the checksums. The table gives the views of the
 present hand-off, which ``make signoff SIGNOFF_FLAGS=--release`` and
 ``make handoff`` built from a fresh clone.
 
-.. list-table:: Hand-off views (t-release-1 and p-release-1, collected by handoff-2, all at 9aa0043)
+.. list-table:: Hand-off views (t-release-4 and p-release-4, collected by handoff-4, all at f2f154e)
    :header-rows: 1
 
    * - view
@@ -376,29 +379,29 @@ present hand-off, which ``make signoff SIGNOFF_FLAGS=--release`` and
    * - GDS
      - ``<level>.gds``
      - ``make gds``, the routed DEF merged with the cells' layout
-     - t-release-1, p-release-1
+     - t-release-4, p-release-4
    * - LEF
      - ``<level>.lef``
      - ``make abstract``, ``flow/common/abstract_lef.tcl`` and, for the
        top, ``flow/top/abstract_lef.tcl``
-     - t-release-1, p-release-1
+     - t-release-4, p-release-4
    * - Liberty, one a corner
      - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``make abstract``, ``flow/common/abstract_lib.tcl``, one corner a
        session on the extracted wires
-     - t-release-1, p-release-1
+     - t-release-4, p-release-4
    * - netlist, without and with supply pins
      - ``<level>.v``, ``<level>.pg.v``
      - the sign-off run's export of the routed layout
-     - t-release-1, p-release-1
+     - t-release-4, p-release-4
    * - SPEF, one a corner
      - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the sign-off run's extraction
-     - t-release-1, p-release-1
+     - t-release-4, p-release-4
    * - SDC, one a mode
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - ``make handoff``, ``flow/common/handoff_sdc.tcl``
-     - handoff-2
+     - handoff-4
 
 Release 1.1 changed the top alone and was collected under
 ``build/handoff/alpm_top_stats/`` from its release commit (Release notes,
@@ -409,7 +412,9 @@ and ``make handoff`` hold each level's abstract to release 1.0's
 obstructions). The netlists, SPEF, GDS and Liberty views are new, the
 partition's clock arcs move with its new tree, and the scan chains are as
 the table under Scan gives. The spares are in the netlists and the GDS as
-cells whose outputs are open.
+cells whose outputs are open. Release 2.0's views were collected from
+p-release-4 and t-release-4 (handoff-4), where they read the ports' timing
+at most 3.0 ps optimistic against sign-off.
 
 Every view rests on the memories' typical-only timing view, which stands in
 at every corner with a 10% derate, and on the assumed 6 mW a macro, so

@@ -530,3 +530,25 @@ so. The commit is given where the run record names it.
      - 4c2cbfd
      - ``release_2_0.rst`` (sign-off: every check but levels and record,
        then recorded)
+   * - p-release-4, t-release-4
+     - both
+     - clean ``make signoff SIGNOFF_FLAGS=--release`` of f2f154e
+     - +73.4, +73.9 (sign-off)
+     - 0
+     - +12.5, +7.9
+     - as p-spare-3 and t-spare-3 (the same DEFs)
+     - 0 (sign-off drc passed)
+     - PASS, PASS (release bars)
+     - f2f154e
+     - ``release_2_0.rst``
+   * - handoff-4
+     - both
+     - ``make handoff`` after p-release-4 and t-release-4
+     - as the sign-off runs (views at most 3.0 ps optimistic)
+     - 0
+     - as the sign-off runs
+     - n/a
+     - both LEFs equal to release 1.0's
+     - as p-release-4 and t-release-4
+     - f2f154e
+     - ``release_2_0.rst``
