@@ -13,6 +13,14 @@ places and the supply grid are kept, and each level's abstract equals
 release 1.0's in size, pins and obstructions, so the chip takes release 2.0
 as a drop-in.
 
+Release 2.0 is signed off at commit f2f154e. One ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of that commit gave SIGNOFF
+PASS at ``alpm_partition`` (p-release-4) and ``alpm_top`` (t-release-4)
+with every project check passing, ``make handoff`` collected both levels
+with their LEFs equal to release 1.0's (handoff-4), and ``make check-faults
+FAULT_CASES=all`` on that build caught all 39 planted faults with no wrong run. The figures below are from
+those runs.
+
 What changed since 1.1:
 
 - the sources: release 1.1's patches to the RTL, the reference model, the
@@ -32,7 +40,7 @@ What changed since 1.1:
   flip-flops as before, and the top's chains 0 to 7 hold 2,015 to 2,018
   and chain 8 holds 762 (Integration, Scan); the 16 spare flip-flops of
   each partition and the 29 of the top are on no chain;
-- timing, power and IR drop at sign-off: partition setup +73.4 ps at SS
+- timing, power and IR drop at sign-off (p-release-4, t-release-4): partition setup +73.4 ps at SS
   and hold +12.5 ps at FF (+55.4 and +11.7 in 1.0), top +73.9 and +7.9 ps
   (+120.0 and +9.4 in 1.0, +82.9 and +6.5 in 1.1), flat +63.5 and +7.9 ps;
   the top's clock taps spread 23.1 ps at SS (4.5 in 1.0, limit 30); power
@@ -51,9 +59,10 @@ Known limits of release 2.0, beyond those of 1.0 and 1.1:
   interface now defines, and 2 is proved to change no port (``make
   mutant-proofs``). Mutant 9 changes ``res_index`` and ``res_length`` for
   one cycle with ``res_valid`` low inside a core reset, where the interface
-  defines neither, and the proofs for 24 and 106 are undecided. The three
-  stand in ``signoff/pending`` (Top, survivors of the seed 2 draw on the
-  released sources).
+  defines neither. Mutant 106 is proved to change no sequencer output on
+  condition that no record is written past slot 7, which is undecided, and
+  the proof for 24 is undecided. The three stand in ``signoff/pending``
+  (Top, survivors of the seed 2 draw on the released sources).
 
 - The partition's lane compare and match select keep 76 to 96 ps of setup
   slack at SS, less than a one-gate fix with an RVT spare costs (about
@@ -92,11 +101,13 @@ Release 1.1 adds the STATS management command (opcode 4, status 12): two
 48-bit counts of the core domain, keys accepted at the key port and results
 returned with a hit, sampled in one cycle and returned as two count beats
 (Interface, Statistics). It is made as a functional ECO on release 1.0's
-routed top (Specification, Functional ECO): the partition, its views, the
-top's pins, outline and every placed cell of release 1.0 are kept, and
-``rtl/`` still holds release 1.0's RTL. The changes are patches in ``eco/``
-to a copy of the RTL, model, cases and testbench, and the ECO stage
-(``make eco-layout``) brings the new logic into the routed top.
+routed top (Specification, Functional ECO of release 1.1): the partition,
+its views, the top's pins, outline and every placed cell of release 1.0 are
+kept, and at its release commit ``rtl/`` still holds release 1.0's RTL. The
+changes are patches in ``eco/`` to a copy of the RTL, model, cases and
+testbench, and the ECO stage (``make eco-layout``) brings the new logic into
+the routed top. Release 2.0 took the patches into the sources, and the
+ECO's files are found at commit ab729da.
 
 Release 1.1 is signed off at commit ab729da. One ``make signoff
 SIGNOFF_FLAGS=--release`` from a fresh clone of that commit rebuilt release

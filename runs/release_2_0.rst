@@ -255,3 +255,39 @@ flip-flop in a gated group, the stitching of a used spare and the cost of a
 fix on routed wires are unrun; the cost figures of Spare cells come from
 lumped loads. The endpoint slack distribution behind the reach was timed by
 the router's timer on the routing stage's extraction, not by sign-off.
+
+Clean run of make signoff
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit
+f2f154e with an empty build folder, from 05:02 to 06:13 (1 hour 10
+minutes at four threads and four jobs), while CI ran beside it for its
+first 13 minutes. It exited 0::
+
+    SIGNOFF PASS alpm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are p-release-4 and t-release-4. Both final DEFs are byte for byte
+those of p-spare-3 and t-spare-3 (5881672e… and 263e20d6…), so the figures
+above are the release's. Every project check passed, among them::
+
+    check_lef_equal: equal; alpm_partition, size 81.648 BY 112.32, 200 pins with 249 shapes, 12 obstruction shapes PASS
+    check_lef_equal: equal; alpm_top, size 262.224 BY 241.92, 227 pins with 569 shapes, 32 obstruction shapes PASS
+    check_spares: alpm_top final.odb clean
+    scan shift: PASS, 3570 bits checked
+    key_stage_slot: PASS 0 89
+
+``make handoff`` (handoff-4, 6 minutes) collected both levels, with each
+LEF equal to release 1.0's and the views at most 3.0 ps optimistic against
+sign-off. ``make check-faults FAULT_CASES=all`` on the same build
+ran from 06:22 to 06:50 and ended::
+
+    plant_faults: 39 faults caught, 0 runs wrong PASS
+
+over 20 cases: every project check that ``make signoff`` and CI run, the
+spare check at both levels on the placed and routed databases, the LEF
+check at both levels, the clock tree, the bench figures and the flow's log
+check among them (Planted faults in the project's own checks). CI's
+command (``.ci/run`` with an empty HOME) passed at commit b6d92df, whose
+code is the release's with the mutant proofs' later fix, with 12 steps in
+10 minutes.
