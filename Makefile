@@ -132,7 +132,7 @@ $(BUILD_LEVEL)/place.odb: $(BUILD_LEVEL)/place.stamp
 spares: $(BUILD_LEVEL)/spares.odb
 
 $(BUILD_LEVEL)/spares.stamp: $(BUILD_LEVEL)/place.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) flow/common/spares.tcl $(STAGES)/spare_plan.tcl flow/common/views.tcl,$(PNR_VERSION))
+	$(call stamp,$< $(SDC_FUNC) flow/common/spares.tcl flow/common/spare_sets.tcl $(STAGES)/spare_plan.tcl flow/common/views.tcl,$(PNR_VERSION))
 
 $(BUILD_LEVEL)/spares.odb: $(BUILD_LEVEL)/spares.stamp
 	$(call PNR_STAGE,spares)
