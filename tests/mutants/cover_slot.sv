@@ -5,29 +5,24 @@ module cover_slot_proof (
 
   logic       record_write;
   logic [3:0] record_slot;
-  logic [4:0] cycle = 5'd0;
+  logic       started;
   logic       same_state;
   logic       same_ports;
 
-  // a first reset of 16 cycles
-  always @(posedge core_clk) begin
-    if (cycle != 5'd16) begin
-      cycle <= cycle + 5'd1;
-    end
-  end
+  proof_first_reset u_first_reset (
+    .clk(core_clk),
+    .started(started)
+  );
 
   always @* begin
-    if (cycle != 5'd16) begin
+    if (!started) begin
       assume (core_reset);
     end
   end
 
-  // both sides power up alike, in any state
-  always @* begin
-    if ($initstate) begin
-      assume (same_state);
-    end
-  end
+  proof_same_start u_same_start (
+    .same_state(same_state)
+  );
 
   miter_checked u_miter (
     .in_core_clk(core_clk),
@@ -41,7 +36,7 @@ module cover_slot_proof (
 
   // the design's records stay in the eight slots, proved in record_slots
   always @* begin
-    if (cycle == 5'd16 && record_write) begin
+    if (started && record_write) begin
       assume (!record_slot[3]);
     end
   end

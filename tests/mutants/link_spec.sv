@@ -112,12 +112,9 @@ module link_spec_proof (
     end
   end
 
-  // both sides power up alike, in any state
-  always @* begin
-    if ($initstate) begin
-      assume (same_state);
-    end
-  end
+  proof_same_start u_same_start (
+    .same_state(same_state)
+  );
 
   miter_checked u_miter (
     .in_core_clk(core_clk),

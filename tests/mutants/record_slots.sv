@@ -5,17 +5,15 @@ module record_slots_proof (
 
   logic       record_write;
   logic [3:0] record_slot;
-  logic [4:0] cycle = 5'd0;
+  logic       started;
 
-  // a first reset of 16 cycles
-  always @(posedge core_clk) begin
-    if (cycle != 5'd16) begin
-      cycle <= cycle + 5'd1;
-    end
-  end
+  proof_first_reset u_first_reset (
+    .clk(core_clk),
+    .started(started)
+  );
 
   always @* begin
-    if (cycle != 5'd16) begin
+    if (!started) begin
       assume (core_reset);
     end
   end
@@ -30,7 +28,7 @@ module record_slots_proof (
 
   // every record of a response lands in one of the eight record slots
   always @* begin
-    if (cycle == 5'd16 && record_write) begin
+    if (started && record_write) begin
       assert (!record_slot[3]);
     end
   end

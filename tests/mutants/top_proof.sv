@@ -16,7 +16,7 @@ module top_proof (
   logic         reset_held;
   logic [125:0] fields;
   logic [125:0] fields_before;
-  logic [4:0]   cycle = 5'd0;
+  logic         started;
   logic         same_state;
   logic         same_ports;
 
@@ -28,16 +28,13 @@ module top_proof (
     .reset(core_reset)
   );
 
-  // a first reset of 16 cycles, shorter than the Interface's 40 ns, so that
-  // every longer first reset is covered too
-  always @(posedge core_clk) begin
-    if (cycle != 5'd16) begin
-      cycle <= cycle + 5'd1;
-    end
-  end
+  proof_first_reset u_first_reset (
+    .clk(core_clk),
+    .started(started)
+  );
 
   always @* begin
-    if (cycle != 5'd16) begin
+    if (!started) begin
       assume (!core_rst_n);
     end
   end
@@ -60,12 +57,9 @@ module top_proof (
     end
   end
 
-  // both sides power up alike, in any state
-  always @* begin
-    if ($initstate) begin
-      assume (same_state);
-    end
-  end
+  proof_same_start u_same_start (
+    .same_state(same_state)
+  );
 
   miter_checked u_miter (
     .in_core_clk(core_clk),
