@@ -416,6 +416,19 @@ with the engines named. Each time is the proof's seconds from its ``status`` fil
      - induction step PASS at 80 steps, 91; base case stopped at step 34, 689; pdr
        undecided when stopped, 790
 
+Shared start of the harnesses
+-----------------------------
+
+The first reset of 16 cycles and the assumption that both sides start alike now come from one
+file, ``tests/mutants/proof_start.sv`` (``proof_first_reset`` and ``proof_same_start``), which
+``cover_slot``, ``record_slots``, ``top_proof``, ``link_proof`` and ``link_spec`` instantiate
+in place of their own copies. After the change ``make -j 2 mutant-proofs`` passed again in 1 min
+26 s (``key_stage_slot`` 83 s, ``sequencer_reset`` 7 s, ``link_reset`` 1 s, ``cover_slot``
+50 s). The bad inputs ``lower_pivot_limit`` (``top_proof``) and ``core_active`` (``link_spec``)
+failed as they must, in 6 and 4 s, and ``record_slots``, ``handshake_clear`` and
+``handshake_spec`` were started with a 60 s limit and reached the engine, undecided as before.
+The bad input of ``cover_slot``, ``cover_slot_low``, failed as it must after 1,341 s.
+
 Not checked
 -----------
 
@@ -428,8 +441,9 @@ stays open with its proofs. What the proofs that passed leave out:
   at once by both clocks, and the clocks keep their periods exactly.
 - That the management link makes the core reset with its own ``sync_reset`` of ``core_rst_n``,
   and that the removed blocks are the same in both tops, is read from the RTL and not proved.
-- The new bench check ran on the RTL and on the draw's mutated netlist only. Gate-level
-  simulation and coverage were not run again with it.
+- The new bench check ran on the RTL and on the draw's mutated netlist here, and with the
+  whole bench in the release run's gate-level simulation, coverage and mutants (p-release-4,
+  t-release-4, commit f2f154e).
 - ``cover_slot`` rests on ``record_slots``, which is open, so it settles nothing alone.
 - ``compare_valid`` was not run again after the changes to the miter's wrapper, and
   ``make mutant-proofs-bad`` and ``make mutant-proofs-open`` were not run as whole targets.
