@@ -226,7 +226,11 @@ on the last beat.
      - a new bucket was allocated
    * - 46:37
      - the new bucket's number ``{partition, row}``, else 0
-   * - 36:16
+   * - 36
+     - FULL_SEEN (STATS, from release 2.1), else 0
+   * - 35:32
+     - the design revision (STATS, from release 2.1), else 0
+   * - 31:16
      - 0
    * - 15:0
      - the epoch register's previous value (EPOCH), else 0
@@ -389,13 +393,54 @@ counts in a later response.
      - bits 47:0
    * - header
      - status 12, the command's tag, N = 2
-     - 0
+     - FULL_SEEN in bit 36 and the design revision in bits 35:32 (from
+       release 2.1), all other bits 0
    * - count beat 1
      - 0
      - the lookup count
    * - count beat 2 (``rsp_tlast``)
      - 0
      - the hit count
+
+FULL_SEEN tells the control plane that the table ran out of room, without
+its having to parse every response. It is 1 when the sequencer answered at
+least one command WORD_FULL, TABLE_FULL or NO_SPLIT after the previous STATS
+header was formed, or after the last core reset if no STATS header has been
+formed since. Forming a STATS header clears the flag, so the next STATS
+response reports only the full answers that came after it. The design
+revision is 1 from release 2.1, and 0 in every earlier release, whose header
+has 0 in bits 35:32, so a control plane can tell whether FULL_SEEN exists.
+Neither field changes any other header, record or count beat, or any port.
+
+.. list-table:: FULL_SEEN at the edges where its events meet
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a full answer, then a STATS command as the next command
+     - the STATS response has FULL_SEEN 1, and the STATS response after it 0
+       unless a full answer came between them
+   * - a STATS command, then a full answer, then a STATS command
+     - the first response reports what came before it, the second has
+       FULL_SEEN 1
+   * - a core reset, at any edge, also the one at which a full answer is
+       decided
+     - FULL_SEEN is 0 after the reset, as the counts are, whatever full
+       answers came before the reset
+   * - a management reset
+     - FULL_SEEN keeps its value, as the counts keep theirs
+   * - a STATS response that a core reset cuts short (CUT)
+     - the flag that its header carried is lost, and the flag is 0 after the
+       reset
+   * - a STATS response that a management reset discards from the response
+       FIFO
+     - the flag that its header carried is lost, since forming the header
+       cleared it; the next STATS response reports only later full answers
+   * - a STATS command that is MALFORMED (any of bits 51:0 set)
+     - it is answered MALFORMED, clears nothing, and its header has 0 in
+       bits 36:32
+   * - two full answers with no STATS command between them
+     - one STATS response with FULL_SEEN 1; the flag does not count
 
 A STATS command takes no slot, so ``key_ready``, the latency and the lookup
 rate are the same with or without it. It is executed in arrival order like
