@@ -1139,6 +1139,15 @@ partition's RTL does not change. The RTL is frozen again at commit 1bd2133
 for release 2.0, and a later change to ``rtl/`` needs a reason from a
 report, a review or a failing test, given in its commit.
 
+Release 2.1 lifts the freeze for one change alone. The control plane must
+learn that the table ran out of room without parsing every response, and
+must tell a design that reports it from one that does not, so the STATS
+header gains FULL_SEEN and the design revision (Interface, Statistics). The
+change is made in metal on release 2.0's routed top (Release 2.1 metal-only
+change below). Its RTL, model, testbench and case changes are patches in
+``eco/`` that make applies to a copy of the sources, so ``rtl/`` and the rest
+still build release 2.0's routed top, which is the change's start.
+
 Functional ECO of release 1.1
 -----------------------------
 
@@ -1167,3 +1176,145 @@ describes, and the scan shift check is run on the changed chain lengths. A
 fix in the partition is also checked at the top: the top's scan shift
 simulation and flat timing are run again with the fixed partition's
 netlist inside, since four of the top's chains pass through it.
+
+Release 2.1 metal-only change
+-----------------------------
+
+The sequencer gains one register, ``full_seen``. It is set while the status
+register holds WORD_FULL, TABLE_FULL or NO_SPLIT, and cleared by the
+synchronous core reset and while the status register holds STATS. The
+header beat is loaded at the edge that leaves the reply state, so a STATS
+header takes the flag's value from before the edge that clears it. Bit 36
+of the header is ``stats_reply && full_seen`` and bits 35:32 are 1 in a STATS
+header, and both are 0 in every other header.
+
+.. list-table:: Register of release 2.1
+   :header-rows: 1
+
+   * - register
+     - bits
+     - clock
+     - reset
+   * - ``u_sequencer.full_seen``
+     - 1
+     - ``core_clk``, ungated
+     - 0, by the synchronous core reset
+
+The register is written with its hold as logic and a synchronous reset,
+because the spare ``SDFHx1`` that carries it has neither an enable nor a
+reset pin. The status codes 5, 6 and 9 are the only ones that the sequencer
+sets with bit 3 unequal to bit 2 and bit 1 unequal to bit 0 (CUT, 10, is set
+by the response port alone), so the full decode is two XOR2 and a NAND2. With
+``s`` the status register, ``f`` the flag and ``QN`` the spare flop's output
+(``QN = !f``), the gates are:
+
+- ``next = !((QN & !full) | core_reset | stats_reply)``, one AOI21 behind a
+  NAND2 of ``!core_reset`` and ``!stats_reply``;
+- ``header = stats_reply & !send``, where ``send`` is the sequencer's SEND
+  state, so that the count beats keep their bits;
+- bit 32's D is the start's D OR ``header``, and bit 36's D is the start's D
+  OR ``header & f``, each as a NOR2 and an inverter behind the start's last
+  gate, which keeps its cell and drives the NOR2 in place of the flop.
+
+Every net that the gates read is already in release 2.0's top: the status
+register's outputs, ``stats_reply`` and its complement, the complement of
+the SEND state and the complement of the core reset, each found by its
+function. The register's D pin and the two header bits then equal those of
+the changed RTL in every state.
+
+.. list-table:: Spare map of release 2.1
+   :header-rows: 1
+
+   * - spare
+     - cluster
+     - function
+     - inputs
+     - output
+   * - ``xor2_0``
+     - sequencer_4
+     - status bits 3 and 2 unequal
+     - ``status[3]``, ``status[2]`` (QN)
+     - ``eco_status_high_differ``
+   * - ``xor2_1``
+     - sequencer_4
+     - status bits 1 and 0 unequal
+     - ``status[1]``, ``status[0]`` (QN)
+     - ``eco_status_low_differ``
+   * - ``nand2_0``
+     - sequencer_4
+     - no full answer
+     - both of the above
+     - ``eco_not_full_answer``
+   * - ``nand2_1``
+     - sequencer_4
+     - the flag's clear
+     - ``!core_reset`` (``net3930``), ``!stats_reply`` (``_15813_``)
+     - ``eco_full_seen_clear``
+   * - ``aoi21_0``
+     - sequencer_4
+     - the flag's next value
+     - ``eco_full_seen_n``, ``eco_not_full_answer``, ``eco_full_seen_clear``
+     - ``eco_full_seen_next``
+   * - ``flop_0``
+     - sequencer_4
+     - ``full_seen``, on ``clknet_leaf_97_core_clk``
+     - D ``eco_full_seen_next``, SE ``net314``, SI the QN of
+       ``u_sequencer.other_target[8]``
+     - ``eco_full_seen_n`` (QN), also to the SI of
+       ``u_sequencer.slot_bucket[0]``
+   * - ``nand2_2``
+     - sequencer_4
+     - not a STATS header
+     - ``stats_reply`` (``_15802_``), ``!send`` (``_07694_``)
+     - ``eco_stats_header_n``
+   * - ``inv_0``
+     - sequencer_4
+     - a STATS header
+     - ``eco_stats_header_n``
+     - ``eco_stats_header``
+   * - ``nor2_0``
+     - sequencer_4
+     - a STATS header with the flag set
+     - ``eco_stats_header_n``, ``eco_full_seen_n``
+     - ``eco_full_seen_header``
+   * - ``nor2_0``
+     - sequencer_3
+     - header bit 32, inverted
+     - the start's D of ``rsp_data[32]`` (``_15946_``), ``eco_stats_header``
+     - ``eco_header_32_n``
+   * - ``inv_0``
+     - sequencer_3
+     - header bit 32
+     - ``eco_header_32_n``
+     - D of ``u_sequencer.rsp_data[32]``
+   * - ``nor2_1``
+     - sequencer_3
+     - header bit 36, inverted
+     - the start's D of ``rsp_data[36]`` (``_15958_``), ``eco_full_seen_header``
+     - ``eco_header_36_n``
+   * - ``inv_1``
+     - sequencer_3
+     - header bit 36
+     - ``eco_header_36_n``
+     - D of ``u_sequencer.rsp_data[36]``
+
+The spares' full names are ``spare_<cluster>_<kind>_<n>``. sequencer_4
+(130, 175) is the cluster nearest the status register at about (122, 167),
+and sequencer_3 (100, 175) the one nearest the response register's bits 32
+and 36 at (114, 187) and (108, 200). The map is ``flow/top/spare_map_2_1.tcl``,
+which names each net of the start by the driver pin that it has in release
+2.0, and the stage and the spare check both read it. The change uses 13 of
+the 66 spares of the two clusters, and leaves each cluster's tie cells in
+place with fewer loads.
+
+The flag's flop is stitched into chain 4 between ``other_target[8]`` and
+``slot_bucket[0]``, both on the flop's own clock leaf, so the shift path
+into it and out of it has no skew of its own. Chain 4 grows from 664 to 665
+of the top's flops and changes its inversion at ``scan_out[4]``, which the
+scan shift check reads from the stage's chain report.
+
+The stage moves 13 spare pins from ties to nets and three pins of the start
+(the two header flops' D and ``slot_bucket[0]``'s SI), and routes 32 nets
+again: 13 new nets, 12 nets of the start whose pins changed and the 7 tie
+nets of the used spares. These are the only nets whose wires change, and the
+sign-off configuration's goal holds the rerouted nets to that count.
