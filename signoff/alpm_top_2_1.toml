@@ -32,11 +32,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# begin nets_rerouted: written from the stage's plan
+# The stage's plan routes 13 new nets, 12 nets of the start whose pins change and the 7 tie nets of
+# the used spares again, and no other (Specification, Release 2.1 metal-only change).
 [[goal]]
 figure = "nets_rerouted"
-max = 0
-# end nets_rerouted
+min = 32
+max = 32
 
 [[mode]]
 name = "func"
