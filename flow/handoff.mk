@@ -2,17 +2,17 @@
 # layout, its abstracts and the sign-off run of that layout
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS := alpm_partition alpm_top
 HANDOFF_MODES := func shift
 HANDOFF_RUN = $(BUILD)/signoff/$(LEVEL)
 HANDOFF_DIR = $(HANDOFF)/$(LEVEL)
 
 .PHONY: handoff handoff-level handoff-sdc
 
-# Both levels, each with its abstract held to release 1.0's, so that the chip takes the release as
-# a drop-in.
+# Release 2.1: the partition of release 2.0 and the top of the metal-only change, each with its
+# abstract held to release 1.0's, so that the chip takes the release as a drop-in.
 handoff:
-	for level in $(HANDOFF_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff-level || exit 1; done
+	$(MAKE) --no-print-directory LEVEL=alpm_partition handoff-level
+	$(MAKE) --no-print-directory LEVEL=alpm_top BUILD_LEVEL=$(R21_BUILD) HANDOFF_RUN=$(R21_RUN) handoff-level
 
 # The hand-off SDC is the working constraints evaluated on the routed database and written out
 # plainly, so that it sources nothing from the sign-off command's installation.

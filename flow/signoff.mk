@@ -1,5 +1,5 @@
-# sign-off of both levels: layouts from the checkout, the command on each level, then the project's
-# own checks
+# sign-off of both levels of release 2.0 and of release 2.1's metal-only change on its top:
+# layouts from the checkout, the command on each, then the project's own checks
 
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_OUT := $(SIGNOFF_OUT)/project
@@ -25,17 +25,19 @@ signoff:
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
-# layouts to GDS, the partition and its abstracts first, then the top's
+# layouts to GDS, the partition and its abstracts first, then the top's, then release 2.1's change
+# on that top with the changed RTL's netlist
 signoff-levels:
-	if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(BUILD)/alpm_partition $(BUILD)/alpm_top; fi
+	if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(BUILD)/alpm_partition $(BUILD)/alpm_top $(BUILD)/alpm_top_2_1; fi
 	$(MAKE) LEVEL=alpm_partition ECO=$(PARTITION_ECO) kit gds abstract
 	$(MAKE) LEVEL=alpm_top ECO=$(TOP_ECO) gds abstract
+	$(MAKE) r21-synth r21-abstract
 
 # The command runs one level at a time. Each level is run even when the other fails, so that one
 # pass shows every open item, and the target fails at the end.
 signoff-runs:
 	status=0; \
-	for level in alpm_partition alpm_top; do \
+	for level in alpm_partition alpm_top alpm_top_2_1; do \
 		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
@@ -56,6 +58,7 @@ signoff-checks:
 		$(MAKE) --no-print-directory LEVEL=$$level check-spares SPARES_DB=$(BUILD)/$$level/final.odb \
 			|| { echo "signoff: $$level check-spares FAIL"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory r21-checks || { echo "signoff: r21-checks FAIL"; status=1; }; \
 	exit $$status
 
 # Each level's abstract must equal release 1.0's in size, pins and obstructions, so that the chip

@@ -1,13 +1,15 @@
 # spare cells of a level held to its plan, on the placed database unless SPARES_DB names another
-# (the routed one is $(BUILD_LEVEL)/final.odb)
+# (the routed one is $(BUILD_LEVEL)/final.odb); with SPARE_MAP, the spares that a change uses are
+# held to its map instead
 SPARES_DB ?= $(BUILD_LEVEL)/spares.odb
 SPARE_PLAN ?= $(STAGES)/spare_plan.tcl
+SPARE_MAP ?=
 SPARES_LOG = $(BUILD_LEVEL)/check_spares_$(basename $(notdir $(SPARES_DB))).log
 
 .PHONY: check-spares
 
 check-spares: $(SPARES_DB)
-	SPARES_DB=$(SPARES_DB) SPARE_PLAN=$(SPARE_PLAN) $(PNR_RUN) -log $(SPARES_LOG) scripts/check_spares.tcl > /dev/null; \
+	SPARES_DB=$(SPARES_DB) SPARE_PLAN=$(SPARE_PLAN) SPARE_MAP=$(SPARE_MAP) $(PNR_RUN) -log $(SPARES_LOG) scripts/check_spares.tcl > /dev/null; \
 		status=$$?; grep -E '^(PASS|FAIL|INFO|check_spares)|rror' $(SPARES_LOG); exit $$status
 
 # cost at SS of a one-gate fix made with a spare, against the length of its wires

@@ -79,6 +79,38 @@ if {[llength $missing]} {
     finish
 }
 
+# A change's spare map names the spares that it uses and the nets of their pins; those spares are
+# held to the map, and every other spare to the plan.
+set used {}
+set moves {}
+if {[info exists env(SPARE_MAP)] && $env(SPARE_MAP) ne ""} {
+    if {![file readable $env(SPARE_MAP)] || [catch {source $env(SPARE_MAP)} message]
+            || ![info exists spare_map] || ![info exists spare_map_moves]} {
+        report "read $env(SPARE_MAP)" 0 [expr {[file readable $env(SPARE_MAP)] ? "cannot be read or lacks spare_map and spare_map_moves" : "missing"}]
+        finish
+    }
+    foreach {name function pins} $spare_map {
+        dict set used $name $pins
+    }
+    set moves $spare_map_moves
+    report "read [file tail $env(SPARE_MAP)]" [expr {[dict size $used] > 0}] \
+        "[dict size $used] spares used, [expr {[llength $moves] / 2}] pins of the start moved"
+}
+
+# the net that a map entry names: the one on a driver pin written INSTANCE/PIN, else by name
+proc map_net {spec} {
+    global block
+    if {[regexp {^(.+)/([^/]+)$} $spec -> inst_name pin]} {
+        set inst [$block findInst $inst_name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+            return "no driver pin $spec"
+        }
+        return [net_name [$iterm getNet]]
+    }
+    return $spec
+}
+
 set masters {}
 foreach {kind cell} [concat $spare_kinds [list tie $spare_tie]] {
     set master [$db findMaster $cell]
@@ -218,6 +250,7 @@ foreach {cluster x y set_name clocks} $spare_clusters {
 
     # inputs tied within the cluster, flop clocks on the tree, outputs open
     set problems {}
+    set mapped_pins {0 0}
     set inputs {0 0}
     set clocked {0 0}
     set outputs {0 0}
@@ -225,6 +258,7 @@ foreach {cluster x y set_name clocks} $spare_clusters {
         set inst [dict get $spares $name]
         set is_tie [string match *_tie_* $name]
         set is_flop [string match "spare_${cluster}_flop_*" $name]
+        set mapped [expr {[dict exists $used $name] ? [dict get $used $name] : {}}]
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {![signal_pin $mterm]} {
@@ -232,6 +266,17 @@ foreach {cluster x y set_name clocks} $spare_clusters {
             }
             set pin [$mterm getName]
             set net [$iterm getNet]
+            if {[dict exists $mapped $pin]} {
+                # a used spare's pin is on the net that the map gives it
+                set want [map_net [dict get $mapped $pin]]
+                lset mapped_pins 1 [expr {[lindex $mapped_pins 1] + 1}]
+                if {[net_name $net] ne $want} {
+                    lappend problems "$name/$pin on [net_name $net], the map's $want"
+                } else {
+                    lset mapped_pins 0 [expr {[lindex $mapped_pins 0] + 1}]
+                }
+                continue
+            }
             if {$is_tie} {
                 # a tie drives its own net, which reaches only its cluster's tied inputs
                 set loads 0
@@ -304,8 +349,10 @@ foreach {cluster x y set_name clocks} $spare_clusters {
         }
     }
     report "cluster $cluster wiring" [expr {![llength $problems]}] \
-        [format "%d of %d inputs on the cluster's ties, %d of %d flop clocks on the %s tree, %d of %d outputs open%s" \
-        {*}$inputs {*}$clocked [join $clocks " and "] {*}$outputs [expr {[llength $problems] ? ", wrong: [some $problems]" : ""}]]
+        [format "%d of %d inputs on the cluster's ties, %d of %d flop clocks on the %s tree, %d of %d outputs open%s%s" \
+        {*}$inputs {*}$clocked [join $clocks " and "] {*}$outputs \
+        [expr {[lindex $mapped_pins 1] ? [format ", %d of %d used pins on the map's nets" {*}$mapped_pins] : ""}] \
+        [expr {[llength $problems] ? ", wrong: [some $problems]" : ""}]]
 
     # kept as they are, on their supplies
     set loose {}
@@ -333,6 +380,28 @@ foreach {cluster x y set_name clocks} $spare_clusters {
         [expr {[llength $loose] ? "missing on [some $loose]" : "[llength $members] cells and $tie_count tie nets"}]
     report "cluster $cluster supplies" [expr {![llength $unpowered]}] \
         [expr {[llength $unpowered] ? [some $unpowered] : "every supply pin on its net"}]
+}
+
+# the map's spares are in the plan, and the start's moved pins are on the map's nets
+if {[dict size $used]} {
+    set wrong {}
+    foreach name [dict keys $used] {
+        if {$name ni $accounted} {
+            lappend wrong "$name is not a spare of the plan"
+        }
+    }
+    foreach {spec want} $moves {
+        set net NULL
+        if {[regexp {^(.+)/([^/]+)$} $spec -> inst_name pin] && [set inst [$block findInst $inst_name]] ne "NULL"
+                && [set iterm [$inst findITerm $pin]] ne "NULL"} {
+            set net [$iterm getNet]
+        }
+        if {[net_name $net] ne $want} {
+            lappend wrong "$spec on [net_name $net], the map's $want"
+        }
+    }
+    report "used spares and moved pins by the map" [expr {![llength $wrong]}] \
+        [expr {[llength $wrong] ? [some $wrong] : "[dict size $used] spares in the plan, [expr {[llength $moves] / 2}] moved pins on their nets"}]
 }
 
 # every spare_ instance belongs to the plan

@@ -66,10 +66,19 @@ CELL
 } > "$work/delayed_cells.v"
 sed -i 's/^\( *\)SDFH\(x[0-9]\)_ASAP7_75t_R /\1SDFH\2_delayed /' $netlists
 
-# The partition's stitching cuts its flops into four equal chains, the last one shorter. Spare
-# flip-flops are on no chain (Specification, Spare cells).
+# The partition's stitching cuts its flops into four equal chains, the last one shorter. A spare
+# flip-flop is on no chain while its SI is on a tie, and on its chain once a change has used it
+# (Specification, Spare cells).
 chained_flops() {
-    grep '^ *SDFHx[0-9]_delayed ' "$1" | grep -cv '_delayed spare_' || true
+    awk '
+        /^ *SDFHx[0-9]_delayed / { name = $2; scan_in = ""; open = 1 }
+        open && /\.SI\(/ { scan_in = $0; sub(/.*\.SI\(/, "", scan_in); sub(/\).*/, "", scan_in) }
+        open && /\);/ {
+            if (name !~ /^spare_/ || scan_in !~ /^spare_.*_low_[0-9]+$/) count++
+            open = 0
+        }
+        END { print count + 0 }
+    ' "$1"
 }
 partition_flops=$(chained_flops "$work/alpm_partition.v")
 if [ "$partition_flops" -eq 0 ]; then
