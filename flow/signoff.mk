@@ -118,3 +118,15 @@ NOTCH_GDS ?= $(BUILD)/alpm_top/final.gds
 notch:
 	$(PYTHON_EXE) scripts/check_notch.py --def $(NOTCH_DEF) --gds $(NOTCH_GDS) --top alpm_top --tech $(LAYER_TECH) \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(call memory_view,$(SIGNOFF_MEMORY),2) $(BUILD)/alpm_partition/alpm_partition.lef
+
+# masks that release 2.1 changes on release 2.0's top
+MASK_START ?= $(BUILD)/alpm_top/final.gds
+MASK_NEW ?= $(BUILD)/alpm_top_2_1/final.gds
+MASK_OUT := $(CHECKS_OUT)/alpm_top_2_1
+
+.PHONY: mask-diff
+
+mask-diff:
+	@mkdir -p $(MASK_OUT)
+	$(PYTHON_EXE) scripts/compare_masks.py $(MASK_START) $(MASK_NEW) --top alpm_top --layers $(PLATFORM)/KLayout/asap7.lyp \
+		> $(MASK_OUT)/masks.txt; status=$$?; cat $(MASK_OUT)/masks.txt; exit $$status

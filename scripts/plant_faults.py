@@ -472,6 +472,37 @@ def append_line(path, line):
     return f"'{line}' added to a copy of {path.name}"
 
 
+# A GDS copy of the top with one edit: an Active square in the notch, one buffer moved a site
+# east, or a square on a layer that the kit does not name.
+def edit_top_gds(path, top, fault):
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(str(path))
+    cell = layout.cell(top)
+    if cell is None:
+        raise ValueError(f"no cell {top} in {path}")
+    microns = klayout.db.CplxTrans(layout.dbu).inverted()
+    corner = cell.dbbox().p2
+    square = klayout.db.DBox(corner.x - 2.0, corner.y - 2.0, corner.x - 1.9, corner.y - 1.9)
+    if fault == "base_shape":
+        cell.shapes(layout.layer(11, 0)).insert(square.transformed(microns))
+        said = "a 0.1 um Active square in the notch"
+    elif fault == "unnamed_layer":
+        cell.shapes(layout.layer(200, 0)).insert(square.transformed(microns))
+        said = "a 0.1 um square on layer 200/0"
+    else:
+        buffer = next((instance for instance in cell.each_inst() if instance.cell.name.startswith("BUFx2_")), None)
+        if buffer is None:
+            raise ValueError(f"no BUFx2 in {top} of {path}")
+        buffer.transform(klayout.db.Trans(klayout.db.Vector(round(0.054 / layout.dbu), 0)))
+        said = "one BUFx2 of the top moved 0.054 um east"
+    if path.is_symlink():
+        path.unlink()
+    layout.write(str(path))
+    return f"{said} in a copy of {path.name}"
+
+
 # checks
 PARTITION_VIEWS = tuple(f"alpm_partition/alpm_partition{suffix}"
                         for suffix in (".lef", "_slow.lib", "_typical.lib", "_fast.lib"))
@@ -881,9 +912,36 @@ class TopLefEqual(LefEqual):
     level = "alpm_top"
 
 
+# Release 2.0's top stands in for release 2.1's, so the clean copy changes no mask.
+class MaskDiff(Check):
+    name = "mask-diff"
+    passes = r"^compare_masks: changed masks none; \d+ layers compared PASS"
+    faults = {
+        "base_shape": r"^compare_masks: layers below the first metal or outside the masks changed: Active$",
+        "cell_moved": r"^compare_masks: placed differently in alpm_top: \S+ BUFx2_\S+ at .* in start, at .* in new",
+        "unnamed_layer": r"^compare_masks: layers without a name in \S+: 200/0$",
+        "missing_gds": r"^compare_masks: cannot read \S+/alpm_top_2_1/final\.gds .*FAIL",
+    }
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        self.link_built(root, "alpm_top/final.gds")
+        link(self.build / "alpm_top/final.gds", root / "alpm_top_2_1/final.gds")
+
+    def plant(self, root, fault):
+        gds = root / "alpm_top_2_1/final.gds"
+        if fault == "missing_gds":
+            gds.unlink()
+            return "release 2.1's GDS left out"
+        return edit_top_gds(gds, "alpm_top", fault)
+
+    def command(self, root):
+        return make(f"BUILD={root}", "mask-diff"), "."
+
+
 CHECKS = [ScanShift, TopScanShift, FlowLogs, FlatTiming, ClockTree, IrShare, Figures, Withdrawn, WithdrawnAll,
           Floorplan, TopFloorplan, Slvt, TopSlvt, Notch, Spares, SparesRouted, SparesTop, SparesTopRouted, LefEqual,
-          TopLefEqual]
+          TopLefEqual, MaskDiff]
 
 
 def first_line(pattern, output):
