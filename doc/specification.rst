@@ -738,9 +738,9 @@ the nearest chain of its clock in metal: the chain is cut between two
 neighbouring flip-flops, SI takes the first one's ``QN``, its own ``QN``
 goes to the second one's SI, SE joins the scan enable net, and the chain
 grows by one stage and changes its inversion at ``scan_out``. A chain of the
-partition is part of two of the top's chains (Scan), so a fix in the
-partition changes four of the top's chains, one in each pair of partition
-instances.
+partition is part of one of the top's chains in each of the four
+partition instances (Scan), so a fix in the partition changes four of the
+top's chains.
 
 ``make check-spares`` holds each level's placed and routed spares to the
 plan (count and mix by cluster, every spare within 4 um of its centre,
@@ -1183,8 +1183,11 @@ Release 2.1 metal-only change
 The sequencer gains one register, ``full_seen``. It is set while the status
 register holds WORD_FULL, TABLE_FULL or NO_SPLIT, and cleared by the
 synchronous core reset and while the status register holds STATS. The
-header beat is loaded at the edge that leaves the reply state, so a STATS
-header takes the flag's value from before the edge that clears it. Bit 36
+status register takes STATS at the edge that enters the reply state, and
+the reply state lasts one cycle. The response register is loaded through its
+clock gate at the edge that leaves it, the same edge at which the flag
+clears, so a STATS header takes the flag's value from before the clear and
+is never loaded again while the response waits in the send state. Bit 36
 of the header is ``stats_reply && full_seen`` and bits 35:32 are 1 in a STATS
 header, and both are 0 in every other header.
 
@@ -1300,21 +1303,27 @@ the changed RTL in every state.
 
 The spares' full names are ``spare_<cluster>_<kind>_<n>``. sequencer_4
 (130, 175) is the cluster nearest the status register at about (122, 167),
-and sequencer_3 (100, 175) the one nearest the response register's bits 32
-and 36 at (114, 187) and (108, 200). The map is ``flow/top/spare_map_2_1.tcl``,
+11 um away, and sequencer_3 (100, 175) the sequencer cluster nearest the
+response register's bits 32 and 36 at (114, 187) and (108, 200), 18 and
+26 um away. The plain set index_0 at (105, 212) is nearer bit 36 (12 um),
+but holds only two NOR2 and two inverters for the index path beside it,
+and bit 36's path through sequencer_3 keeps 126 ps at SS on the stage's
+extraction, so both bits take their gates from sequencer_3. The map is ``flow/top/spare_map_2_1.tcl``,
 which names each net of the start by the driver pin that it has in release
 2.0, and the stage and the spare check both read it. The change uses 13 of
-the 66 spares of the two clusters, and leaves each cluster's tie cells in
+the 54 spares of the two clusters, and leaves each cluster's tie cells in
 place with fewer loads.
 
 The flag's flop is stitched into chain 4 between ``other_target[8]`` and
 ``slot_bucket[0]``, both on the flop's own clock leaf, so the shift path
 into it and out of it has no skew of its own. Chain 4 grows from 664 to 665
-of the top's flops and changes its inversion at ``scan_out[4]``, which the
-scan shift check reads from the stage's chain report.
+of the top's flops and changes its inversion at ``scan_out[4]``. The scan
+shift check takes the top's segment lengths from the stage's chain report
+and the partition chains' lengths from the partition's netlist, and
+expects each chain's output inverted when its whole length is odd.
 
-The stage moves 13 spare pins from ties to nets and three pins of the start
-(the two header flops' D and ``slot_bucket[0]``'s SI), and routes 32 nets
-again: 13 new nets, 12 nets of the start whose pins changed and the 7 tie
+The stage moves the 25 inputs of the 13 spares from their ties to nets,
+connects their 13 outputs, moves three pins of the start (the two header
+flops' D and ``slot_bucket[0]``'s SI), and routes 32 nets again: 13 new nets, 12 nets of the start whose pins changed and the 7 tie
 nets of the used spares. These are the only nets whose wires change, and the
 sign-off configuration's goal holds the rerouted nets to that count.
