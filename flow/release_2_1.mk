@@ -35,12 +35,16 @@ R21_START := $(BUILD)/alpm_top
 R21_START_DEF_SHA := 263e20d6473d4075269f26c2b88a0aa5ece35cbd4f62d3cb0c41ff1521ab60b9
 R21_SPARE_MAP := flow/top/spare_map_2_1.tcl
 
-.PHONY: r21-start r21-layout r21-abstract
+.PHONY: r21-start r21-start-check r21-layout r21-abstract
 
 r21-start:
 	$(MAKE) LEVEL=alpm_top final
+	$(MAKE) --no-print-directory r21-start-check
+
+r21-start-check:
 	echo "$(R21_START_DEF_SHA)  $(R21_START)/final.def" | sha256sum -c --quiet \
-		|| { echo "r21: $(R21_START)/final.def is not release 2.0's routed top"; exit 1; }
+		&& echo "r21: $(R21_START)/final.def is release 2.0's routed top PASS" \
+		|| { echo "r21: $(R21_START)/final.def is not release 2.0's routed top FAIL"; exit 1; }
 
 # The metal-only stage rewires spares by the change's map and routes the changed nets again.
 $(R21_BUILD)/metal.stamp: FORCE
@@ -73,7 +77,7 @@ r21-checks:
 	@mkdir -p $(R21_CHECKS)
 	status=0; \
 	for check in r21-scan-shift r21-floorplan r21-slvt r21-flat-timing r21-clock-tree r21-ir-share r21-figures \
-		r21-withdrawn r21-notch r21-spares r21-lef-equal mask-diff; do \
+		r21-withdrawn r21-notch r21-spares r21-lef-equal r21-timing mask-diff; do \
 		$(MAKE) --no-print-directory LEVEL=alpm_top $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
 	exit $$status
@@ -137,3 +141,26 @@ $(R21_BUILD)/reports/metal.png: $(R21_BUILD)/final.def flow/common/metal_picture
 		openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/metal_picture.tcl \
 		> $(R21_BUILD)/metal_picture.log 2>&1 || { tail -n 20 $(R21_BUILD)/metal_picture.log; exit 1; }
 	grep '^picture:' $(R21_BUILD)/metal_picture.log
+
+# setup at SS and hold at FF on every endpoint behind a rerouted net, in release 2.1's sign-off run
+# and release 2.0's, one corner and mode a session; the change finds the endpoints
+R21_START_RUN ?= $(SIGNOFF_OUT)/alpm_top
+R21_TIMING := $(R21_CHECKS)/change_timing
+.PHONY: r21-timing
+
+r21-timing:
+	@mkdir -p $(R21_TIMING)
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+		for side in change start; do \
+			run=$$([ $$side = change ] && echo $(R21_RUN) || echo $(R21_START_RUN)); \
+			find=$$([ $$side = change ] && [ $$corner = slow ] && echo 1 || echo 0); \
+			RUN=$$run CORNER=$$corner MODE=$$mode PLAN=$(R21_BUILD)/reports/metal_plan.txt FIND=$$find \
+			ENDPOINTS=$(R21_TIMING)/endpoints_$$mode.txt OUT=$(R21_TIMING)/$${side}_$${mode}_$$corner.txt \
+			PARTITION_VIEWS=$(BUILD)/alpm_partition $(CHECK_ENV) $(PNR_RUN) scripts/change_timing.tcl \
+			> $(R21_TIMING)/$${side}_$${mode}_$$corner.log 2>&1 || { tail -n 5 $(R21_TIMING)/$${side}_$${mode}_$$corner.log; status=1; }; \
+		done; \
+		$(PYTHON_EXE) scripts/compare_change_timing.py "$$mode $$corner" $(R21_TIMING)/start_$${mode}_$$corner.txt \
+			$(R21_TIMING)/change_$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	exit $$status
