@@ -939,9 +939,146 @@ class MaskDiff(Check):
         return make(f"BUILD={root}", "mask-diff"), "."
 
 
+# Release 2.1's spares: used ones by the change's map, on a copy of its routed database and map.
+class SparesMap(Check):
+    name = "spares-map"
+    passes = r"^check_spares: alpm_top final\.odb clean"
+    faults = {
+        "used_output_moved": r"^FAIL cluster sequencer_3 wiring: .*spare_sequencer_3_inv_1/Y on spare_sequencer_3_low_0, the map's eco_header_36",
+        "start_pin_back": r"^FAIL used spares and moved pins by the map: u_sequencer\.rsp_data\[36\]\$_DFF_P_/D on _15958_, the map's eco_header_36",
+        "map_wrong_driver": r"^FAIL cluster sequencer_4 wiring: .*spare_sequencer_4_nand2_1/A on net3930, the map's _15813_",
+    }
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        self.link_built(root, "alpm_top_2_1/final.odb")
+        shutil.copyfile("flow/top/spare_map_2_1.tcl", root / "spare_map.tcl")
+
+    def plant(self, root, fault):
+        database = root / "alpm_top_2_1/final.odb"
+        if fault == "used_output_moved":
+            return edit_database(root, database, """
+rewire [find Inst spare_sequencer_3_inv_1] Y [find Net spare_sequencer_3_low_0]
+puts "planted: spare_sequencer_3_inv_1/Y moved to spare_sequencer_3_low_0"
+""")
+        if fault == "start_pin_back":
+            return edit_database(root, database, """
+rewire [find Inst {u_sequencer.rsp_data[36]$_DFF_P_}] D [find Net _15958_]
+puts "planted: rsp_data[36]/D back on release 2.0's net"
+""")
+        map_file = root / "spare_map.tcl"
+        text = map_file.read_text()
+        planted = text.replace("A {rebuffer3930/Y} B {_27515_/Y}", "A {_27515_/Y} B {rebuffer3930/Y}", 1)
+        if planted == text:
+            raise ValueError("no clear gate in the map")
+        map_file.write_text(planted)
+        return "the clear gate's inputs swapped in the map"
+
+    def command(self, root):
+        database = root / "alpm_top_2_1/final.odb"
+        return make(f"BUILD={root}", "LEVEL=alpm_top", "-o", str(database), f"R21_SPARE_MAP={root / 'spare_map.tcl'}",
+                    "r21-spares"), "."
+
+
+# Release 2.1's scan shift, whose chain report names the used spare flop's chain.
+class R21ScanShift(Check):
+    name = "r21-scan-shift"
+    slow = True
+    passes = r"^scan shift: PASS.*"
+    faults = {
+        "cut_chain": r"^.*scan shift: FAIL.*",
+        "old_chain_report": r"^scan_shift: the chains list 6072 of the top's 6073 scan flip-flops",
+    }
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        self.link_built(root, "alpm_top_2_1/final.v", "alpm_partition/final.v", "alpm_top_2_1/reports/scan_chains.txt")
+
+    def plant(self, root, fault):
+        if fault == "old_chain_report":
+            report = root / "alpm_top_2_1/reports/scan_chains.txt"
+            report.unlink()
+            shutil.copyfile(self.build / "alpm_top/reports/scan_chains.txt", report)
+            return "release 2.0's chain report in place of the stage's"
+        return cut_scan_chain(root / "alpm_top_2_1/final.v")
+
+    def command(self, root):
+        return make(f"BUILD={root}", "LEVEL=alpm_top", "-o", f"{root}/alpm_top_2_1/final.def",
+                    "-o", f"{root}/alpm_partition/final.def", "r21-scan-shift"), "."
+
+
+# The change's start must be release 2.0's routed top, held to its DEF's hash.
+class R21Start(Check):
+    name = "r21-start"
+    passes = r"^r21: \S+/alpm_top/final\.def is release 2\.0's routed top PASS"
+    faults = {"start_changed": r"^r21: \S+/alpm_top/final\.def is not release 2\.0's routed top FAIL"}
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        self.link_built(root, "alpm_top/final.def")
+
+    def plant(self, root, fault):
+        path = root / "alpm_top/final.def"
+        text = path.read_text()
+        replace_file(path, text.replace("\nEND DESIGN", "\n# one line more\nEND DESIGN", 1))
+        return "one comment line added to the start's DEF"
+
+    def command(self, root):
+        return make(f"BUILD={root}", "r21-start-check"), "."
+
+
+# the capacitance of one net of a SPEF copy multiplied, which makes its paths slow
+def load_net_in_spef(path, net, factor):
+    text = path.read_text()
+    index = re.search(rf"^\*(\d+) {re.escape(net)}$", text, re.M)
+    if not index:
+        raise ValueError(f"no net {net} in {path}")
+    section = re.search(rf"^\*D_NET \*{index.group(1)} .*?^\*END$", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"no parasitics of {net} in {path}")
+    body = section.group(0)
+    caps = body.index("*CAP")
+    tail = body.index("*RES") if "*RES" in body else len(body)
+
+    def scale(match):
+        return f"{match.group(1)}{float(match.group(2)) * factor:g}"
+
+    loaded = body[:caps] + re.sub(r"^(\d+ .* )([0-9.e+-]+)$", scale, body[caps:tail], flags=re.M) + body[tail:]
+    replace_file(path, text[:section.start()] + loaded + text[section.end():])
+    return f"the capacitance of {net} times {factor} in {path.name}"
+
+
+# Release 2.1's endpoint timing against release 2.0's, on copies of both sign-off runs' netlists
+# and parasitics.
+class R21Timing(Check):
+    name = "r21-timing"
+    passes = r"^compare_change_timing: func slow every endpoint met PASS"
+    faults = {
+        "loaded_header_net": r"^compare_change_timing: func slow not met or untimed: u_sequencer\.rsp_data\[36\]\$_DFF_P_/D -\d+\.\d ps.*FAIL",
+        "missing_parasitics": r"^change_timing: input \S+/signoff/alpm_top_2_1/parasitics/FF\.spef missing FAIL",
+    }
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        for run in ("alpm_top", "alpm_top_2_1"):
+            for name in ("layout/final.v", "parasitics/SS.spef", "parasitics/FF.spef"):
+                link(self.build / "signoff" / run / name, root / "signoff" / run / name)
+        self.link_built(root, "alpm_top_2_1/reports/metal_plan.txt", *PARTITION_VIEWS)
+
+    def plant(self, root, fault):
+        spef = root / "signoff/alpm_top_2_1/parasitics"
+        if fault == "missing_parasitics":
+            (spef / "FF.spef").unlink()
+            return "release 2.1's FF parasitics left out"
+        return load_net_in_spef(spef / "SS.spef", "eco_header_36", 400)
+
+    def command(self, root):
+        return make(f"BUILD={root}", "LEVEL=alpm_top", "r21-timing"), "."
+
+
 CHECKS = [ScanShift, TopScanShift, FlowLogs, FlatTiming, ClockTree, IrShare, Figures, Withdrawn, WithdrawnAll,
           Floorplan, TopFloorplan, Slvt, TopSlvt, Notch, Spares, SparesRouted, SparesTop, SparesTopRouted, LefEqual,
-          TopLefEqual, MaskDiff]
+          TopLefEqual, MaskDiff, SparesMap, R21ScanShift, R21Start, R21Timing]
 
 
 def first_line(pattern, output):
