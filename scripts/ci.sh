@@ -31,6 +31,10 @@ step partition-function signoff run signoff/alpm_partition.toml --only design,be
   --out build/signoff/ci_partition_function
 step xcheck sh tools/xcheck.sh
 
+# release 2.1's changed RTL, from the patched copy of the sources
+step r21-function sh -c 'make r21-src && signoff run signoff/alpm_top_2_1.toml --only design,bench,coverage,mutants -j 8 \
+  --out build/signoff/ci_r21_function'
+
 # partition through placement and its spares, its checks, equivalence and the early sign-off
 step partition make LEVEL=alpm_partition ci-level
 
@@ -40,6 +44,9 @@ step partition-views make LEVEL=alpm_partition abstract
 step top-synthesis make LEVEL=alpm_top synth
 step top-early signoff run signoff/alpm_top.toml --early build/alpm_top/synth.v --out build/signoff/ci_top_early
 step top-placement make LEVEL=alpm_top check-floorplan check-slvt check-spares
+
+# release 2.1's metal-only change on the routed top, its spares held to the plan and the change's map
+step r21-spares make r21-layout r21-spares
 
 # the statistics counts across their 48-bit wrap, and the proofs that survivors change no port
 step stats-wrap make stats-wrap
