@@ -87,7 +87,8 @@
       "+test=reset_sweep",
       "+test=backpressure",
       "+test=partitions",
-      "+test=stats"
+      "+test=stats",
+      "+test=full_seen"
     ]
   },
   "spec": "doc/specification.rst",
