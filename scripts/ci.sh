@@ -31,9 +31,10 @@ step partition-function signoff run signoff/alpm_partition.toml --only design,be
   --out build/signoff/ci_partition_function
 step xcheck sh tools/xcheck.sh
 
-# release 2.1's changed RTL, from the patched copy of the sources
-step r21-function sh -c 'make r21-src && signoff run signoff/alpm_top_2_1.toml --only design,bench,coverage,mutants -j 8 \
-  --out build/signoff/ci_r21_function'
+# release 2.1's changed model, cases and RTL, from the patched copy of the sources
+step r21-model sh -c 'make r21-src && cd build/alpm_top_2_1/src && python3 model/test_model.py && rm -rf ../cases_applied && cp -r tests/cases ../cases_applied \
+  && python3 model/make_cases.py && diff -r ../cases_applied tests/cases && rm -r ../cases_applied'
+step r21-function signoff run signoff/alpm_top_2_1.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci_r21_function
 
 # partition through placement and its spares, its checks, equivalence and the early sign-off
 step partition make LEVEL=alpm_partition ci-level
