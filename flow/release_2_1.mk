@@ -35,7 +35,7 @@ R21_START := $(BUILD)/alpm_top
 R21_START_DEF_SHA := 263e20d6473d4075269f26c2b88a0aa5ece35cbd4f62d3cb0c41ff1521ab60b9
 R21_SPARE_MAP := flow/top/spare_map_2_1.tcl
 
-.PHONY: r21-start r21-start-check r21-layout r21-abstract
+.PHONY: r21-start r21-start-check r21-route r21-layout r21-abstract
 
 r21-start:
 	$(MAKE) LEVEL=alpm_top final
@@ -56,7 +56,11 @@ $(R21_BUILD)/metal.odb: $(R21_BUILD)/metal.stamp
 		$(PNR_RUN) -log $(R21_BUILD)/metal.log flow/common/metal_fix.tcl > /dev/null || { tail -n 30 $(R21_BUILD)/metal.log; exit 1; }
 	grep '^metal fix:' $(R21_BUILD)/metal.log
 
-r21-layout: r21-start
+# the routed layout, then its GDS with the partition's
+r21-route: r21-start
+	$(R21_MAKE) FINAL_FROM=metal final
+
+r21-layout: r21-route
 	$(R21_MAKE) FINAL_FROM=metal $(R21_BUILD)/final.gds
 
 r21-abstract: r21-layout

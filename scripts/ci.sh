@@ -47,7 +47,7 @@ step top-early signoff run signoff/alpm_top.toml --early build/alpm_top/synth.v 
 step top-placement make LEVEL=alpm_top check-floorplan check-slvt check-spares
 
 # release 2.1's metal-only change on the routed top, its spares held to the plan and the change's map
-step r21-spares make r21-layout r21-spares
+step r21-spares make r21-route r21-spares
 
 # the statistics counts across their 48-bit wrap, and the proofs that survivors change no port
 step stats-wrap make stats-wrap
