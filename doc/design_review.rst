@@ -452,3 +452,99 @@ edges and wrap.
      - The specification gives each figure with its base and run, and the
        interface marks STATS as present from release 1.1.
      - reading
+
+Review of release 2.1 (FULL_SEEN in metal)
+------------------------------------------
+
+Release 2.1's plan was reviewed from the requirements, the new rows of
+Interface, Response packets and Statistics, and the Specification's
+sections on spare cells and the metal-only change, with the RTL patch, the
+spare map, the stage's net list and chain report, the used spares' places
+and the stage's own setup and hold paths. The review did not read the rest
+of the RTL or the testbench. The cases that held were a full answer of each
+kind just before a STATS command, a core reset in the cycle the flag is set
+and in the cycle a STATS header is loaded, a management reset with a STATS
+response in the response FIFO, a MALFORMED STATS command and an EPOCH
+command, the flag across scan shift and capture, the reach of every used
+spare (all within 2.2 um of their centres, every served cell within 26.3 um
+of its cluster), and the fix's setup cost against the lumped figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 34 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - If the sequencer could wait in its reply state with STATS in the
+       status register, the flag would clear at the first edge and a
+       reloaded header would carry 0, losing the full answer.
+     - high, if the reply state could wait
+     - It cannot: the reply state moves to the send state at the next edge
+       in every case, and the response register loads only through its
+       clock gate (the reply state, and an accepted send beat), so a
+       waiting response is never reloaded. The plan now says so.
+     - the RTL's reply state, read; ``+test=full_seen`` (a STATS response
+       held in the response FIFO, and a core reset at each of 33 edges
+       around a WORD_FULL answer); equiv and rtl on the change
+       (t21-check-1)
+   * - The full decode takes status 10 (CUT) for a full answer.
+     - low
+     - Every assignment to the sequencer's status register is one of the
+       codes 0 to 9, 11 and 12 (read in the RTL), so 10, 13, 14 and 15 are
+       unreachable after a core reset. After scan shift the register holds
+       shift data until the core reset that must follow a test.
+     - reading; no assertion
+   * - The nets that the map takes by their driver pin might not carry the
+       functions claimed, and the plan did not say how the equivalence
+       check matches the spare flop with ``full_seen``.
+     - medium
+     - Each net was found by its function over the status, state and reset
+       registers before the map was written. The sign-off command's equiv
+       and rtl checks prove the changed netlist's registers, the spare flop
+       among them, equal to the changed RTL's.
+     - equiv and rtl PASS (t21-check-1)
+   * - The chain report holds no inversion or partition length, so a
+       scan shift check reading the parity from it alone would be wrong.
+     - medium
+     - The scan shift check takes the top's segment lengths from the
+       report, the partition chains' lengths from the partition's netlist,
+       and expects an odd chain to invert; it counts a spare flop as
+       chained once its SI leaves its tie.
+     - ``make r21-scan-shift`` (PASS, 3,578 bits); the fault case with
+       release 2.0's chain report
+   * - Hold on the new flop's SI and on the next flop's SI was not in the
+       stage's report, nor anything in shift mode.
+     - medium
+     - ``make r21-timing`` times every endpoint behind the rerouted nets in
+       both modes at both corners against release 2.0.
+     - ``make r21-timing``: +19.6 ps at the new flop's SI at FF, the
+       others within 0.9 ps of release 2.0
+   * - The stage's report covered new nets only, not the other loads of
+       the 12 rewired start nets.
+     - low
+     - The same endpoint comparison covers them: the response bits whose
+       selects read ``stats_reply`` and the SEND state lose up to 45 ps at
+       SS and keep 176.8 ps or more.
+     - ``make r21-timing``
+   * - The plan called sequencer_3 the cluster nearest bit 36, where the
+       plain set index_0 is nearer.
+     - low
+     - The plan gives the distances and the reason for sequencer_3.
+     - reading
+   * - The counts of moved spare pins and of the clusters' spares were
+       wrong, and Spare cells said that a partition chain is part of two
+       of the top's chains.
+     - low
+     - The plan gives 25 inputs and 13 outputs of 13 spares out of 54, and
+       a partition chain in one top chain for each of the four instances.
+     - reading; the spare check's used-pin count (38 of 38)
+   * - The plan named no test change, and release 2.0's bench rejects the
+       new header bits.
+     - medium
+     - The testbench, model and cases of release 2.1 are patches in
+       ``eco/`` beside the RTL's, with a directed test of each row of
+       Interface's table.
+     - ``+test=full_seen``; the bench, coverage and mutants of
+       ``alpm_top-2_1``

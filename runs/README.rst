@@ -552,3 +552,15 @@ so. The commit is given where the run record names it.
      - as p-release-4 and t-release-4
      - f2f154e
      - ``release_2_0.rst``
+   * - t21-metal-1, t21-check-1
+     - alpm_top, release 2.1
+     - metal-only stage on t-spare-3's routed top (13 spares, 32 nets);
+       sign-off by groups before the testbench's patch
+     - +73.8 (sign-off); header bits +127.4 and +130.7
+     - 0
+     - +7.9
+     - n/a (no cell placed)
+     - 0 router violations (sign-off drc passed)
+     - 0 cells added, removed, moved or resized; 32 nets rerouted
+     - 29f3ce4
+     - ``release_2_1.rst`` (power failed on release 2.0's bench only)

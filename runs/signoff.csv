@@ -30,3 +30,22 @@ alpm_top,setup_slack_ns,0.073868
 alpm_top,synth_cells,17879
 alpm_top,timed_endpoints,26096
 alpm_top,wire_length_um,202435
+alpm_top-2_1,bench_latency_cycles,9
+alpm_top-2_1,bench_lookup_rate_permille,1000
+alpm_top-2_1,bench_split_count,18
+alpm_top-2_1,bench_update_rate_permille,940
+alpm_top-2_1,bench_workload_updates_end_ns,11043
+alpm_top-2_1,bench_workload_updates_start_ns,9139
+alpm_top-2_1,cell_area_um2,4082.72
+alpm_top-2_1,core_area_um2,63437.2
+alpm_top-2_1,die_area_um2,63437.2
+alpm_top-2_1,excepted_endpoints,660
+alpm_top-2_1,exceptions,14
+alpm_top-2_1,hold_slack_ns,0.007904
+alpm_top-2_1,max_delays_ns,1
+alpm_top-2_1,period_ns,1
+alpm_top-2_1,power_mw,190.162
+alpm_top-2_1,setup_slack_ns,0.073822
+alpm_top-2_1,synth_cells,17883
+alpm_top-2_1,timed_endpoints,26100
+alpm_top-2_1,wire_length_um,202696
