@@ -474,3 +474,18 @@ the fix uses a spare flip-flop, the scan chain that it joins grows by one
 stage, and the fix's release notes give the new chain lengths for the
 chip's test patterns.
 
+Release 2.1 is the first such change. For the chip it changes the STATS
+response's header beat alone: bit 36 is FULL_SEEN and bits 35:32 hold the
+design revision, 1 (Interface, Statistics), and a control plane that reads
+0 there has an earlier release. Nothing changes at the pins, in the outline
+or in either LEF, which ``make signoff`` and ``make handoff`` hold to
+release 1.0's. The partition's views are release 2.0's. The top's GDS,
+netlist, SPEF and Liberty views are new: the netlist connects 13 spares,
+the GDS changes in the masks M2 to M7 and V1 to V6 of the top alone (``make
+mask-diff``), and every base layer, M1 and the supply layers M8 and M9 are
+release 2.0's, so only those 12 masks are made again. Scan chain 4 grows
+from 2,018 to 2,019 flip-flops and changes its inversion at
+``scan_out[4]``, which the chip's test patterns must follow. The other
+chains, the clock arrivals at the ports and the supply are as in release
+2.0.
+

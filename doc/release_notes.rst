@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 adds two fields to the STATS response's header beat: FULL_SEEN
+in bit 36, which tells the control plane that a command was answered
+WORD_FULL, TABLE_FULL or NO_SPLIT since the previous STATS header, and the
+design revision, 1, in bits 35:32 (Interface, Statistics). Every other
+beat, every port, the outline and both abstracts are those of release 2.0.
+The change is made in the metal layers of release 2.0's routed top alone,
+with 13 of its spare cells, and the partition is release 2.0's, byte for
+byte (Specification, Release 2.1 metal-only change).
+
+The change's spare map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - spares
+     - function
+   * - sequencer_4 (130, 175)
+     - ``xor2_0``, ``xor2_1``, ``nand2_0``
+     - the full decode of the status register (codes 5, 6 and 9)
+   * - sequencer_4
+     - ``nand2_1``, ``aoi21_0``, ``flop_0``
+     - the ``full_seen`` register with its clear (core reset or a STATS
+       reply) and its hold as logic, on the ungated ``core_clk`` leaf
+   * - sequencer_4
+     - ``nand2_2``, ``inv_0``, ``nor2_0``
+     - a STATS header, and a STATS header with the flag set
+   * - sequencer_3 (100, 175)
+     - ``nor2_0``, ``inv_0``, ``nor2_1``, ``inv_1``
+     - the OR of the new terms into the D of header bits 32 and 36
+
+The used flop is stitched into scan chain 4 between
+``u_sequencer.other_target[8]`` and ``u_sequencer.slot_bucket[0]``, so
+chain 4 holds 2,019 flip-flops (2,018 in release 2.0) and its output at
+``scan_out[4]`` changes its inversion. The other chains are as in release
+2.0.
+
+Masks: the metal-only stage routed 32 nets again (13 new, 12 rewired and 7
+tie nets) and no other. ``make mask-diff`` compares release 2.0's and
+2.1's top GDS layer by layer: M2 to M7 and V1 to V6 changed, 12 masks in
+all, and every base layer, M1, V0, V7, M8, V8 and M9 are unchanged. The
+partition's masks do not change.
+
+Frozen figures from the sign-off command's frozen check: 0 cells added,
+removed, moved or resized, and 32 nets rerouted, the stage's plan.
+
+Timing of the change at sign-off (t21-check-1): the top's worst setup at
+SS and hold at FF are release 2.0's (+73.8 and +7.9 ps), on paths that the
+change does not touch. Header bits 32 and 36 keep +127.4 and +130.7 ps at
+SS (+239.3 and +220.5 in 2.0), the response bits whose selects read the
+rewired nets keep 176.8 ps or more, and the new flop keeps +555.4 ps of
+setup and +19.6 ps of hold on its scan input. The fix costs 90 to 112 ps
+at SS on routed wires, below the lumped figure of Spare cells for the same
+wire.
+
+Release 2.1 is built from main: ``rtl/``, ``model/``, ``tests/`` and
+``tb/`` hold release 2.0, which make builds into release 2.0's routed top,
+and ``eco/`` holds the patches that make applies to a copy of them for
+release 2.1's RTL, model, cases and testbench (Rebuilding a release).
+
+Known limits of release 2.1, beyond those of release 2.0:
+
+- FULL_SEEN is a flag, not a count, and a STATS response that a core reset
+  cuts or that a management reset discards loses the flag that it carried
+  (Interface, Statistics).
+- No spare flop in a gated group and no spare clock gate has been used, so
+  those steps of Spare cells are still unrun.
+- The mutant draw put no mutant on the changed lines. Nine mutations of
+  those lines made by hand were each caught by the ``full_seen`` test but
+  one, a full answer winning over a clear at the same edge, which no
+  sequence of commands can show at the ports (a core reset lasts 40 ns and
+  a STATS header never forms at the edge of a full answer); that argument
+  is not proved.
+
 Release 2.0
 -----------
 
@@ -93,6 +170,14 @@ Each release is rebuilt from its own commit in a fresh clone with an empty
 Commit ab729da rebuilds release 1.0's layouts byte for byte and release
 1.1's ECO on its top, and its ``make handoff`` collects both releases
 (handoff-3).
+
+Release 2.0 is rebuilt from its release commit f2f154e, and from main,
+whose ``rtl/`` still holds it: ``make LEVEL=alpm_top final`` gives the
+routed top whose DEF the metal-only stage holds to t-spare-3's hash.
+Release 2.1 is rebuilt from main with ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff``, which build and sign off
+release 2.0's partition and top, then release 2.1's change on that top from
+the patches in ``eco/``, and collect release 2.1's views.
 
 Release 1.1
 -----------
