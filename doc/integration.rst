@@ -285,15 +285,16 @@ Release 1.1 added 194 scan flip-flops to the top's ``core_clk`` chains
 (the statistics counters), and release 2.0 builds them into the top's
 chains by location with the rest. The pins and the chains' order are those
 of release 1.0. The spare flip-flops of both levels (16 in each partition,
-29 at the top) are on no chain, since their outputs are open.
+29 at the top) are on no chain, since their outputs are open. Release 2.1
+stitches one of the top's, ``spare_sequencer_4_flop_0``, into chain 4.
 
-.. list-table:: Scan chains of release 2.0 (scan shift check of t-release-4 and p-release-4)
+.. list-table:: Scan chains of release 2.1 (scan shift check of t21-release-1 and p-release-5)
    :header-rows: 1
 
    * - chain
      - flip-flops in all (release 1.0)
    * - 0, 2, 4, 6
-     - 2,018, 2,017, 2,018, 2,018 (1,994)
+     - 2,018, 2,017, 2,019 (2,018 in release 2.0), 2,018 (1,994)
    * - 1, 3, 5, 7
      - 2,016, 2,016, 2,015, 2,016 (1,991)
    * - 8
@@ -369,7 +370,7 @@ manifest with the commit and the checksums. The table gives the views of the
 present hand-off, which ``make signoff SIGNOFF_FLAGS=--release`` and
 ``make handoff`` built from a fresh clone.
 
-.. list-table:: Hand-off views (t-release-4 and p-release-4, collected by handoff-4, all at f2f154e)
+.. list-table:: Hand-off views of release 2.1 (t21-release-1 and p-release-5, collected by handoff-5, all at 4ac83dc)
    :header-rows: 1
 
    * - view
@@ -379,29 +380,29 @@ present hand-off, which ``make signoff SIGNOFF_FLAGS=--release`` and
    * - GDS
      - ``<level>.gds``
      - ``make gds``, the routed DEF merged with the cells' layout
-     - t-release-4, p-release-4
+     - t21-release-1, p-release-5
    * - LEF
      - ``<level>.lef``
      - ``make abstract``, ``flow/common/abstract_lef.tcl`` and, for the
        top, ``flow/top/abstract_lef.tcl``
-     - t-release-4, p-release-4
+     - t21-release-1, p-release-5
    * - Liberty, one a corner
      - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``make abstract``, ``flow/common/abstract_lib.tcl``, one corner a
        session on the extracted wires
-     - t-release-4, p-release-4
+     - t21-release-1, p-release-5
    * - netlist, without and with supply pins
      - ``<level>.v``, ``<level>.pg.v``
      - the sign-off run's export of the routed layout
-     - t-release-4, p-release-4
+     - t21-release-1, p-release-5
    * - SPEF, one a corner
      - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the sign-off run's extraction
-     - t-release-4, p-release-4
+     - t21-release-1, p-release-5
    * - SDC, one a mode
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - ``make handoff``, ``flow/common/handoff_sdc.tcl``
-     - handoff-4
+     - handoff-5
 
 Release 1.1 changed the top alone and was collected under
 ``build/handoff/alpm_top_stats/`` from its release commit (Release notes,
@@ -414,7 +415,9 @@ partition's clock arcs move with its new tree, and the scan chains are as
 the table under Scan gives. The spares are in the netlists and the GDS as
 cells whose outputs are open. Release 2.0's views were collected from
 p-release-4 and t-release-4 (handoff-4), where they read the ports' timing
-at most 3.0 ps optimistic against sign-off.
+at most 3.0 ps optimistic against sign-off. Release 2.1's were collected
+from p-release-5 and t21-release-1 (handoff-5): the partition's are release
+2.0's, and the top's read the ports' timing at most 3.0 ps optimistic.
 
 Every view rests on the memories' typical-only timing view, which stands in
 at every corner with a 10% derate, and on the assumed 6 mW a macro, so

@@ -47,10 +47,18 @@ tie nets) and no other. ``make mask-diff`` compares release 2.0's and
 all, and every base layer, M1, V0, V7, M8, V8 and M9 are unchanged. The
 partition's masks do not change.
 
+Release 2.1 is signed off at commit 4ac83dc. One ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of that commit rebuilt release
+2.0's partition and top byte for byte and release 2.1's change on that top,
+gave SIGNOFF PASS with the release bars at ``alpm_partition`` (p-release-5),
+release 2.0's ``alpm_top`` (t-release-5) and release 2.1's top
+(t21-release-1), and passed every project check. ``make handoff`` then
+collected release 2.1 (handoff-5). The figures below are from those runs.
+
 Frozen figures from the sign-off command's frozen check: 0 cells added,
 removed, moved or resized, and 32 nets rerouted, the stage's plan.
 
-Timing of the change at sign-off (t21-check-1): the top's worst setup at
+Timing of the change at sign-off (t21-release-1, as t21-check-1): the top's worst setup at
 SS and hold at FF are release 2.0's (+73.8 and +7.9 ps), on paths that the
 change does not touch. Header bits 32 and 36 keep +127.4 and +130.7 ps at
 SS (+239.3 and +220.5 in 2.0), the response bits whose selects read the

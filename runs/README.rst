@@ -564,3 +564,25 @@ so. The commit is given where the run record names it.
      - 0 cells added, removed, moved or resized; 32 nets rerouted
      - 29f3ce4
      - ``release_2_1.rst`` (power failed on release 2.0's bench only)
+   * - p-release-5, t-release-5, t21-release-1
+     - all three
+     - clean ``make signoff SIGNOFF_FLAGS=--release`` of 4ac83dc
+     - +73.4, +73.9, +73.8 (sign-off)
+     - 0
+     - +12.5, +7.9, +7.9
+     - as p-spare-3 and t-spare-3, and t21-metal-1 (the same DEFs)
+     - 0 (sign-off drc passed)
+     - PASS, PASS, PASS (release bars)
+     - 4ac83dc
+     - ``release_2_1.rst``
+   * - handoff-5
+     - release 2.1
+     - ``make handoff`` after p-release-5 and t21-release-1
+     - as the sign-off runs (views at most 3.0 ps optimistic)
+     - 0
+     - as the sign-off runs
+     - n/a
+     - both LEFs equal to release 1.0's
+     - the partition's and release 2.1's top's views
+     - 4ac83dc
+     - ``release_2_1.rst``

@@ -468,3 +468,48 @@ FAULT_INERT=figures:latency``) the driver reports the missed fault and exits 2::
 The log check was planted at the partition alone, which is the level that CI's ``ci-level`` runs.
 The other steps of ``ci-level`` (equivalence and early sign-off) belong to the equivalence tool and
 the sign-off command and get no case. The driver's earlier cases were not run again on this build.
+
+Release 2.1's checks
+--------------------
+
+The checks of release 2.1 were planted on the working build of 2026-12-25,
+whose release 2.0 top and release 2.1 change are those of the release run
+(t-release-5, t21-release-1), at commit 6908f3e for the spare map, the
+start and the endpoint timing and at da46f4f for the scan shift, and the
+mask comparison at 7fc6033 on copies of release 2.0's top GDS. Every clean
+copy passed and every planted fault failed its check with the line given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault planted
+     - line of the failure
+   * - ``r21-spares``
+     - a used spare's output moved to a tie net; a start pin back on its
+       release 2.0 net; two inputs of a gate swapped in the map
+     - ``FAIL cluster sequencer_3 wiring: ... spare_sequencer_3_inv_1/Y on
+       spare_sequencer_3_low_0, the map's eco_header_36``, and the like
+   * - ``r21-start-check``
+     - a line added to the start's DEF
+     - ``r21: ... is not release 2.0's routed top FAIL``
+   * - ``r21-timing``
+     - eco_header_36's capacitance times 400; the change's FF parasitics
+       left out
+     - ``compare_change_timing: func slow not met or untimed:
+       u_sequencer.rsp_data[36]$_DFF_P_/D -8206.0 ps FAIL``; ``input ...
+       missing FAIL``
+   * - ``r21-scan-shift``
+     - a chain cut; release 2.0's chain report
+     - ``scan shift: FAIL, 116 of 3578 bits wrong``; ``the chains list 6072
+       of the top's 6073 scan flip-flops``
+   * - ``mask-diff``
+     - an Active shape; a moved buffer; an unnamed layer; a missing GDS
+     - ``layers below the first metal or outside the masks changed:
+       Active``, and the like
+
+The quick cases caught their 6 faults in seconds (``plant_faults: 4 faults
+caught, 0 runs wrong PASS`` and ``2 faults caught, 0 runs wrong PASS``),
+the scan shift's 2 in 41 minutes, and the mask comparison's 4 in 1 minute
+30 seconds. ``make check-faults FAULT_CASES=all`` was not run on the
+release run's build.

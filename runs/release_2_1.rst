@@ -108,11 +108,76 @@ lumped loads at 128 ps with 34 um wires and 183 ps with 55 um, so the
 measured cost lies below the lumped figure for the same wire, as the lumped
 loads are pessimistic.
 
+The release run
+---------------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit
+4ac83dc, with an empty ``build/``, took 2 hours 26 minutes and exited 0. It
+rebuilt release 2.0's partition and top, whose DEFs are byte for byte those
+of p-spare-3 and t-spare-3 (the top's 263e20d6...), and release 2.1's
+change on that top, whose DEF is byte for byte t21-metal-1's (e93fcced...).
+The partition's GDS differs from release 2.0's only in its structures' date
+stamps::
+
+    SIGNOFF PASS alpm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_top-2_1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every project check passed, those of release 2.1 among them::
+
+    scan shift: chain 4, 2019 flip-flops, 256 bits out
+    scan shift: PASS, 3578 bits checked
+    PASS used spares and moved pins by the map: 13 spares in the plan, 3 moved pins on their nets
+    check_lef_equal: equal; alpm_top, size 262.224 BY 241.92, 227 pins with 569 shapes, 32 obstruction shapes PASS
+    check_clock_tree: alpm_top slow tap spread 23.1 ps (limit 30) PASS
+    check_ir_share: drop/VSS partition and top 1.572% (limit 2.5%) PASS
+    compare_change_timing: func slow loss 111.9 ps at u_sequencer.rsp_data[32]$_DFF_P_/D: 239.3 -> 127.4
+    compare_change_timing: func fast worst 19.6 ps at spare_sequencer_4_flop_0/SI (new)
+    compare_masks: changed masks M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7; 49 layers compared PASS
+
+The figures of t21-release-1 equal t21-check-1's. Flat timing with the
+partitions reads +63.5 ps of setup at SS and +7.9 ps of hold at FF, and the
+top's registers within 3.7 ps of the top timed alone. Power is 190.2 mW at
+the top, the same as release 2.0 to 0.1 mW.
+
+.. list-table:: Release 2.0 against 2.1 (t-release-5, t21-release-1)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup at SS, top's worst
+     - +73.9 ps
+     - +73.8 ps
+   * - hold at FF, top's worst
+     - +7.9 ps
+     - +7.9 ps
+   * - header bits 32 and 36, setup at SS
+     - +239.3 and +220.5 ps
+     - +127.4 and +130.7 ps
+   * - the new flop's D and SI, hold at FF
+     - untimed (tied)
+     - +37.4 and +19.6 ps
+   * - scan chain 4
+     - 2,018 flip-flops
+     - 2,019 flip-flops, inversion changed
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted
+     -
+     - 32, the plan's count
+   * - masks changed
+     -
+     - 12 (M2 to M7, V1 to V6)
+
 What was not checked
 --------------------
 
 - No gated group uses a spare flop yet: the flag is on the ungated tree,
   so the spare clock gate stays tied.
-- The top's flat timing, clock tree, IR share and bench figures on the
-  change are run by ``make signoff`` (``r21-checks``) and are recorded
-  with the release run.
+- The mutant draw put no mutant on the changed lines; the hand-made
+  mutations of those lines are listed in Release notes, Release 2.1.
+- The CI rehearsal at 4ac83dc passed its 15 steps in 30 minutes while the
+  release run shared the machine, so the unloaded time against the
+  20-minute aim was not measured.
