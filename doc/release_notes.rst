@@ -85,6 +85,14 @@ Known limits of release 2.1, beyond those of release 2.0:
   sequence of commands can show at the ports (a core reset lasts 40 ns and
   a STATS header never forms at the edge of a full answer); that argument
   is not proved.
+- In one earlier version of the testbench's reset sweep, the simulator
+  missed the asynchronous clear of the management link's intake reset
+  synchronizer once, with ``core_rst_n`` falling 0.1 ns before a
+  ``mgmt_clk`` edge, and ``cfg_tready`` stayed high under reset. The RTL
+  clears those stages asynchronously. The sweep now asserts each reset
+  0.25 ns after a ``core_clk`` edge and passes, and the cause, taken to be
+  the simulator's scheduling, is not fixed, so another bench with other
+  reset timing could meet it.
 
 Release 2.0
 -----------
