@@ -178,6 +178,9 @@ What was not checked
   so the spare clock gate stays tied.
 - The mutant draw put no mutant on the changed lines; the hand-made
   mutations of those lines are listed in Release notes, Release 2.1.
-- The CI rehearsal at 4ac83dc passed its 15 steps in 30 minutes while the
-  release run shared the machine, so the unloaded time against the
-  20-minute aim was not measured.
+- CI: ``.ci/run`` with an empty HOME passed its 15 steps in 30 minutes at
+  4ac83dc while the release run shared the machine, and in 22 minutes 25
+  seconds at 843f80a on an idle machine, 2.5 minutes over the 20-minute
+  aim. Release 2.1's steps (its model, its function checks and its routed
+  top with the spare check) take most of the rise from release 2.0's 10
+  minutes.
