@@ -43,8 +43,8 @@ chain 4 holds 2,019 flip-flops (2,018 in release 2.0) and its output at
 
 Masks: the metal-only stage routed 32 nets again (13 new, 12 rewired and 7
 tie nets) and no other. ``make mask-diff`` compares release 2.0's and
-2.1's top GDS layer by layer: M2 to M7 and V1 to V6 changed, 12 masks in
-all, and every base layer, M1, V0, V7, M8, V8 and M9 are unchanged. The
+2.1's top GDS layer by layer. In the release run's checks (t21-release-1)
+M2 to M7 and V1 to V6 changed, 12 masks in all, and every base layer, M1, V0, V7, M8, V8 and M9 are unchanged. The
 partition's masks do not change.
 
 Release 2.1 is signed off at commit 4ac83dc. One ``make signoff
@@ -55,7 +55,7 @@ release 2.0's ``alpm_top`` (t-release-5) and release 2.1's top
 (t21-release-1), and passed every project check. ``make handoff`` then
 collected release 2.1 (handoff-5). The figures below are from those runs.
 
-Frozen figures from the sign-off command's frozen check: 0 cells added,
+Frozen figures from the sign-off command's frozen check (t21-release-1): 0 cells added,
 removed, moved or resized, and 32 nets rerouted, the stage's plan.
 
 Timing of the change at sign-off (t21-release-1, as t21-check-1): the top's worst setup at

@@ -7,8 +7,10 @@ The metal-only stage (``flow/common/metal_fix.tcl``) read release 2.0's
 routed database, which make rebuilds from ``rtl/`` and holds to the DEF hash
 of t-spare-3 (263e20d6...), rewired 13 spares of sequencer_4 and sequencer_3
 by the map (Specification, Release 2.1 metal-only change), moved three pins
-of the start, and routed the 32 changed nets again. All runs used four
-threads, except the stage itself at eight.
+of the start, and routed the 32 changed nets again. The stage of
+t21-metal-1 is that of commit 29f3ce4, and t21-check-1 ran on its layout
+before the testbench's patch landed (e13b2c4). All runs used four threads,
+except the stage itself at eight.
 
 .. image:: release_2_1_metal.png
    :width: 600
