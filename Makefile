@@ -61,10 +61,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# core_clk period in ps, read by the functional SDCs
+PERIOD ?= 833
+
 # corners of the stages from the clock tree on
 CORNERS ?= slow fast
 
-export LEVEL THREADS PLATFORM TECH_LEF SETRC TRACKS SDC_HELPER CORNERS
+export PERIOD LEVEL THREADS PLATFORM TECH_LEF SETRC TRACKS SDC_HELPER CORNERS
 export CELL_LIBS CELL_LEFS MACRO_LIBS MACRO_LEFS RTL_FILES
 export SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
 export SDC_FUNC SDC_SHIFT
@@ -253,7 +256,7 @@ equivalence: $(BUILD_LEVEL)/spares.odb
 	$(EQUIV_CHECK) $(LEVEL) $(BUILD_LEVEL) "$(RTL_FILES)" $(BUILD_LEVEL)/spares.v
 
 early: $(BUILD_LEVEL)/spares.odb
-	signoff run signoff/$(LEVEL).toml --early $(BUILD_LEVEL)/spares.def
+	signoff run signoff/$(LEVEL)_1200.toml --early $(BUILD_LEVEL)/spares.def
 
 withdrawn:
 	sh scripts/check_withdrawn_macro.sh $(wildcard $(BUILD_LEVEL)/*.v $(BUILD_LEVEL)/*.def $(BUILD_LEVEL)/*.gds)

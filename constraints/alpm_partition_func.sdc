@@ -1,7 +1,9 @@
 # times in ps, loads in fF
 
 # core_clk
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The period comes from the mode's PERIOD, in ps, which the flow and the sign-off set alike.
+set core_period $::env(PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -38,7 +40,7 @@ set_load 4 $partition_outputs
 # and no wire, as for partition 3, whose pins open straight into the top logic region.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 200 $partition_inputs
+set_input_delay {*}$outside -max 170 $partition_inputs
 set_input_delay {*}$outside -min 30 $partition_inputs
-set_output_delay {*}$outside -max 300 $partition_outputs
+set_output_delay {*}$outside -max 250 $partition_outputs
 set_output_delay {*}$outside -min 0 $partition_outputs

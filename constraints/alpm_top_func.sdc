@@ -1,5 +1,7 @@
 # clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The core period comes from the mode's PERIOD, in ps, which the flow and the sign-off set alike.
+set core_period $::env(PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name mgmt_clk -period 2500 [get_ports mgmt_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 80 [get_clocks mgmt_clk]
@@ -65,15 +67,15 @@ set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$mgmt_outside 0 [get_ports mgmt_rst_n]
 # Both reset inputs enter through synchronizers, so only their latency is bounded, to one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
 # A reset that arrives early is as good as one on time, so the asynchronous inputs carry no hold check.
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 
 # clock crossings
 # The clocks are asynchronous. Gray pointers, synchronized bits and the FIFO words they guard must arrive within one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 # The same bound holds from the management side.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 # Hold between asynchronous clocks has no meaning, and the synchronizers take the first stage's settling.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 # The same holds from the management side.

@@ -43,8 +43,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "mgmt_clk",
@@ -78,16 +78,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=cases",
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=directed",
-      "+test=resets",
-      "+test=reset_sweep",
-      "+test=backpressure",
-      "+test=partitions",
-      "+test=stats"
+      "+test=cases +period_ns=0.833",
+      "+test=workload +period_ns=0.833",
+      "+test=random +seed=1 +period_ns=0.833",
+      "+test=random +seed=2 +period_ns=0.833",
+      "+test=directed +period_ns=0.833",
+      "+test=resets +period_ns=0.833",
+      "+test=reset_sweep +period_ns=0.833",
+      "+test=backpressure +period_ns=0.833",
+      "+test=partitions +period_ns=0.833",
+      "+test=stats +period_ns=0.833",
+      "+test=full_seen +period_ns=0.833"
     ]
   },
   "spec": "doc/specification.rst",

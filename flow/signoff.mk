@@ -1,5 +1,4 @@
-# sign-off of both levels of release 2.0 and of release 2.1's metal-only change on its top:
-# layouts from the checkout, the command on each, then the project's own checks
+# sign-off of both levels: layouts from the checkout, the command on each, then the project's own checks
 
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECKS_OUT := $(SIGNOFF_OUT)/project
@@ -25,20 +24,18 @@ signoff:
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
-# layouts to GDS, the partition and its abstracts first, then the top's, then release 2.1's change
-# on that top with the changed RTL's netlist
+# layouts to GDS, the partition and its abstracts first, then the top's
 signoff-levels:
-	if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(BUILD)/alpm_partition $(BUILD)/alpm_top $(BUILD)/alpm_top_2_1; fi
+	if [ "$(SIGNOFF_CLEAN)" = 1 ]; then rm -rf $(BUILD)/alpm_partition $(BUILD)/alpm_top; fi
 	$(MAKE) LEVEL=alpm_partition ECO=$(PARTITION_ECO) kit gds abstract
 	$(MAKE) LEVEL=alpm_top ECO=$(TOP_ECO) gds abstract
-	$(MAKE) r21-synth r21-abstract
 
 # The command runs one level at a time. Each level is run even when the other fails, so that one
 # pass shows every open item, and the target fails at the end.
 signoff-runs:
 	status=0; \
-	for level in alpm_partition alpm_top alpm_top_2_1; do \
-		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
+	for level in alpm_partition alpm_top; do \
+		signoff run signoff/$${level}_1200.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
 
@@ -58,7 +55,6 @@ signoff-checks:
 		$(MAKE) --no-print-directory LEVEL=$$level check-spares SPARES_DB=$(BUILD)/$$level/final.odb \
 			|| { echo "signoff: $$level check-spares FAIL"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory r21-checks || { echo "signoff: r21-checks FAIL"; status=1; }; \
 	exit $$status
 
 # Each level's abstract must equal release 1.0's in size, pins and obstructions, so that the chip
@@ -118,15 +114,3 @@ NOTCH_GDS ?= $(BUILD)/alpm_top/final.gds
 notch:
 	$(PYTHON_EXE) scripts/check_notch.py --def $(NOTCH_DEF) --gds $(NOTCH_GDS) --top alpm_top --tech $(LAYER_TECH) \
 		--lef $(TECH_LEF) $(CELL_LEFS) $(call memory_view,$(SIGNOFF_MEMORY),2) $(BUILD)/alpm_partition/alpm_partition.lef
-
-# masks that release 2.1 changes on release 2.0's top
-MASK_START ?= $(BUILD)/alpm_top/final.gds
-MASK_NEW ?= $(BUILD)/alpm_top_2_1/final.gds
-MASK_OUT := $(CHECKS_OUT)/alpm_top_2_1
-
-.PHONY: mask-diff
-
-mask-diff:
-	@mkdir -p $(MASK_OUT)
-	$(PYTHON_EXE) scripts/compare_masks.py $(MASK_START) $(MASK_NEW) --top alpm_top --layers $(PLATFORM)/KLayout/asap7.lyp \
-		> $(MASK_OUT)/masks.txt; status=$$?; cat $(MASK_OUT)/masks.txt; exit $$status

@@ -52,6 +52,10 @@ CUT_BEAT = 0xAFFFFFFFFFFFFFFF
 COUNT_BITS = 48
 COUNT_MASK = (1 << COUNT_BITS) - 1
 
+# STATS header from release 2.1
+REVISION = 1
+FULL_ANSWERS = (WORD_FULL, TABLE_FULL, NO_SPLIT)
+
 Route = namedtuple("Route", "vrf prefix length")
 Pivot = namedtuple("Pivot", "slot vrf prefix length bucket")
 Record = namedtuple("Record", "kind first second")
@@ -148,7 +152,7 @@ def lane_matches(bits, pivot_length, dst):
 
 
 class Response:
-    def __init__(self, status, tag, records=(), new_bucket=None, slots=0, epoch=0, counts=None):
+    def __init__(self, status, tag, records=(), new_bucket=None, slots=0, epoch=0, counts=None, full_seen=False):
         self.status = status
         self.tag = tag
         self.records = list(records)
@@ -156,10 +160,12 @@ class Response:
         self.slots = slots
         self.epoch = epoch
         self.counts = counts
+        self.full_seen = full_seen
 
     def beats(self):
         if self.status == STATS:
-            data = [STATS << 60 | self.tag << 52 | 2 << 48] + [count & COUNT_MASK for count in self.counts]
+            header = STATS << 60 | self.tag << 52 | 2 << 48 | int(self.full_seen) << 36 | REVISION << 32
+            data = [header] + [count & COUNT_MASK for count in self.counts]
             return [(word, int(n == 2)) for n, word in enumerate(data)]
 
         records = [record.kind << 30 | record.first << 16 | record.second for record in self.records]
@@ -180,7 +186,7 @@ class Response:
         if self.status == EPOCH:
             text += f" epoch {self.epoch:#06x}"
         if self.status == STATS:
-            text += f" lookups {self.counts[0]} hits {self.counts[1]}"
+            text += f" lookups {self.counts[0]} hits {self.counts[1]} full_seen {int(self.full_seen)}"
         return text
 
 
@@ -200,6 +206,7 @@ class AlpmModel:
         self.epoch = 0
         self.lookups = 0
         self.hits = 0
+        self.full_seen = False
         return Response(CORE_RESET, 0)
 
     # table access
@@ -272,6 +279,12 @@ class AlpmModel:
 
     # configuration packets
     def command(self, beats):
+        response = self.answer(beats)
+        if response.status in FULL_ANSWERS:
+            self.full_seen = True
+        return response
+
+    def answer(self, beats):
         first = beats[0]
         tag = first >> 52 & 0xFF
         opcode = first >> 60
@@ -296,7 +309,10 @@ class AlpmModel:
         if opcode == STATS_COMMAND:
             if first & ((1 << 52) - 1):
                 return Response(MALFORMED, tag)
-            return Response(STATS, tag, counts=(self.lookups, self.hits))
+            # forming the header clears the flag
+            full_seen = self.full_seen
+            self.full_seen = False
+            return Response(STATS, tag, counts=(self.lookups, self.hits), full_seen=full_seen)
 
         malformed = (
             opcode not in (INSERT, DELETE)

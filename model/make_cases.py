@@ -98,7 +98,7 @@ class CaseFile:
         return self.expect(response)
 
     # The counts are exact here only because every key has returned before the command is sent.
-    def stats(self, lookups=None, hits=None, extra=0, expected="STATS"):
+    def stats(self, lookups=None, hits=None, extra=0, expected="STATS", full_seen=None):
         if self.keys_open:
             self.sync()
         beat = stats_beat(self.next_tag(), extra)
@@ -107,12 +107,16 @@ class CaseFile:
             raise SystemExit(f"{self.name}: stats gave {response}, expected {expected}")
         if response.status == STATS and (lookups, hits) != (None, None) and response.counts != (lookups, hits):
             raise SystemExit(f"{self.name}: stats gave {response}, expected {lookups} lookups and {hits} hits")
+        if response.status == STATS and full_seen is not None and response.full_seen != full_seen:
+            raise SystemExit(f"{self.name}: stats gave {response}, expected FULL_SEEN {int(full_seen)}")
         note = "stats"
         if extra:
             note += f" with bits 51:0 {extra:#x}"
         note += f": {STATUS_NAMES[response.status]}"
         if response.status == STATS:
             note += f", {response.counts[0]} lookups, {response.counts[1]} hits"
+            if response.full_seen:
+                note += ", FULL_SEEN"
         self.word(CMD, beat, note)
         return self.expect(response)
 
@@ -579,6 +583,27 @@ def stats():
     case.epoch(0x7777, previous=0)
     case.stats(18, 15)
 
+    case.label("a full answer sets FULL_SEEN, the next stats header clears it")
+    case.stats(full_seen=False)
+    for number in range(8):
+        case.insert(7, f"30.1.{number}.0/24")
+    case.insert(7, "30.1.8.0/24", "NO_SPLIT")
+    case.stats(full_seen=True)
+    case.stats(full_seen=False)
+
+    case.label("two full answers, one flag, and a malformed stats command between")
+    case.insert(9, "40.0.0.0/10")
+    case.insert(0x409, "40.0.0.0/10")
+    case.insert(0x809, "40.0.0.0/10", "WORD_FULL")
+    case.hit(9, "40.1.2.3", 10)
+    case.insert(7, "30.1.9.0/24", "NO_SPLIT")
+    case.stats(extra=1 << 36, expected="MALFORMED")
+    case.stats(extra=1 << 32, expected="MALFORMED")
+    case.stats(19, 16, full_seen=True)
+    case.insert(7, "30.1.3.0/24", "DUPLICATE")
+    case.delete(7, "30.1.9.0/24", "NOT_FOUND")
+    case.stats(19, 16, full_seen=False)
+
     case.write()
 
 
@@ -755,6 +780,10 @@ def table_full():
     case.miss(0, "60.1.0.1")
     case.hit(0, "60.16.5.1", 24)
     case.miss(0, "60.16.9.1")
+
+    case.label("the full answers above are flagged once")
+    case.stats(full_seen=True)
+    case.stats(full_seen=False)
 
     case.write()
 

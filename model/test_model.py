@@ -119,7 +119,7 @@ def test_epoch():
 def test_stats_encoding():
     model = AlpmModel()
     assert model.command([stats_beat(0x31)]).beats() == [
-        (0xC312000000000000, 0), (0, 0), (0, 1)]
+        (0xC312000100000000, 0), (0, 0), (0, 1)]
 
     insert(model, 1, 0x0A010000, 16)
     table = (list(model.index), [list(lanes) for lanes in model.buckets])
@@ -128,7 +128,7 @@ def test_stats_encoding():
     model.lookup(2, 0x0A010203)
     response = model.command([stats_beat(0xFE)])
     assert response.status == STATS and response.slots == 0 and response.records == []
-    assert response.beats() == [(0xCFE2000000000000, 0), (3, 0), (1, 1)]
+    assert response.beats() == [(0xCFE2000100000000, 0), (3, 0), (1, 1)]
     assert model.command([stats_beat(0x01)]).beats()[1:] == [(3, 0), (1, 1)]
     assert (list(model.index), [list(lanes) for lanes in model.buckets]) == table
 
@@ -167,6 +167,81 @@ def test_stats_never_cut():
                 assert len(beats) == 3 and [last for _, last in beats] == [0, 0, 1]
                 assert all(data != CUT_BEAT for data, _ in beats), (hex(lookups), hex(hits), tag)
                 assert all(data >> 48 == 0 for data, _ in beats[1:])
+
+
+def full_seen(model, tag=0x60):
+    response = model.command([stats_beat(tag)])
+    assert response.status == STATS
+    header = response.beats()[0][0]
+    assert header >> 32 & 0xF == 1 and header & 0xFFFF0000 == 0, hex(header)
+    return header >> 36 & 1
+
+
+# one way to each full answer, from an empty table
+def word_full(model):
+    insert(model, 1, 0x0A000000, 10)
+    insert(model, 0x401, 0x0A000000, 10)
+    return insert(model, 0x801, 0x0A000000, 10)
+
+
+def no_split(model):
+    for third in range(8):
+        insert(model, 2, 0x0B010000 | third << 8, 24)
+    return insert(model, 2, 0x0B010800, 24)
+
+
+def table_full(model):
+    for word in range(1024):
+        insert(model, 0, word << 22, 10)
+    return insert(model, 3, 0x0A000000, 10)
+
+
+def test_full_seen():
+    for make_full, status in [(word_full, WORD_FULL), (no_split, NO_SPLIT), (table_full, TABLE_FULL)]:
+        model = AlpmModel()
+        assert full_seen(model) == 0
+        assert make_full(model).status == status
+        assert full_seen(model) == 1
+        assert full_seen(model) == 0
+
+    # stats, full, stats, and two full answers flagged once
+    model = AlpmModel()
+    word_full(model)
+    assert full_seen(model) == 1
+    assert insert(model, 0xC01, 0x0A000000, 10).status == WORD_FULL
+    assert insert(model, 0xC01, 0x0A000000, 10).status == WORD_FULL
+    assert full_seen(model) == 1
+    assert full_seen(model) == 0
+
+    # answers that are not full leave the flag
+    assert insert(model, 1, 0x0A000000, 10).status == DUPLICATE
+    assert delete(model, 1, 0x0A100000, 12).status == NOT_FOUND
+    assert model.command([epoch_beat(0x61, 5)]).status == EPOCH
+    assert full_seen(model) == 0
+
+    # a malformed stats command clears nothing and carries neither field
+    insert(model, 0xC01, 0x0A000000, 10)
+    for extra in (1, 1 << 36, 1 << 32, (1 << 52) - 1):
+        assert model.command([stats_beat(0x62, extra)]).beats() == [(0x8620000000000000, 1)]
+    assert model.command([stats_beat(0x63), stats_beat(0x63)]).status == MALFORMED
+    assert full_seen(model) == 1
+
+    # a stats response lost after it was formed takes the flag with it
+    insert(model, 0xC01, 0x0A000000, 10)
+    model.command([stats_beat(0x64)])
+    assert full_seen(model) == 0
+
+    # a core reset clears the flag
+    insert(model, 0xC01, 0x0A000000, 10)
+    model.reset()
+    assert full_seen(model) == 0
+
+    # no other header carries either field
+    model = AlpmModel()
+    responses = [word_full(model), no_split(model), model.command([epoch_beat(0x65, 0x1234)]),
+                 delete(model, 2, 0x0B010000, 24), model.command([stats_beat(0x66, 1)]), model.reset()]
+    for response in responses:
+        assert response.beats()[0][0] >> 32 & 0x1F == 0, response
 
 
 def orphan_scenario():

@@ -26,15 +26,10 @@ step model python3 model/test_model.py
 step cases sh -c 'python3 model/make_cases.py && git diff --exit-code --stat -- tests/cases'
 
 # specification checks of the RTL and its testbench
-step function signoff run signoff/alpm_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-step partition-function signoff run signoff/alpm_partition.toml --only design,bench,coverage,mutants -j 8 \
+step function signoff run signoff/alpm_top_1200.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+step partition-function signoff run signoff/alpm_partition_1200.toml --only design,bench,coverage,mutants -j 8 \
   --out build/signoff/ci_partition_function
 step xcheck sh tools/xcheck.sh
-
-# release 2.1's changed model, cases and RTL, from the patched copy of the sources
-step r21-model sh -c 'make r21-src && cd build/alpm_top_2_1/src && python3 model/test_model.py && rm -rf ../cases_applied && cp -r tests/cases ../cases_applied \
-  && python3 model/make_cases.py && diff -r ../cases_applied tests/cases && rm -r ../cases_applied'
-step r21-function signoff run signoff/alpm_top_2_1.toml --only design,bench,coverage,mutants -j 8 --out build/signoff/ci_r21_function
 
 # partition through placement and its spares, its checks, equivalence and the early sign-off
 step partition make LEVEL=alpm_partition ci-level
@@ -43,11 +38,8 @@ step partition make LEVEL=alpm_partition ci-level
 # then its placement with spares against the floorplan, SLVT and spare plans
 step partition-views make LEVEL=alpm_partition abstract
 step top-synthesis make LEVEL=alpm_top synth
-step top-early signoff run signoff/alpm_top.toml --early build/alpm_top/synth.v --out build/signoff/ci_top_early
+step top-early signoff run signoff/alpm_top_1200.toml --early build/alpm_top/synth.v --out build/signoff/ci_top_early
 step top-placement make LEVEL=alpm_top check-floorplan check-slvt check-spares
-
-# release 2.1's metal-only change on the routed top, its spares held to the plan and the change's map
-step r21-spares make r21-route r21-spares
 
 # the statistics counts across their 48-bit wrap, and the proofs that survivors change no port
 step stats-wrap make stats-wrap

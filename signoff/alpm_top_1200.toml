@@ -1,4 +1,4 @@
-include = "signoff/alpm_top.limits.toml"
+include = "signoff/alpm_top_1200.limits.toml"
 design = "designs/alpm_top.json"
 
 [files]
@@ -9,6 +9,7 @@ gds = "build/alpm_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/alpm_top_func.sdc"]
+vars = { PERIOD = "833" }
 
 [[mode]]
 name = "shift"
@@ -22,6 +23,7 @@ model = ["tb/fakeram_256x64.sv"]
 name = "alpm_partition"
 lef = "build/alpm_partition/alpm_partition.lef"
 gds = "build/alpm_partition/final.gds"
+report = "build/signoff/alpm_partition/report.json"
 lib = { slow = "build/alpm_partition/alpm_partition_slow.lib", typical = "build/alpm_partition/alpm_partition_typical.lib", fast = "build/alpm_partition/alpm_partition_fast.lib" }
 
 [[inserted]]

@@ -1,4 +1,4 @@
-include = "signoff/alpm_partition.limits.toml"
+include = "signoff/alpm_partition_1200.limits.toml"
 design = "designs/alpm_partition.json"
 
 [files]
@@ -9,6 +9,7 @@ gds = "build/alpm_partition/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/alpm_partition_func.sdc"]
+vars = { PERIOD = "833" }
 
 [[mode]]
 name = "shift"
@@ -27,8 +28,8 @@ reason = "scan flip-flops are swapped in and the chains stitched by location aft
 # the partition's ports face port registers of the top across a channel of at most 12 um
 [[timing.port]]
 name = "*"
-input_ns = [0.03, 0.2]
-output_ns = [0.0, 0.3]
+input_ns = [0.03, 0.17]
+output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
