@@ -263,3 +263,14 @@ withdrawn:
 
 clean-level:
 	rm -rf $(BUILD_LEVEL)
+
+# worst slack of each path class of the timing plan, on a level's database
+CLASS_DB ?= $(BUILD_LEVEL)/place.odb
+CLASS_SPEF ?=
+CLASS_LOG ?= $(BUILD_LEVEL)/path_classes.log
+.PHONY: path-classes
+
+path-classes:
+	DATABASE=$(CLASS_DB) SPEF=$(CLASS_SPEF) $(PNR_RUN) -log $(CLASS_LOG) scripts/path_classes.tcl > /dev/null \
+		|| { tail -n 20 $(CLASS_LOG); exit 1; }
+	grep '^path_classes:' $(CLASS_LOG)

@@ -35,8 +35,9 @@ set_load 4 $partition_outputs
 # from its pivot-select and sequencer registers and takes match and readback into its result select
 # and sequencer, through channels of at most 12 um and at most about 150 um of route from the index.
 # At the slow corner a register's clock to output is about 60 ps and 150 um of repeated M4/M5 wire
-# about 90 ps, so inputs arrive by 200 ps. Outputs must leave 300 ps for that route, the four-way
-# result select and the capture register's setup. Minimum delays are one register's clock to output
+# about 90 ps, so inputs arrive by 150 ps, and 170 ps leaves 20 ps for the spread of the top's clock
+# taps. Outputs must leave 250 ps for that route, the four-way result select (about 60 ps), the
+# capture register's setup and the 30 ps uncertainty. Minimum delays are one register's clock to output
 # and no wire, as for partition 3, whose pins open straight into the top logic region.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

@@ -48,7 +48,7 @@ set_output_delay {*}$mgmt_outside -max 1100 $stream_outputs
 set_output_delay {*}$mgmt_outside -min 0 $stream_outputs
 
 # scan chains, eight on core_clk and the last on mgmt_clk
-# The specification sets no scan budget. The core chains' ports take a fifth of the core period, since their
+# The specification sets no scan budget. The core chains' ports take 200 ps, a fifth of the 1.0 GHz period, since their
 # pins stand in the management band, two partitions away from the chains that they feed.
 set_input_delay {*}$core_outside -max 200 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

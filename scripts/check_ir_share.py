@@ -4,8 +4,8 @@ import re
 import sys
 
 # shares of the 2.5% static drop, in percent of the supply
-PARTITION_LIMIT = 1.0
-TOP_LIMIT = 1.5
+PARTITION_LIMIT = 0.5
+TOP_LIMIT = 2.0
 TOTAL_LIMIT = 2.5
 
 

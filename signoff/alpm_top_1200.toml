@@ -33,7 +33,7 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by location after the first placement"
 
 # Every port is driven and loaded alike. Ports without a budget of their own in the specification
-# (key_ready, the scan ports, and every port in shift mode) are held to a fifth of the core period.
+# (key_ready, the scan ports, and every port in shift mode) are held to 200 ps, a fifth of the 1.0 GHz period.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.2]
