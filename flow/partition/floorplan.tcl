@@ -48,6 +48,23 @@ set core_height [expr {ceil(($column * $macro_step + $cluster) / $strap_pitch) *
 set core_area [expr {($cell_area + $macro_count * $macro_width * $macro_height) / $utilization}]
 set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
 set margin $grid
+
+# The chip takes every release as a drop-in, so the die keeps release 1.0's size. Where the cells
+# have shrunk since, the starting utilization lies just below the target.
+set released_lef views/release_1_0/alpm_partition.lef
+set channel [open $released_lef]
+set released [read $channel]
+close $channel
+if {![regexp {\n  SIZE ([0-9.]+) BY ([0-9.]+) ;} $released -> released_width released_height]} {
+    error "floorplan: no SIZE in $released_lef"
+}
+if {abs($released_height - $core_height - 2 * $margin) > 0.001} {
+    error "floorplan: core height $core_height does not give release 1.0's die height $released_height"
+}
+if {$released_width - 2 * $margin < $core_width - 0.001} {
+    error "floorplan: the cells need a core $core_width um wide, wider than release 1.0's die of $released_width um allows"
+}
+set core_width [expr {$released_width - 2 * $margin}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: cells %.1f um2, %d macros, core %.3f x %.3f um, pin cluster %.2f um, utilization %.3f" \
