@@ -15,32 +15,38 @@ if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-# classes of the timing plan: name, then endpoint patterns, then patterns taken out of them
+# classes of the timing plan, each a name and the command that gives the arguments selecting its paths
 set classes(alpm_partition) {
-    {sort_network {u_sort.*} {}}
-    {lane_compare {lane_hit_q* lane_length_q*} {}}
-    {match_select {match_*} {}}
-    {bucket_read {u_bucket_memory.g_macro*.row_word*} {}}
-    {bucket_stage {u_bucket_memory.g_macro*.staged_word*} {}}
-    {lookup_stages {compare_* fetch_* lookup_* select_*} {}}
-    {update_readback {update_* new_entry_q* u_readback.*} {}}
+    {sort_network {list -to [data_pins {u_sort.*}]}}
+    {lane_compare {list -to [data_pins {lane_hit_q* lane_length_q*}]}}
+    {match_select {list -to [data_pins {match_*}]}}
+    {bucket_read {list -to [data_pins {u_bucket_memory.g_macro*.row_word*}]}}
+    {bucket_write {list -to [data_pins {u_bucket_memory.g_macro*.staged_word*}]}}
+    {lookup_stages {list -to [data_pins {compare_* fetch_* lookup_* select_*}]}}
+    {update_readback {list -to [data_pins {update_* new_entry_q* u_readback.*}]}}
+    {port_inputs {list -from [get_ports {lookup_* update_*}]}}
+    {port_outputs {list -to [get_ports {match_* readback_*}]}}
 }
 set classes(alpm_top) {
-    {count_carry {u_lookup_count.count* u_hit_count.count*} {}}
-    {count_snapshot {u_lookup_count.snapshot* u_hit_count.snapshot*} {}}
-    {sequencer_state {u_sequencer.*} {u_sequencer.u_*}}
-    {bitmap_find_first {u_sequencer.u_bitmap.*} {}}
-    {split_select {u_sequencer.u_split_select.*} {}}
-    {sequencer_buffers {u_sequencer.u_home_buffer.* u_sequencer.u_other_buffer.* u_sequencer.u_record_buffer.*} {}}
-    {key_port {u_key_port.*} {}}
-    {index_address {u_index_memory.*} {}}
-    {pivot_select {u_pivot_select.*} {}}
-    {partition_steer {u_partition_steer.* u_update_bus.* u_side_pipeline.*} {}}
-    {result_select {u_result_select.* u_readback_merge.*} {}}
-    {management_link {u_mgmt_link.*} {}}
+    {count_carry {list -to [data_pins {u_lookup_count.count* u_hit_count.count*}]}}
+    {sequencer_state {list -to [data_pins {u_sequencer.*} {u_sequencer.u_*}]}}
+    {sequencer_buffers {list -to [data_pins {u_sequencer.u_home_buffer.* u_sequencer.u_other_buffer.* u_sequencer.u_record_buffer.*}]}}
+    {bitmap_find_first {list -to [data_pins {u_sequencer.u_bitmap.*}]}}
+    {split_select {list -to [data_pins {u_sequencer.u_split_select.*}]}}
+    {key_port {list -to [data_pins {u_key_port.*}]}}
+    {index_address {list -to [data_pins {u_index_memory.address_*}]}}
+    {pivot_compare {list -to [data_pins {u_index_memory.stage_*}]}}
+    {pivot_select {list -to [data_pins {u_pivot_select.*}]}}
+    {partition_steer {list -to [data_pins {u_partition_steer.* u_update_bus.* u_side_pipeline.*}]}}
+    {to_partitions {list -to [get_pins {u_partition_*/lookup_* u_partition_*/update_*}]}}
+    {from_partitions {list -from [get_pins {u_partition_*/match_* u_partition_*/readback_*}]}}
+    {result_select {list -to [data_pins {u_result_select.* u_readback_merge.*}]}}
+    {result_ports {list -to [get_ports {res_*}]}}
+    {key_ports {list -from [get_ports {key_*}]}}
+    {management_link {list -to [data_pins {u_mgmt_link.*}]}}
 }
 
-proc data_pins {patterns excluded} {
+proc data_pins {patterns {excluded {}}} {
     set pins {}
     foreach pattern $patterns {
         foreach cell [get_cells -quiet $pattern] {
@@ -81,16 +87,16 @@ proc worst {label args} {
 set level $env(LEVEL)
 puts "path_classes: $level period [get_property [get_clocks core_clk] period] ps, $env(DATABASE)"
 foreach class $classes($level) {
-    lassign $class name patterns excluded
-    set pins [data_pins $patterns $excluded]
-    if {[llength $pins] == 0} {
-        puts "path_classes: $name no endpoint FAIL"
+    lassign $class name arguments
+    set selected [eval $arguments]
+    if {[llength [lindex $selected 1]] == 0} {
+        puts "path_classes: $name no path selected FAIL"
         continue
     }
-    worst $name -to $pins
+    worst $name {*}$selected
 }
 
-# ports and the macros' pins
+# every port, and the macros' pins
 set inputs {}
 foreach port [all_inputs] {
     if {![string match *clk [get_full_name $port]]} {

@@ -21,7 +21,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $reports/groute_worst.txt
 report_worst_slack -min >> $reports/groute_worst.txt
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $route_setup_margin
+if {$route_slvt_pass} {
+    unset_dont_use *_ASAP7_75t_SL
+    repair_timing -setup -setup_margin $route_setup_margin
+    set_dont_use *_ASAP7_75t_SL
+}
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental

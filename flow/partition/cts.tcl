@@ -115,9 +115,10 @@ report_clock_skew > $reports/cts_skew_before_repair.txt
 report_worst_slack -max > $reports/cts_worst_before_repair.txt
 report_worst_slack -min >> $reports/cts_worst_before_repair.txt
 
-# Setup at the slow corner, hold at both. The hold margin covers the 4 to 6 ps that flat timing
-# at the top reads worse inside a block, and sign-off reading hold about 4 ps under this flow.
-repair_timing -setup -setup_margin 10
+# Setup at the slow corner, hold at both. The setup margin leaves room for the top's tap spread,
+# and the hold margin covers the 4 to 6 ps that flat timing at the top reads worse inside a block,
+# and sign-off reading hold about 4 ps under this flow.
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 15
 
 detailed_placement

@@ -3,6 +3,8 @@
 set top_layer M6
 set clock_layers M2-M6
 set repair_dont_use {}
+set route_setup_margin 20
+set route_slvt_pass 0
 set route_hold_margin 15
 set report_route_skew 1
 

@@ -241,8 +241,12 @@ report_clock_skew > $reports/cts_skew_before_repair.txt
 report_worst_slack -max > $reports/cts_worst_before_repair.txt
 report_worst_slack -min >> $reports/cts_worst_before_repair.txt
 
-# Setup at the slow corner, hold at both.
-repair_timing -setup -setup_margin 10
+# Setup at the slow corner, hold at both. Setup repair works with RVT and LVT first, and only what
+# they leave short takes SLVT. Hold buffers stay on the slower flavors.
+repair_timing -setup -setup_margin 20
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -setup_margin 20
+set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin 8
 
 detailed_placement

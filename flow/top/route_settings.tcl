@@ -3,6 +3,8 @@
 set top_layer M7
 set clock_layers M4-M7
 set repair_dont_use {*_ASAP7_75t_SL}
+set route_setup_margin 20
+set route_slvt_pass 1
 set route_hold_margin 8
 set report_route_skew 0
 
