@@ -24,3 +24,14 @@ spare-fix-cost:
 		|| { tail -n 20 $(SPARE_FIX_COST)/run.log; exit 1; }
 	grep -A10 '^wire_um' $(SPARE_FIX_COST)/run.log | tee $(SPARE_FIX_COST)/cost.txt
 	test $$(wc -l < $(SPARE_FIX_COST)/cost.txt) -eq 11
+
+# setup slack of every endpoint at SS on a level's routed layout, and for each spare cluster how
+# many of the endpoints that it serves can take a one-gate fix from it
+.PHONY: endpoint-slack
+
+endpoint-slack: $(BUILD_LEVEL)/final.odb
+	@test -s $(SPARE_FIX_COST)/cost.txt || $(MAKE) --no-print-directory spare-fix-cost
+	DATABASE=$(BUILD_LEVEL)/final.odb SPEF=$(BUILD)/signoff/$(LEVEL)/parasitics/SS.spef SPARE_PLAN=$(SPARE_PLAN) \
+		FIX_COST=$(SPARE_FIX_COST)/cost.txt $(PNR_RUN) -log $(BUILD_LEVEL)/endpoint_slack.log scripts/endpoint_slack.tcl > /dev/null \
+		|| { tail -n 20 $(BUILD_LEVEL)/endpoint_slack.log; exit 1; }
+	grep '^endpoint_slack:' $(BUILD_LEVEL)/endpoint_slack.log | tee $(BUILD_LEVEL)/reports/endpoint_slack.txt
