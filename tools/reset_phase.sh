@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 out=${1:-build/reset_phase}
 mode=${2:-sweep}
 threads=${THREADS:-4}
+rtl=${RESET_PHASE_RTL:-rtl}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 top=alpm_reset_phase_tb
 minimal=tests/simulator/zero_delay_clear.sv
@@ -85,12 +86,12 @@ fault() {
 
 case $mode in
 sweep)
-  poppy_bench poppy_timed rtl
+  poppy_bench poppy_timed $rtl
   judge poppy_timed "poppy, timed writes" $?
-  poppy_bench poppy_zero_delay rtl +zero_delay
+  poppy_bench poppy_zero_delay $rtl +zero_delay
   judge poppy_zero_delay "poppy, writes after #0" $?
 
-  files rtl > $out/verilator.f
+  files $rtl > $out/verilator.f
   if verilator_build verilator --trace --top-module $top -f $out/verilator.f $cells; then
     timeout $limit $out/verilator/V$top > $out/verilator_timed.log 2>&1
     judge verilator_timed "$(verilator --version | cut -d' ' -f1,2), timed writes" $?
