@@ -86,10 +86,10 @@ fault() {
 
 case $mode in
 sweep)
-  poppy_bench poppy_timed $rtl
-  judge poppy_timed "poppy, timed writes" $?
-  poppy_bench poppy_zero_delay $rtl +zero_delay
-  judge poppy_zero_delay "poppy, writes after #0" $?
+  poppy_bench simulator_timed $rtl
+  judge simulator_timed "simulator, timed writes" $?
+  poppy_bench simulator_zero_delay $rtl +zero_delay
+  judge simulator_zero_delay "simulator, writes after #0" $?
 
   files $rtl > $out/verilator.f
   if verilator_build verilator --trace --top-module $top -f $out/verilator.f $cells; then
@@ -106,12 +106,12 @@ sweep)
   fi
 
   # minimal case
-  timeout $limit poppy sim $minimal --top zero_delay_clear --seed 1 > $out/minimal_poppy.log 2>&1
+  timeout $limit poppy sim $minimal --top zero_delay_clear --seed 1 > $out/minimal_simulator.log 2>&1
   code=$?
-  if [ $code -eq 0 ] && grep -q 'ZERO DELAY CLEAR PASS' $out/minimal_poppy.log; then
-    echo "reset-phase: minimal case, poppy: $(grep 'ZERO DELAY CLEAR' $out/minimal_poppy.log)"
+  if [ $code -eq 0 ] && grep -q 'ZERO DELAY CLEAR PASS' $out/minimal_simulator.log; then
+    echo "reset-phase: minimal case, simulator: $(grep 'ZERO DELAY CLEAR' $out/minimal_simulator.log)"
   else
-    echo "reset-phase: minimal case, poppy FAILED (exit $code), see $out/minimal_poppy.log"
+    echo "reset-phase: minimal case, simulator FAILED (exit $code), see $out/minimal_simulator.log"
     status=1
   fi
   iverilog -g2012 -o $out/minimal_icarus.vvp $minimal > $out/minimal_icarus.log 2>&1 &&
@@ -140,8 +140,8 @@ fault)
 wave)
   # the miss of the release notes' timing, dumped from both simulators
   point="+zero_delay +kind=core +core_offset=167 +mgmt_offset=2400"
-  poppy_bench wave_poppy rtl $point +dump=$out/wave_poppy.vcd
-  judge wave_poppy "poppy, one point" $?
+  poppy_bench wave_simulator rtl $point +dump=$out/wave_simulator.vcd
+  judge wave_simulator "simulator, one point" $?
   files rtl > $out/verilator.f
   if [ -x $out/verilator/V$top ] || verilator_build verilator --trace --top-module $top -f $out/verilator.f $cells; then
     timeout $limit $out/verilator/V$top $point +dump=$out/wave_verilator.vcd > $out/wave_verilator.log 2>&1
@@ -150,7 +150,7 @@ wave)
     echo "reset-phase: Verilator build FAILED, see $out/verilator.build.log"
     status=1
   fi
-  for simulator in poppy verilator; do
+  for simulator in simulator verilator; do
     echo "reset-phase: $simulator waveform"
     python3 scripts/vcd_changes.py $out/wave_$simulator.vcd \
       alpm_reset_phase_tb.core_rst_n alpm_reset_phase_tb.core_clk alpm_reset_phase_tb.mgmt_clk \
