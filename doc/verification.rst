@@ -3,8 +3,8 @@ Verification
 
 The design is verified at its ports by the testbenches in ``tb/``. Each runs
 on the RTL in ``rtl/`` with the SRAM model ``tb/fakeram_256x64.sv`` and the
-clock-gate cell's model from the kit, at ``core_clk`` 833 ps and ``mgmt_clk``
-2.5 ns.
+clock-gate cell's model from the kit, but the scan shift, which runs on the
+routed netlist.
 
 .. list-table::
    :header-rows: 1
