@@ -212,8 +212,17 @@ $(BUILD_LEVEL)/$(LEVEL).lef: $(BUILD_LEVEL)/final.def $(ABSTRACT_LEF_SCRIPT)
 $(ABSTRACT_SDC): $(SDC_FUNC)
 	grep -v set_driving_cell $< > $@
 
-$(BUILD_LEVEL)/$(LEVEL)_%.lib: $(BUILD_LEVEL)/final.def $(ABSTRACT_SDC) flow/common/abstract_lib.tcl flow/common/corners.tcl
-	CORNERS=$* ABSTRACT_SDC=$(ABSTRACT_SDC) $(PNR_RUN) -log $(BUILD_LEVEL)/abstract_$*.log flow/common/abstract_lib.tcl \
+# Sign-off's extraction of the routed layout, in a folder of its own, which the views are timed on.
+VIEW_EXTRACTION := $(BUILD_LEVEL)/extraction
+VIEW_SPEF = $(VIEW_EXTRACTION)/parasitics/$(subst slow,SS,$(subst typical,TT,$(subst fast,FF,$(1)))).spef
+
+$(VIEW_EXTRACTION)/parasitics/SS.spef: $(BUILD_LEVEL)/final.def $(BUILD_LEVEL)/final.gds
+	signoff run signoff/$(LEVEL)_1200.toml --only parasitics -j $(THREADS) --out $(VIEW_EXTRACTION) > $(BUILD_LEVEL)/extraction.log 2>&1 \
+		|| { tail -n 20 $(BUILD_LEVEL)/extraction.log; exit 1; }
+	for corner in SS TT FF; do test -s $(VIEW_EXTRACTION)/parasitics/$$corner.spef || exit 1; done
+
+$(BUILD_LEVEL)/$(LEVEL)_%.lib: $(BUILD_LEVEL)/final.def $(VIEW_EXTRACTION)/parasitics/SS.spef $(ABSTRACT_SDC) flow/common/abstract_lib.tcl flow/common/corners.tcl
+	CORNERS=$* ABSTRACT_SDC=$(ABSTRACT_SDC) VIEW_SPEF=$(call VIEW_SPEF,$*) $(PNR_RUN) -log $(BUILD_LEVEL)/abstract_$*.log flow/common/abstract_lib.tcl \
 		> /dev/null || { tail -n 30 $(BUILD_LEVEL)/abstract_$*.log; exit 1; }
 
 # scan shift through every chain of the routed netlist

@@ -49,6 +49,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory LEVEL=alpm_top check-floorplan check-slvt PLACED_DEF=$(BUILD)/alpm_top/spares.def \
 		|| { echo "signoff: top floorplan and SLVT FAIL"; status=1; }; \
 	$(MAKE) --no-print-directory mutant-proofs || { echo "signoff: mutant-proofs FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory reset-phase || { echo "signoff: reset-phase FAIL"; status=1; }; \
 	for level in alpm_partition alpm_top; do \
 		$(MAKE) --no-print-directory LEVEL=$$level lef-equal || { echo "signoff: $$level lef-equal FAIL"; status=1; }; \
 		$(MAKE) --no-print-directory LEVEL=$$level check-spares || { echo "signoff: $$level placed check-spares FAIL"; status=1; }; \
@@ -78,7 +79,7 @@ flat-timing:
 	for mode in func shift; do \
 		for scope in top partition flat; do \
 			SCOPE=$$scope MODE=$$mode TOP_RUN=$(FLAT_TOP_RUN) PARTITION_RUN=$(SIGNOFF_OUT)/alpm_partition \
-			PARTITION_VIEWS=$(BUILD)/alpm_partition REPORTS=$(FLAT_OUT)/flat_timing $(CHECK_ENV) \
+			PARTITION_VIEWS=$(PARTITION_VIEWS) REPORTS=$(FLAT_OUT)/flat_timing $(CHECK_ENV) \
 			$(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_OUT)/flat_timing_$${scope}_$$mode.log 2>&1 || status=1; \
 		done; \
 		grep -h '^flat_timing:' $(FLAT_OUT)/flat_timing_*_$$mode.log || { tail -n 20 $(FLAT_OUT)/flat_timing_flat_$$mode.log; status=1; }; \

@@ -121,7 +121,7 @@ set registers [all_registers]
 set inner {}
 set outer {}
 foreach register $registers {
-    if {[string match u_partition_* [get_full_name $register]]} {
+    if {[regexp {^u_partition_[0-3]/} [get_full_name $register]]} {
         lappend inner $register
     } else {
         lappend outer $register
@@ -133,6 +133,7 @@ if {$scope eq "top"} {
         puts "flat_timing: the top holds [llength $blocks] partitions, not 4 FAIL"
         exit 1
     }
+    set own $outer
     lappend outer {*}$blocks
 }
 
@@ -157,14 +158,20 @@ dict for {corner name} $spef_names {
                 }
                 puts [format "flat_timing: %s %s %s worst slack %.1f ps over every path group %s" \
                     $check $mode $corner $worst [expr {$worst < 0 ? "FAIL" : "PASS"}]]
-                set top [minimum [list [worst_between ${base}_top.txt $outer $outer {*}$options] \
-                    [worst_between ${base}_into.txt $outer $inner {*}$options] \
-                    [worst_between ${base}_out_of.txt $inner $outer {*}$options]]]
+                set into [worst_between ${base}_into.txt $outer $inner {*}$options]
+                set out_of [worst_between ${base}_out_of.txt $inner $outer {*}$options]
+                set top [minimum [list [worst_between ${base}_top.txt $outer $outer {*}$options] $into $out_of]]
                 puts $figures [list $check $corner top $top]
+                puts $figures [list $check $corner into $into]
+                puts $figures [list $check $corner out_of $out_of]
                 puts $figures [list $check $corner partition [worst_between ${base}_inside.txt $inner $inner {*}$options]]
             }
             top {
+                # The paths into and out of the partitions are also compared alone, since the top's
+                # worst path may lie elsewhere and hide a view that is wrong at its pins.
                 puts $figures [list $check $corner top [worst_between $base.txt $outer $outer {*}$options]]
+                puts $figures [list $check $corner into [worst_between ${base}_into.txt $own $blocks {*}$options]]
+                puts $figures [list $check $corner out_of [worst_between ${base}_out_of.txt $blocks $own {*}$options]]
             }
             partition {
                 puts $figures [list $check $corner partition [worst_between $base.txt $registers $registers {*}$options]]

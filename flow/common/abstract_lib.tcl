@@ -5,12 +5,11 @@ if {[llength $corners] != 1} {
 }
 set corner [lindex $corners 0]
 
-# The timer sees the extracted wires only once they are read back as SPEF. Without them the view's
-# clock-to-output arcs and clock tree paths came out 110 to 170 ps short at the slow corner.
+# The view is timed on sign-off's extraction of the routed layout, so that the top sees the wires
+# that flat timing sees. Without any extraction the clock-to-output arcs and clock tree paths came
+# out 110 to 170 ps short at the slow corner, and on the router's own they were 11 ps long.
 read_db $build/final.odb
-extract_parasitics -ext_model_file $env(PLATFORM)/rcx_patterns.rules
-write_spef $build/abstract_$corner.spef
-read_spef $build/abstract_$corner.spef
+read_spef $env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
