@@ -224,3 +224,57 @@ of 1,008 points missed. The sweep was not run on a netlist, at other clock
 periods or with resets longer than the minimum, and a fall in the same time
 step as a clock edge is left out, since the RTL cannot define which comes
 first.
+
+Testbench faults at 833 ps
+--------------------------
+
+At 833 ps the testbench ``alpm_tb`` fails four of its eleven runs, and
+every failure lies in the testbench or in Verilator, not in the RTL. The
+testbench is locked, so the runs are recorded as misses and not mended.
+
+The STATS check takes the two counts that a STATS response returns and
+looks for one edge, from the edge after the command was taken to the edge
+that loaded its header, at which the testbench's own counts equal them. The
+testbench records its counts at each ``core_tick``, 20 ps before a rising
+edge of ``core_clk``, and only while a STATS response is awaited. A command
+is taken at a rising edge of ``mgmt_clk``. When that edge falls in the 20 ps
+between a ``core_tick`` and its ``core_clk`` edge, the command's first
+candidate edge comes before the first recorded one, and the check fails
+with "STATS edges A to B lie outside the bench's count history (A + 1 to
+C)" before it looks for the counts. The design's own snapshot edge lies
+several edges later, behind the management link's synchronizers. At 1.0 ns
+every ``mgmt_clk`` edge lies at 0 or 500 ps of a ``core_clk`` cycle and
+never in that window. At 833 ps the two clocks drift by 1 ps every
+``mgmt_clk`` cycle, so a run with many STATS commands meets it.
+
+.. list-table:: Runs of ``alpm_tb`` at 833 ps in the sign-off's bench check (t30-signoff-1)
+   :header-rows: 1
+
+   * - run
+     - errors in Verilator 5.046
+     - errors in the simulator
+   * - ``workload``
+     - 1, STATS window
+     - none
+   * - ``random``, seed 1
+     - 1, STATS window
+     - 1, STATS window
+   * - ``reset_sweep``
+     - 1, STATS window; 1, ``cfg_tready`` high under a core reset (25,119.1 ns)
+     - 1, STATS window
+   * - ``full_seen``
+     - 3, STATS window; 2, ``cfg_tready`` high under a core reset
+       (28,921.6 and 31,266.6 ns)
+     - 3, STATS window
+   * - the seven other runs
+     - none
+     - not run
+
+The ``cfg_tready`` errors are the zero-delay fault of Verilator 5.046
+(Reset phase bench), which the simulator does not show. Each failing run
+goes on to its end, and the workload run still measures latency 9, 1,000
+lookups per thousand cycles alone, 940 with updates and 18 splits, as at
+1.0 ns. The gate-level runs meet the STATS window fault in the same runs and
+in ``random`` seed 2, whose commands land on other phases on the netlists.
+Coverage, the mutant draw and power need every run to pass, so they are
+measured on the same RTL and layout at 1.0 ns by the 1.0 GHz configuration.

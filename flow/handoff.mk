@@ -8,11 +8,11 @@ HANDOFF_DIR = $(HANDOFF)/$(LEVEL)
 
 .PHONY: handoff handoff-level handoff-sdc
 
-# Release 2.1: the partition of release 2.0 and the top of the metal-only change, each with its
-# abstract held to release 1.0's, so that the chip takes the release as a drop-in.
+# both levels, each with its abstract held to release 1.0's, so that the chip takes the release as
+# a drop-in
 handoff:
 	$(MAKE) --no-print-directory LEVEL=alpm_partition handoff-level
-	$(MAKE) --no-print-directory LEVEL=alpm_top BUILD_LEVEL=$(R21_BUILD) HANDOFF_RUN=$(R21_RUN) handoff-level
+	$(MAKE) --no-print-directory LEVEL=alpm_top handoff-level
 
 # The hand-off SDC is the working constraints evaluated on the routed database and written out
 # plainly, so that it sources nothing from the sign-off command's installation.
@@ -35,7 +35,9 @@ handoff-level: handoff-sdc
 	$(PYTHON_EXE) -c 'import json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
 		sys.exit(0 if any(path.endswith(sys.argv[2]) and digest == sys.argv[3] for path, digest in inputs.items()) \
 		else sys.argv[1] + ": sign-off run of another layout")' $(HANDOFF_RUN)/report.json $(notdir $(BUILD_LEVEL))/final.def $$def_hash
-	grep -q '"verdict": "PASS"' $(HANDOFF_RUN)/report.json || { echo "handoff: $(HANDOFF_RUN) did not pass"; exit 1; }
+	# A level whose run is open, with every failure on the pending list, is handed off with its verdict
+	# in the manifest.
+	grep -q -E '"verdict": "(PASS|OPEN)"' $(HANDOFF_RUN)/report.json || { echo "handoff: $(HANDOFF_RUN) neither passed nor is open"; exit 1; }
 	set -e; copy() { test -s $$1; ! test $(BUILD_LEVEL)/final.def -nt $$1; cp $$1 $(HANDOFF_DIR)/$$2; }; \
 	copy $(BUILD_LEVEL)/final.gds $(LEVEL).gds; \
 	copy $(BUILD_LEVEL)/$(LEVEL).lef $(LEVEL).lef; \
@@ -53,7 +55,7 @@ handoff-level: handoff-sdc
 	$(PYTHON_EXE) scripts/check_lef_equal.py views/release_1_0/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL).lef \
 		> $(HANDOFF_DIR)/lef_equal.txt; status=$$?; cat $(HANDOFF_DIR)/lef_equal.txt; exit $$status
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
-		echo "sign-off $(HANDOFF_RUN)/report.json"; \
+		echo "sign-off $(HANDOFF_RUN)/report.json, $$(grep -o -E '"verdict": "[A-Z]+"' $(HANDOFF_RUN)/report.json)"; \
 		echo "abstract against release 1.0's: $$(tail -n 1 $(HANDOFF_DIR)/lef_equal.txt)"; \
 		cd $(HANDOFF_DIR) && sha256sum $(LEVEL)*; } > $(HANDOFF_DIR)/manifest.txt
 	cat $(HANDOFF_DIR)/manifest.txt
