@@ -32,16 +32,16 @@ set_load 4 $partition_outputs
 
 # port budgets
 # Both sides of every partition port are registered. The top launches the lookup and update buses
-# from its pivot-select and sequencer registers and takes match and readback into its result select
-# and sequencer, through channels of at most 12 um and at most about 150 um of route from the index.
-# At the slow corner a register's clock to output is about 60 ps and 150 um of repeated M4/M5 wire
-# about 90 ps, so inputs arrive by 150 ps, and 170 ps leaves 20 ps for the spread of the top's clock
-# taps. Outputs must leave 250 ps for that route, the four-way result select (about 60 ps), the
-# capture register's setup and the 30 ps uncertainty. Minimum delays are one register's clock to output
-# and no wire, as for partition 3, whose pins open straight into the top logic region.
+# from its steer and update-bus registers and takes match and readback into its result select and
+# sequencer. Measured on the routed top at SS against the partition's registers' clock, the inputs
+# arrive at most 271 ps after it, and the top takes up to 468 ps before the next edge for the four-way
+# result select, its setup and the uncertainty. The budgets leave about 5% for on-chip variation
+# above those figures, and the partition keeps 303 ps from its clock to an output pin. Minimum delays
+# are one register's clock to output and no wire, as for partition 3, whose pins open straight into
+# the top logic region.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 170 $partition_inputs
+set_input_delay {*}$outside -max 300 $partition_inputs
 set_input_delay {*}$outside -min 30 $partition_inputs
-set_output_delay {*}$outside -max 250 $partition_outputs
+set_output_delay {*}$outside -max 500 $partition_outputs
 set_output_delay {*}$outside -min 0 $partition_outputs

@@ -29,16 +29,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $partition_inputs
 set_load 4 $partition_outputs
 
 # port budgets
-# Both sides of every partition port are registered. The top launches the lookup and update buses
-# from its pivot-select and sequencer registers and takes match and readback into its result select
-# and sequencer, through channels of at most 12 um and at most about 150 um of route from the index.
-# At the slow corner a register's clock to output is about 60 ps and 150 um of repeated M4/M5 wire
-# about 90 ps, so inputs arrive by 200 ps. Outputs must leave 300 ps for that route, the four-way
-# result select and the capture register's setup. Minimum delays are one register's clock to output
-# and no wire, as for partition 3, whose pins open straight into the top logic region.
+# The functional mode's budgets, from the routed top's arrivals at SS, hold in shift mode too, where
+# the 10 ns clock leaves them slack.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 200 $partition_inputs
+set_input_delay {*}$outside -max 300 $partition_inputs
 set_input_delay {*}$outside -min 30 $partition_inputs
-set_output_delay {*}$outside -max 300 $partition_outputs
+set_output_delay {*}$outside -max 500 $partition_outputs
 set_output_delay {*}$outside -min 0 $partition_outputs

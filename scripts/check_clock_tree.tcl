@@ -7,6 +7,8 @@ set corners {slow typical fast}
 set spef_names {slow SS typical TT fast FF}
 set view_limit 10.0
 set tap_limit 30.0
+set input_budget [expr {[info exists env(INPUT_BUDGET)] ? $env(INPUT_BUDGET) : 300.0}]
+set output_budget [expr {[info exists env(OUTPUT_BUDGET)] ? $env(OUTPUT_BUDGET) : 500.0}]
 
 proc input {path} {
     if {![file readable $path] || [file size $path] == 0} {
@@ -63,6 +65,18 @@ proc arrival {pin clock corner} {
         exit 1
     }
     list $early $late
+}
+
+# latest arrival of data launched by a rising clock edge, rise or fall, or an empty string
+proc late_data_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
+    set latest ""
+    foreach {all late} [regexp -all -inline "\\($clock \\^\\) \[rf\] \[-0-9.\]+:(\[-0-9.\]+)" $text] {
+        if {$latest eq "" || $late > $latest} {
+            set latest $late
+        }
+    }
+    return $latest
 }
 
 proc mid_arrival {pin clock corner} {
@@ -179,6 +193,47 @@ if {$level eq "alpm_top"} {
         }
         puts [format "check_clock_tree: alpm_top %s tap spread %.1f ps (limit %.0f) %s" \
             $corner $spread $tap_limit [verdict [expr {$spread <= $tap_limit}]]]
+
+        # The partition's port budgets at SS, against its own registers' arrival: inputs must arrive
+        # within the input budget after it, and the top must take the outputs within the output budget
+        # before the next edge (Specification, Release 3.0 timing plan).
+        if {$corner ne "slow"} {
+            continue
+        }
+        set period [get_property [get_clocks core_clk] period]
+        foreach partition $partitions {
+            set name [get_full_name $partition]
+            set tap [dict get $taps $name]
+            set latest ""
+            foreach pin [get_pins "$name/lookup_* $name/update_*"] {
+                set late [late_data_arrival $pin core_clk $corner]
+                if {$late ne "" && ($latest eq "" || $late > [lindex $latest 0])} {
+                    set latest [list $late [get_full_name $pin]]
+                }
+            }
+            set needed ""
+            foreach pin [get_pins "$name/match_* $name/readback_*"] {
+                set late [late_data_arrival $pin core_clk $corner]
+                set slack [get_property $pin slack_max]
+                if {$late eq "" || $slack eq "" || $slack > 1e20} {
+                    continue
+                }
+                set need [expr {$tap + $period - ($late + $slack)}]
+                if {$needed eq "" || $need > [lindex $needed 0]} {
+                    set needed [list $need [get_full_name $pin]]
+                }
+            }
+            if {$latest eq "" || $needed eq ""} {
+                puts "check_clock_tree: alpm_top $name no timed port path FAIL"
+                set failed 1
+                continue
+            }
+            set used [expr {[lindex $latest 0] - $tap}]
+            puts [format "check_clock_tree: alpm_top %s %s inputs arrive %.1f ps after its registers' clock, at %s (budget %.0f) %s" \
+                $corner $name $used [lindex $latest 1] $input_budget [verdict [expr {$used <= $input_budget}]]]
+            puts [format "check_clock_tree: alpm_top %s %s outputs taken %.1f ps before the next edge, at %s (budget %.0f) %s" \
+                $corner $name [lindex $needed 0] [lindex $needed 1] $output_budget [verdict [expr {[lindex $needed 0] <= $output_budget}]]]
+        }
     }
 }
 exit $failed

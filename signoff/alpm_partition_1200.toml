@@ -28,8 +28,8 @@ reason = "scan flip-flops are swapped in and the chains stitched by location aft
 # the partition's ports face port registers of the top across a channel of at most 12 um
 [[timing.port]]
 name = "*"
-input_ns = [0.03, 0.17]
-output_ns = [0.0, 0.25]
+input_ns = [0.03, 0.3]
+output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
