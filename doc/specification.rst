@@ -3,8 +3,8 @@ Specification
 
 Sigiriya-ALPM is one slice of the switch's IPv4 route table. It finds the
 longest route that matches a 44-bit key (12-bit VRF and 32-bit destination)
-with two SRAM reads, and accepts one key every cycle of the 1.0 GHz
-``core_clk``. Routes are inserted and deleted by commands on a 64-bit
+with two SRAM reads, and accepts one key every cycle of ``core_clk``, which
+runs at 1.2 GHz from release 3.0 (833 ps) and at 1.0 GHz before. Routes are inserted and deleted by commands on a 64-bit
 AXI4-Stream in the 400 MHz ``mgmt_clk`` domain while lookups continue. The
 ports, packets, stored formats and table rules are given in Interface, and
 this chapter describes how the design carries them out. ``E`` stands for the
@@ -1080,8 +1080,9 @@ is an estimate.
 Budgets
 -------
 
-``core_clk`` is timed at 1.0 ns at SS, 0.63 V, 100 C, with 5% OCV derate on
-cells and nets, a setup uncertainty of 30 ps and a hold uncertainty of 10
+``core_clk`` is timed at 1.0 ns (833 ps from release 3.0, whose budgets
+inside the partition are given in Release 3.0 timing plan) at SS, 0.63 V,
+100 C, with 5% OCV derate on cells and nets, a setup uncertainty of 30 ps and a hold uncertainty of 10
 ps. Hold is also met at FF. ``mgmt_clk`` is timed at 2.5 ns with 80 ps setup
 and 10 ps hold uncertainty. Paths between the clocks are bounded in delay
 and excluded from hold.
@@ -1144,9 +1145,12 @@ learn that the table ran out of room without parsing every response, and
 must tell a design that reports it from one that does not, so the STATS
 header gains FULL_SEEN and the design revision (Interface, Statistics). The
 change is made in metal on release 2.0's routed top (Release 2.1 metal-only
-change below). Its RTL, model, testbench and case changes are patches in
-``eco/`` that make applies to a copy of the sources, so ``rtl/`` and the rest
-still build release 2.0's routed top, which is the change's start.
+change below). At release 2.1's commit 4ac83dc its RTL, model, testbench
+and case changes are patches in ``eco/`` that make applies to a copy of the
+sources, so ``rtl/`` and the rest still build release 2.0's routed top,
+which is the change's start. Release 3.0 holds release 2.1's function in
+the sources and lays both levels out anew at 833 ps, and its RTL is frozen
+again, with the testbench and cases of release 2.1.
 
 Functional ECO of release 1.1
 -----------------------------
@@ -1308,7 +1312,7 @@ response register's bits 32 and 36 at (114, 187) and (108, 200), 18 and
 26 um away. The plain set index_0 at (105, 212) is nearer bit 36 (12 um),
 but holds only two NOR2 and two inverters for the index path beside it,
 and bit 36's path through sequencer_3 keeps 126 ps at SS on the stage's
-extraction, so both bits take their gates from sequencer_3. The map is ``flow/top/spare_map_2_1.tcl``,
+extraction, so both bits take their gates from sequencer_3. The map is ``flow/top/spare_map_2_1.tcl`` at commit 4ac83dc,
 which names each net of the start by the driver pin that it has in release
 2.0, and the stage and the spare check both read it. The change uses 13 of
 the 54 spares of the two clusters, and leaves each cluster's tie cells in
@@ -1327,3 +1331,172 @@ connects their 13 outputs, moves three pins of the start (the two header
 flops' D and ``slot_bucket[0]``'s SI), and routes 32 nets again: 13 new nets, 12 nets of the start whose pins changed and the 7 tie
 nets of the used spares. These are the only nets whose wires change, and the
 sign-off configuration's goal holds the rerouted nets to that count.
+
+Release 3.0 timing plan
+-----------------------
+
+Release 3.0 is the 1.2 GHz grade of the slice. ``core_clk`` is timed at
+833 ps at the same corners, derates and uncertainties as before, with
+release 2.1's function, cycle behaviour, outline and pins, so a layout
+that closes at 833 ps also serves the 1.0 GHz part. The functional SDC of
+each level reads the period from its mode's ``PERIOD`` (in ps), which the
+flow and the sign-off configuration set alike.
+
+Both levels were first synthesized and placed at 833 ps with release
+2.1's flow, changed only in the period (p30-place-1, t30-place-1), and
+each class of paths was timed there by ``make path-classes``. Placed
+figures rest on ideal clocks and placement estimates. The 1.0 GHz column
+is the same script on release 2.0's routed layouts, with the router's
+extraction and the built trees.
+
+.. list-table:: Path classes at 1.0 GHz and at 833 ps placed (ps)
+   :header-rows: 1
+
+   * - class
+     - 1.0 GHz, routed
+     - 833 ps, placed
+     - cause
+     - fix
+   * - partition sort network stages
+     - +56.6
+     - +62.5
+     - two compare-exchange layers a stage, each an 11-bit compare of
+       valid, length and lane that steers a 36-bit record
+     - synthesis at 833 ps, setup repair to a 20 ps margin
+   * - partition lane compare
+     - +75.6
+     - +56.4
+     - the 256-bit row fans out to eight lanes, each with
+       ``r - 10 - plen`` and a masked 22-bit suffix compare
+     - as above
+   * - partition longest-match select
+     - +95.9
+     - +75.1
+     - every pair of the eight lanes' lengths compared, then one winner
+       encoded
+     - as above
+   * - partition bucket read from four macros
+     - +628.0
+     - +518.7
+     - macro clock to data (218 ps typical, 10% derate) into the row
+       registers beside the macros
+     - none needed
+   * - partition port budgets
+     - +531.7 in, +458.4 out
+     - +526.9 in, +246.5 out
+     - every port is registered on both sides
+     - budgets split again for 833 ps (below)
+   * - top 48-bit count carries
+     - +63.6
+     - +8.8
+     - a 48-bit increment in one cycle
+     - setup repair after the tree, RVT and LVT first, then SLVT
+   * - top sequencer next state
+     - +82.1
+     - +58.3
+     - the next state decodes lane buffer lengths and the index word read
+     - as above
+   * - top split select
+     - +118.6
+     - -2.9
+     - score compares between the search's registered stages
+     - as above
+   * - top key port index enables
+     - +103.1
+     - +98.3
+     - ``key_*`` arrive 450 ps after the clock, so about 350 ps remain for
+       the decode into the index enables and the stage registers at the
+       notch edge
+     - as above
+   * - top pivot compares
+     - +125.0
+     - +77.6
+     - index macro read (218 ps typical, 10% derate), the 4:1 word select
+       and both pivot compares into the match registers
+     - as above
+   * - top index to the farthest partition
+     - +484.2
+     - +384.4
+     - the steer registers drive about 150 um across the L to partition 0
+     - none needed
+   * - top result select into ``res_*``
+     - +182.1 from the partitions, +186.6 at ``res_*``
+     - -110.4 from the partitions, +78.0 at ``res_*``
+     - the partition's view gives its outputs the partition's own tree
+       (about 270 ps at SS), which ideal clocks at the top do not offset
+     - the built tree offsets it; the partition taps are balanced to the
+       top's registers (Clock trees)
+
+Only two classes read negative placed. The split select misses by 2.9 ps,
+and the paths from the partitions miss by 110.4 ps, which is the partition's
+clock latency against the top's ideal clock and vanishes once the tree is
+built, since the top's register tree is balanced to the partitions'
+registers (below). The count carries keep 8.8 ps. No class needs an RTL
+change. Every fix lies in threshold voltage and sizing, in this order:
+
+- Synthesis maps for 833 ps, which takes LVT and SLVT cells into the
+  sort, lane and select cones (partition SLVT from 0.9% to 2.6% in the
+  first routed run, p30-route-1).
+- At both levels setup repair after the tree and at global route works to
+  a 20 ps margin.
+- At the top, SLVT stays out of placement and the tree, and the setup
+  repair after the tree and at global route first runs with RVT and LVT
+  alone. A second pass may then use SLVT for the endpoints still short of
+  the margin. Hold buffers never use SLVT. The partition has used every
+  flavour in repair since release 1.0.
+
+The top's thinnest classes after the first routed run with the flow as
+it was (t30-route-2, sign-off extraction) were the sequencer's next state
+(+22.7 ps), the pivot compares (+26.5 ps) and the key port (+30.4 ps), so
+the margin and the SLVT pass are aimed at them. The margin is set by what
+the repair cannot see. The partition view may differ from its routed tree
+by up to 10 ps, and the router's extraction differs from sign-off's. On
+t30-route-2's worst path sign-off read 8.2 ps more slack than the router,
+so the extraction costs nothing there, but no bound holds for every path.
+The tap spread is seen by the repair, which runs on the built tree. Figures
+through the SRAM macros (the bucket read and the pivot compares) rest on
+their typical-only view and are estimates.
+
+At 833 ps the key and result budgets, counted from the mean clock arrival
+at the port registers, leave 353 ps from ``key_*`` to the key port's
+registers and 303 ps from the result registers to ``res_*``, against 520
+and 470 ps at 1.0 GHz. The streams keep their 1.42 and 1.32 ns on
+``mgmt_clk``.
+
+The partition's port budgets follow from the routed top. The top times each
+partition through its view, and ``make clock-tree`` measures at SS, without
+on-chip variation, when each input arrives after the partition's registers'
+clock and how long before the next edge the top must have each output. On
+t30-route-4 the inputs arrived at most 271 ps after the clock (partition 0's
+``lookup_suffix``, through the steer registers and about 150 um of wire)
+and the top needed up to 468 ps for the outputs (partition 1's
+``match_hit``, through the four-way result select, its setup and the
+uncertainty). The budgets are 300 ps in and 500 ps out, which leave about
+5% above those figures for on-chip variation. Inside the partition every
+port is registered, so the inputs keep over 500 ps, and the outputs must
+leave a register within 303 ps of the clock. Release 2.0's budgets of
+170 and 250 ps, carried over at first, were not kept by the top, which
+flat timing did not show, because it compared each level's worst path
+alone. ``make flat-timing`` now also compares the paths into and out of the
+partitions on their own, and ``make clock-tree`` holds each partition's
+arrivals to the budgets.
+
+The clock trees keep release 2.0's structure. The top's register tree is
+balanced to the partitions' registers, so their own tree of about 270 ps
+at SS is offset in full, and the ECO stage sizes each partition's and each
+index macro's tap on the routed wires. The tap spread may be at most 30 ps.
+The paths across the partition boundary absorb it, since both keep well
+over 30 ps of slack. The partition's view must match its routed tree to
+within 10 ps, so that the top balances its taps against the real arrival,
+and the views are timed on sign-off's extraction of the routed partition.
+
+At the top the management crossings and both reset inputs are bounded by
+a maximum delay of one core period, which is now 833 ps. The Gray-coded
+pointers need their bits to arrive less than one source period apart. With
+a bound of 833 ps and no lower bound, two bits could in principle arrive
+up to 833 ps apart, against 803 ps after the setup uncertainty, so the
+measured delays are given in the release notes. ``mgmt_clk``, the scan
+shift clock and the stream budgets do not change.
+
+A late fix on release 3.0 uses release 2.0's spare plan at both levels.
+Its cost on the routed wires is recomputed at 833 ps (Spare cells).
