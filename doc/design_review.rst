@@ -548,3 +548,102 @@ of its cluster), and the fix's setup cost against the lumped figure.
        Interface's table.
      - ``+test=full_seen``; the bench, coverage and mutants of
        ``alpm_top-2_1``
+
+Review of release 3.0 (1.2 GHz)
+-------------------------------
+
+Release 3.0's timing plan was reviewed from the requirements, the
+Specification's Release 3.0 timing plan and the 1.2 GHz limits, with no
+other document, RTL or layout. The review worked each path class at 833 ps
+against its 1.0 GHz and placed figures, the key and result budgets from the
+mean clock arrival, the index path to the farthest partition, hold at FF
+with LVT and SLVT cells, the IR-drop split, the partition budgets against
+flat timing, the management crossings' bound, scan shift and a late fix's
+cost. The cases that held were the key budget (353 ps inside, and the key
+port at +30.4 ps on t30-route-2), the bucket read, the index path alone, the
+IR split scaled by 1.2 (0.29% and 1.61% against 0.5% and 2.0%), the
+stream budgets, scan shift at 10 ns, the SLVT shares and the limits files
+against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 34 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The paths from the partitions to the result select used 787.9 ps at
+       1.0 GHz and would keep 15.1 ps at 833 ps unless the partitions'
+       clock latency of about 270 ps is offset, and the plan gave no
+       figure for that offset.
+     - high
+     - The top's register tree is balanced to the partitions' registers,
+       so the offset is the partitions' whole latency. The plan says so, and
+       the ECO stage's tap figures and the paths out of the partitions are
+       measured.
+     - ``make clock-tree`` (taps within 8.3 ps at SS); flat timing out of
+       the partitions +88.9 ps at SS (t30-signoff-1), and the sign-off
+       figures of the release run
+   * - The partition's budgets of 170 ps in and 250 ps out did not follow
+       from the plan's own figures, and flat timing compared each level's
+       worst path alone, so a wrong budget on a port path with much slack
+       would pass.
+     - medium
+     - Measured on the routed top at SS, inputs arrived up to 271 ps after
+       the partition's registers' clock and the top needed up to 468 ps for
+       the outputs, so the budgets are 300 and 500 ps. ``make clock-tree``
+       holds every partition's arrivals to them, and ``make flat-timing``
+       compares the paths into and out of the partitions on their own. That
+       comparison found the partition's view 11.2 ps slow at the outputs
+       (the router's extraction, now replaced by sign-off's) and the top's
+       steer registers counted as a partition's.
+     - ``make clock-tree`` and ``make flat-timing``; their planted faults
+       (Planted faults in the project's own checks)
+   * - No routed 833 ps figure was given for the partition's classes, the
+       split select or the count carries, whose projections from 1.0 GHz
+       are negative.
+     - medium
+     - ``make path-classes`` times every class on the routed layouts with
+       sign-off's extraction, and the release notes give each class before
+       and after.
+     - ``make path-classes`` on p30-route-5 and t30-route-5
+   * - ``res_*`` would keep 19.6 ps at 833 ps if its 1.0 GHz path were
+       unchanged, below the 20 ps margin.
+     - medium
+     - The result registers stand at the south edge, and the measured
+       figure is given; no fix was needed.
+     - the ``res_ports`` class and the sign-off port budget check
+   * - A one-gate spare fix costs 90 to 112 ps, more than every logic
+       class keeps at 833 ps, and the sequencer could not take one even at
+       1.0 GHz.
+     - high
+     - Spare cells gives, for each cluster, how many of the endpoints that
+       it serves keep more slack than a one-gate fix costs at their wire
+       length, and says that a fix on the thinnest logic needs an SLVT
+       spare near the path or new base layers.
+     - ``make endpoint-slack`` on both routed levels
+   * - The 20 ps margin was said to cover both the extraction difference
+       and the tap spread, which may reach 30 ps.
+     - low
+     - The repair runs on the built tree and sees the spread, so the
+       margin covers the view's error and the extraction difference. The
+       plan says so, with the difference measured on t30-route-2.
+     - reading; ``make clock-tree`` (view within 10 ps)
+   * - Hold buffers could land on D pins with little setup slack and take
+       the margin, and the plan gave no order of repair.
+     - medium
+     - Setup is repaired first and hold after, with no SLVT hold buffers,
+       and sign-off times setup after every repair.
+     - sign-off slack at SS and FF in both modes
+   * - A Gray pointer's bits could arrive up to 833 ps apart under a bound
+       of one core period, against 803 ps after the uncertainty.
+     - low
+     - The measured delays of the crossing paths are given against the
+       bound, far below it.
+     - sign-off constrained and slack (the bounded paths' slack)
+   * - The figures through the SRAM macros rest on a typical-only view.
+     - low
+     - The plan marks the bucket read and the pivot compares as
+       estimates.
+     - none until the memories have a slow-corner view

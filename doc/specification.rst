@@ -704,6 +704,21 @@ the path. A shorter reach would not change this, since the lanes' slack is
 less than the cost of one RVT gate with 10 um of wire (59 ps) and its
 setup uncertainty.
 
+At 833 ps the cost of a fix is the same and the slack is less. ``make
+endpoint-slack`` times every flip-flop's D pin at SS on sign-off's
+extraction and gives each cluster the endpoints nearest it, with how many
+keep more slack than a one-gate fix costs at 1.4 times their distance from
+the cluster's centre plus its radius. In the partition (p30-signoff-4) 10%
+of the endpoints keep 61.2 ps or less, and the four sort clusters can serve
+188 to 266 of their 328 to 434 endpoints with an RVT spare and 253 to 313
+with an SLVT one. The lane and select clusters serve 79 to 100% with RVT. At
+the top (t30-signoff-2) 10% of the endpoints keep 217.9 ps or less, and
+every cluster serves 94% or more of its endpoints with an RVT spare, the
+thinnest ones in index_1 (59.2 ps, the key port) and the six sequencer
+clusters (61.4 ps and more). A fix on the partition's sort network or on
+the few tightest endpoints at the top must therefore take an SLVT spare
+within about 20 um, or change the base layers.
+
 The spare stage runs after placement, on the placed database. It adds each
 cluster as a compact block of rows at its centre, and the legalizer moves
 every cell to the nearest free site, so the placed logic cells move by at
