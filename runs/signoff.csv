@@ -11,6 +11,18 @@ alpm_partition,setup_slack_ns,0.073447
 alpm_partition,synth_cells,8710
 alpm_partition,timed_endpoints,11572
 alpm_partition,wire_length_um,80842.8
+alpm_partition_1200,cell_area_um2,1852.46
+alpm_partition_1200,core_area_um2,8351.42
+alpm_partition_1200,die_area_um2,9170.7
+alpm_partition_1200,excepted_endpoints,0
+alpm_partition_1200,exceptions,4
+alpm_partition_1200,hold_slack_ns,0.01201
+alpm_partition_1200,period_ns,0.833
+alpm_partition_1200,power_mw,40.2276
+alpm_partition_1200,setup_slack_ns,0.042606
+alpm_partition_1200,synth_cells,8632
+alpm_partition_1200,timed_endpoints,11572
+alpm_partition_1200,wire_length_um,80374.1
 alpm_top,bench_latency_cycles,9
 alpm_top,bench_lookup_rate_permille,1000
 alpm_top,bench_split_count,18
@@ -49,3 +61,15 @@ alpm_top-2_1,setup_slack_ns,0.073822
 alpm_top-2_1,synth_cells,17883
 alpm_top-2_1,timed_endpoints,26100
 alpm_top-2_1,wire_length_um,202696
+alpm_top_1200,cell_area_um2,4153.86
+alpm_top_1200,core_area_um2,63437.2
+alpm_top_1200,die_area_um2,63437.2
+alpm_top_1200,excepted_endpoints,660
+alpm_top_1200,exceptions,14
+alpm_top_1200,hold_slack_ns,0.007878
+alpm_top_1200,max_delays_ns,1.833
+alpm_top_1200,period_ns,0.833
+alpm_top_1200,setup_slack_ns,0.056558
+alpm_top_1200,synth_cells,18200
+alpm_top_1200,timed_endpoints,26100
+alpm_top_1200,wire_length_um,211576
