@@ -311,6 +311,116 @@ proof was written, and the runs below decided nothing:
 
 Mutant 106 stays open on ``record_slots`` and the readback proof under it.
 
+The ninth FULL_SEEN mutation
+----------------------------
+
+Release 2.1's ``full_seen`` register (Interface, Statistics) was mutated by hand nine times, and
+the ``full_seen`` run caught eight. The ninth lets a full answer win over the clear at the same
+edge (``tests/mutants/full_seen_win.patch``). A full answer and a STATS reply are different
+status codes, so only the core reset's clear can lose, at an edge that sees the reset while the
+status register still holds WORD_FULL, TABLE_FULL or NO_SPLIT. That edge also loads CORE_RESET,
+so the next edge clears the flag in both designs while the reset is still seen. Two proofs in
+``make mutant-proofs`` (``flow/mutant_proofs_3_0.mk``) settle it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - unit
+     - claim
+     - result
+   * - ``full_seen_win``
+     - ``alpm_sequencer`` against the mutated one, its bitmap, split select and lane buffers
+       left out
+     - every output and every pin into the removed blocks equal, assuming that no core reset
+       is seen at one edge alone
+     - PASS in 103 s
+   * - ``core_reset_length``
+     - ``alpm_mgmt_link``, both clocks and both reset pins free
+     - ``core_reset`` is seen at three core edges in a row at least, once the pin has been low
+       for the first two
+     - PASS in under 1 s
+
+The reset synchronizer clears its three stages as the pin falls and releases them one edge at a
+time, so even a glitch on ``core_rst_n`` gives three edges of reset. ``alpm_top`` gives the
+sequencer the link's ``core_reset``, so ``full_seen_win`` applies and no port of the top
+changes. Neither proof needs a rule of the Interface beyond functional mode.
+
+Three bad inputs run in ``make mutant-proofs-bad``. ``full_seen_short`` drops the reset
+assumption, and pdr finds the mutant in 139 s: after the first reset and the index clear, a
+command ends TABLE_FULL, one reset edge comes in the REPLY state, the mutant keeps the flag set
+through the next index clear, and the STATS header that ``rsp_data`` loads in cycle 543 differs
+in bit 36.
+``full_seen_kept`` runs the harness on a flag that no STATS reply clears, and fails in 833 s
+with a trace of 290 cycles, in which the flag outlives the STATS reply that follows a TABLE_FULL
+answer and reaches ``rsp_data``.
+``core_reset_long`` claims four edges of reset and fails in under 1 s on a reset of three.
+
+The harness starts both sides equal in every register but the latches of the clock gates
+(``GATE_LATCHES``, given as ``MITER_LOOSE``). The first runs of the two bad inputs on the sequencer ended in SymbiYosys's
+status ERROR after pdr's counterexample, because those latches differed at step 0 of the
+simulator's replay. After ``formalff -declockgate`` the gated registers take their enables from
+the gates' inputs, so the latches drive nothing that is compared, and the simulator sets them from
+its own clock rather than from the witness.
+
+Mutant 29 of the default draw
+-----------------------------
+
+Mutant 29 of the top's default draw (Top, mutants that survive its design bench) drops the reset
+of the sort network's ``entries_valid_q`` in partition 3, so the register follows the network's
+input valid during a reset as well. The patch ``tests/mutants/sort_valid_reset.patch`` changes
+the module, and so every instance, which covers the draw's single one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - unit
+     - claim
+     - result
+   * - ``sort_reset``
+     - ``alpm_sort_network`` against the mutated one
+     - every output equal, every register but ``entries_valid_q`` equal, and that register apart
+       only after the first edge of a reset, assuming that no reset is seen at one edge alone
+       and that the input valid is low after every edge that sees the reset
+     - PASS in 85 s
+   * - ``sort_input``
+     - ``alpm_partition``
+     - ``compare_sort_q``, the network's input valid, is low after every edge that sees the
+       partition's reset
+     - PASS in under 1 s
+
+The partition's reset is a register of ``!core_rst_n``, and the top drives that pin with the
+inverse of the management link's ``core_reset``, which ``core_reset_length`` proves to last three
+core edges at least. These two connections are read from the RTL. With both rules the mutant's
+register differs for one cycle inside each reset, the sort stages' valid bits are cleared at the
+next edge in both designs, and no output of the network changes, so no port of the partition or
+of the top does.
+
+The proof with only the ports asserted was undecided after about three minutes and was
+stopped. Asserting the registers as well, through ``MITER_LOOSE``, gives pdr the equality of the
+records at once. The bad input ``sort_reset_free`` leaves the input valid free in a reset and
+fails in 6 s at step 1 of the first reset, where the mutant loads a valid that the design
+clears. ``sort_input_early`` claims the input valid low at the reset's first edge too, and fails
+in under 1 s, since a read in flight holds it there.
+
+Mutant 110 of the default draw
+------------------------------
+
+Mutant 110 holds the split search's ``valid_4`` at 1 out of reset
+(``tests/mutants/split_valid.patch``). The proof ``split_valid`` compares the sequencer with the
+mutated one, its bitmap and lane buffers left out and its split select kept, with the ports alone
+asserted. pdr had reached frame 92 and was undecided when the 1,800 s limit ended it, so the proof
+stands in ``make mutant-proofs-open``. By
+the reading of the RTL (Top, mutants that survive its design bench) the running best takes extra
+scores whose allowed bit is low, so a proof would also need the registers of the split select
+stated where they may differ, as ``sort_reset`` states ``entries_valid_q``.
+
+The figures of this section and the two before it are from ``make -j 3 mutant-proofs
+PROOF_BUILD=build/mutants_3_0/final``, which passed in 2 min 32 s, from the bad inputs' own
+``verdict`` targets in that folder, and from ``split_valid`` in ``build/mutants_3_0/proofs``, all on
+the files of the commit that added them.
+
 Failing on a bad input
 ----------------------
 

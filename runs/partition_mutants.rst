@@ -29,3 +29,11 @@ which drives its ports with three seeds (commit 669138e). With it alone the rele
 of 30 (90%) and the control draw 20 of 20, coverage is 100% of lines and branches, and gate-level
 simulation and power pass (p-signoff-4). The chip bench still covers the partition's modules in the
 top's own mutants check. The three sort-network survivors remain, as no bench can catch them.
+
+Release 3.0's draw on ``signoff/alpm_partition_1200.toml`` at 833 ps
+(``build/signoff/mutants_3_0_partition``, 73 s at four jobs) gives the same figures and the same
+three survivors, each a tie-break bit of an exchange. Mutant 6, the reset term of the lookup
+port's clock gate held at 0, was set aside by the command's rule and redrawn::
+
+    90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+    100 % (at least 70), 20 of 20 caught (1 others proved equivalent)

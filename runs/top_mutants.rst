@@ -168,3 +168,17 @@ The argument for mutant 29 was not backed by a count of reads in flight at a res
 the instrumented netlist keeps no internal register names. Mutant 110's extra scores were not
 counted either. The trace comparison covers only the stimulus listed above, and no proof was
 completed for any of the five.
+
+Release 3.0 draws
+-----------------
+
+On the sources of release 3.0 (commit 0f67ecc) the draw of ``signoff/alpm_top_1200.toml`` did not
+run, because four runs of the design bench fail at 833 ps with no mutant on (Release 3.0, mutant
+draws at 833 ps). The same configuration with the seven runs that pass, and with all eleven runs at
+1.0 ns, drew the same 50 mutants and gave the same verdicts as the draws above: 27 of 30 and 18 of
+20 caught, with two control mutants proved equivalent and one set aside. The survivors are again
+15, 19, 29, 92 and 110, with the same places and changes. No mutant fell on the FULL_SEEN lines.
+
+Mutant 29 is now proved to change no port (Mutant proofs, Mutant 29 of the default draw). A proof
+of mutant 110 on the sequencer was undecided at its 1,800 s limit (Mutant proofs, Mutant 110 of
+the default draw), and 15, 19 and 92 rest on the reading above.
