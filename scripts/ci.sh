@@ -46,7 +46,7 @@ step top-placement make LEVEL=alpm_top check-floorplan check-slvt check-spares
 
 # the statistics counts across their 48-bit wrap, and the proofs that survivors change no port
 step stats-wrap make stats-wrap
-step mutant-proofs make mutant-proofs
+step mutant-proofs make -j 4 mutant-proofs
 
 if [ $failed -ne 0 ]; then
   echo "failed:$failures"
