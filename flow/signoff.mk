@@ -13,7 +13,7 @@ SIGNOFF_MEMORY := fakeram_256x64
 # top's list holds the partition's abstract and flat timing must read its netlist instead.
 CHECK_ENV = MEMORY_LEFS="$(call memory_view,$(SIGNOFF_MEMORY),2)" MEMORY_LIBS="$(call memory_view,$(SIGNOFF_MEMORY),3)"
 
-.PHONY: signoff-levels signoff-runs signoff-checks flat-timing clock-tree ir-share figures withdrawn-all notch lef-equal
+.PHONY: signoff-levels signoff-runs signoff-checks flat-timing clock-tree partition-budgets ir-share figures withdrawn-all notch lef-equal
 
 # The runs and both tops' checks all go on when one of them fails, so that one pass shows every
 # open item, and the target fails at the end.
@@ -42,7 +42,7 @@ signoff-runs:
 signoff-checks:
 	@mkdir -p $(CHECKS_OUT)
 	status=0; \
-	for check in scan-shift check-floorplan check-slvt flat-timing clock-tree ir-share figures withdrawn-all notch; do \
+	for check in scan-shift check-floorplan check-slvt flat-timing clock-tree partition-budgets ir-share figures withdrawn-all notch; do \
 		$(MAKE) --no-print-directory LEVEL=alpm_partition $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=alpm_top top-scan-shift || { echo "signoff: top-scan-shift FAIL"; status=1; }; \
@@ -98,6 +98,15 @@ clock-tree:
 		grep '^check_clock_tree:' $(CHECKS_OUT)/clock_tree_$$level.log || { tail -n 20 $(CHECKS_OUT)/clock_tree_$$level.log; status=1; }; \
 	done; \
 	exit $$status
+
+# the partition's port budgets against the routed top's arrivals at SS
+partition-budgets:
+	@mkdir -p $(CHECKS_OUT)
+	LEVEL=alpm_top RUN=$(SIGNOFF_OUT)/alpm_top DATABASE=$(BUILD)/alpm_top/final.odb CLOCK_SDC=constraints/alpm_top_func.sdc \
+		PARTITION_VIEWS=$(BUILD)/alpm_partition JUDGE_BUDGETS=1 $(CHECK_ENV) \
+		$(PNR_RUN) scripts/check_clock_tree.tcl > $(CHECKS_OUT)/partition_budgets.log 2>&1; status=$$?; \
+		grep -E '^check_clock_tree: .*(inputs arrive|outputs taken|FAIL)' $(CHECKS_OUT)/partition_budgets.log \
+		|| { tail -n 20 $(CHECKS_OUT)/partition_budgets.log; status=1; }; exit $$status
 
 ir-share:
 	$(PYTHON_EXE) scripts/check_ir_share.py $(SIGNOFF_OUT)/alpm_partition/report.json $(SIGNOFF_OUT)/alpm_top/report.json

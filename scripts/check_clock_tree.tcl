@@ -9,6 +9,7 @@ set view_limit 10.0
 set tap_limit 30.0
 set input_budget [expr {[info exists env(INPUT_BUDGET)] ? $env(INPUT_BUDGET) : 300.0}]
 set output_budget [expr {[info exists env(OUTPUT_BUDGET)] ? $env(OUTPUT_BUDGET) : 500.0}]
+set judge_budgets [expr {[info exists env(JUDGE_BUDGETS)] && $env(JUDGE_BUDGETS)}]
 
 proc input {path} {
     if {![file readable $path] || [file size $path] == 0} {
@@ -135,6 +136,19 @@ proc verdict {pass} {
     expr {$pass ? "PASS" : "FAIL"}
 }
 
+# The budgets are judged by make partition-budgets, and only reported by make clock-tree.
+set budget_failed 0
+proc budget_verdict {pass} {
+    global budget_failed judge_budgets
+    if {!$pass} {
+        set budget_failed 1
+    }
+    if {!$judge_budgets} {
+        return [expr {$pass ? "INFO within" : "INFO over"}]
+    }
+    expr {$pass ? "PASS" : "FAIL"}
+}
+
 # skew and insertion delay of every clock
 set clocks [expr {$level eq "alpm_top" ? {core_clk mgmt_clk} : {core_clk}}]
 foreach corner $corners {
@@ -226,14 +240,15 @@ if {$level eq "alpm_top"} {
             if {$latest eq "" || $needed eq ""} {
                 puts "check_clock_tree: alpm_top $name no timed port path FAIL"
                 set failed 1
+                set budget_failed 1
                 continue
             }
             set used [expr {[lindex $latest 0] - $tap}]
             puts [format "check_clock_tree: alpm_top %s %s inputs arrive %.1f ps after its registers' clock, at %s (budget %.0f) %s" \
-                $corner $name $used [lindex $latest 1] $input_budget [verdict [expr {$used <= $input_budget}]]]
+                $corner $name $used [lindex $latest 1] $input_budget [budget_verdict [expr {$used <= $input_budget}]]]
             puts [format "check_clock_tree: alpm_top %s %s outputs taken %.1f ps before the next edge, at %s (budget %.0f) %s" \
-                $corner $name [lindex $needed 0] [lindex $needed 1] $output_budget [verdict [expr {[lindex $needed 0] <= $output_budget}]]]
+                $corner $name [lindex $needed 0] [lindex $needed 1] $output_budget [budget_verdict [expr {[lindex $needed 0] <= $output_budget}]]]
         }
     }
 }
-exit $failed
+exit [expr {$failed || ($judge_budgets && $budget_failed)}]
