@@ -592,13 +592,16 @@ against the requirements.
      - medium
      - Measured on the routed top at SS, inputs arrived up to 271 ps after
        the partition's registers' clock and the top needed up to 468 ps for
-       the outputs, so the budgets are 300 and 500 ps. ``make clock-tree``
-       holds every partition's arrivals to them, and ``make flat-timing``
-       compares the paths into and out of the partitions on their own. That
-       comparison found the partition's view 11.2 ps slow at the outputs
-       (the router's extraction, now replaced by sign-off's) and the top's
-       steer registers counted as a partition's.
-     - ``make clock-tree`` and ``make flat-timing``; their planted faults
+       the outputs, so the budgets are 300 and 500 ps. ``make
+       partition-budgets`` holds every partition's arrivals to them, and
+       ``make flat-timing`` compares the paths into and out of the
+       partitions on their own. That comparison found the partition's view
+       11.2 ps slow at the outputs (the router's extraction, now replaced by
+       sign-off's) and the top's steer registers counted as a partition's.
+       The final top still delivers partition 0's inputs at 332.7 ps, since
+       its flow holds no budget, and that miss is listed.
+     - ``make partition-budgets`` (open, 332.7 ps against 300) and ``make
+       flat-timing`` (+262.3 ps into the partitions); their planted faults
        (Planted faults in the project's own checks)
    * - No routed 833 ps figure was given for the partition's classes, the
        split select or the count carries, whose projections from 1.0 GHz

@@ -1493,8 +1493,20 @@ leave a register within 303 ps of the clock. Release 2.0's budgets of
 170 and 250 ps, carried over at first, were not kept by the top, which
 flat timing did not show, because it compared each level's worst path
 alone. ``make flat-timing`` now also compares the paths into and out of the
-partitions on their own, and ``make clock-tree`` holds each partition's
-arrivals to the budgets.
+partitions on their own, and ``make partition-budgets`` holds each
+partition's arrivals to the budgets.
+
+The top's flow does not hold its side to these budgets, since it times each
+partition through its view, which carries the partition's real arcs and no
+budget. The boundary paths therefore float within their slack from one
+layout to the next. On the final top (t30-route-5) partition 0's inputs
+arrive up to 332.7 ps after its clock, over the 300 ps budget, and partition
+1's outputs take 498.2 ps of the 500. The partition keeps its inputs'
+register within 60 ps of the pin, so the overrun costs nothing in the chip:
+flat timing keeps +262.3 ps into the partitions and +149.5 ps out of them,
+within 4.5 ps of the top timed alone. A budget view for the top's repair,
+whose pin arcs are the budgets, would hold the top to them. The miss is
+listed in ``signoff/pending``.
 
 The clock trees keep release 2.0's structure. The top's register tree is
 balanced to the partitions' registers, so their own tree of about 270 ps
