@@ -582,9 +582,8 @@ against the requirements.
        so the offset is the partitions' whole latency. The plan says so, and
        the ECO stage's tap figures and the paths out of the partitions are
        measured.
-     - ``make clock-tree`` (taps within 8.3 ps at SS); flat timing out of
-       the partitions +88.9 ps at SS (t30-signoff-1), and the sign-off
-       figures of the release run
+     - ``make clock-tree`` (taps within 15.9 ps at SS); flat timing out
+       of the partitions +149.5 ps at SS on the final layouts (t30-route-5)
    * - The partition's budgets of 170 ps in and 250 ps out did not follow
        from the plan's own figures, and flat timing compared each level's
        worst path alone, so a wrong budget on a port path with much slack

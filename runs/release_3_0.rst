@@ -101,7 +101,16 @@ clock-tree`` showed that the top did not keep the partition's budgets of
 
 The budgets are now 300 and 500 ps (4471618). The partition's output paths
 had to be repaired for them, and ``port_outputs`` went from +200.2 ps under
-250 ps to +91.2 ps under 500 ps on sign-off's extraction (p30-route-5).
+250 ps to +91.2 ps under 500 ps on sign-off's extraction (p30-route-5). The
+top built on that partition (t30-route-5) then used more of its side than
+t30-route-4 had, since nothing in its flow holds it to a budget::
+
+    check_clock_tree: alpm_top slow u_partition_0 inputs arrive 332.7 ps after its registers' clock, at u_partition_0/lookup_suffix[16] (budget 300) FAIL
+    check_clock_tree: alpm_top slow u_partition_1 outputs taken 498.2 ps before the next edge, at u_partition_1/match_hit (budget 500) PASS
+
+Flat timing keeps +262.3 ps into the partitions and +149.5 ps out of them,
+so the overrun costs nothing in the chip, and it stands in the pending list
+(``partition-budgets``).
 
 Final layouts
 -------------
