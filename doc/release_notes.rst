@@ -1,6 +1,155 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1.2 GHz grade of the slice and the base of the next
+tape-out. It holds release 2.1's function, with FULL_SEEN and design
+revision 1 in the STATS header, and its testbench and cases, and both
+levels are laid out anew at an 833 ps ``core_clk`` at the same corners,
+derates and uncertainties, with the same cycle behaviour, pins and outline
+(Specification, Release 3.0 timing plan). A layout that closes at 833 ps
+also serves the 1.0 GHz part.
+
+Release 3.0 is not signed off. The release run from a fresh clone of commit
+243ebbc gave SIGNOFF PASS with the release bars at ``alpm_partition_1200``
+(p30-release-1). At ``alpm_top_1200`` (t30-release-1) every timing, logic,
+layout and deck check passed, and the run is open on the locked testbench:
+four of its eleven runs fail at 833 ps on the testbench's own STATS count
+window, and two of them also on a zero-delay fault of Verilator 5.046
+(Verification, Testbench faults at 833 ps). The testbench, coverage, mutant,
+gate-level, power, IR-drop and testbench-goal checks stand in
+``signoff/pending`` for that reason alone. The same layouts, timed as the
+1.0 GHz part with that grade's limits, give SIGNOFF PASS at ``alpm_top``
+(t30-1000-1), with the testbench's eleven runs, coverage and mutants
+passing.
+
+.. list-table:: Path classes before and after, SS (ps)
+   :header-rows: 1
+
+   * - class
+     - 1.0 GHz, release 2.0 routed
+     - 833 ps placed, before
+     - 833 ps, final
+   * - partition sort network
+     - +56.6
+     - +62.5
+     - +42.0
+   * - partition lane compare
+     - +75.6
+     - +56.4
+     - +48.1
+   * - partition match select
+     - +95.9
+     - +75.1
+     - +60.5
+   * - partition bucket read (estimate)
+     - +628.0
+     - +518.7
+     - +488.1
+   * - top count carries
+     - +63.6
+     - +8.8
+     - +64.5
+   * - top sequencer next state
+     - +82.1
+     - +58.3
+     - +107.2
+   * - top split select
+     - +118.6
+     - -2.9
+     - +61.4
+   * - top key port
+     - +103.1
+     - +98.3
+     - +55.4
+   * - top pivot compares (estimate)
+     - +125.0
+     - +77.6
+     - +125.2
+   * - top to the farthest partition
+     - +484.2
+     - +384.4
+     - +265.6
+   * - top from the partitions
+     - +182.1
+     - -110.4
+     - +168.2
+   * - top ``res_*``
+     - +186.6
+     - +78.0
+     - +102.7
+
+The final column is ``make path-classes`` on p30-route-5 and t30-route-5
+with sign-off's extraction (Release 3.0, the 1.2 GHz grade, run record).
+Sign-off's own worst figures are setup +42.6 ps and hold +12.0 ps in the
+partition and +56.6 and +7.9 ps at the top, and flat timing gives +42.0 and
++7.9 ps. Every class closed without an RTL change, by synthesis at 833 ps,
+setup repair to a 20 ps margin at both levels and, at the top, SLVT for the
+endpoints that RVT and LVT left short.
+
+.. list-table:: Threshold-voltage shares and leakage at TT
+   :header-rows: 1
+
+   * - level
+     - SLVT
+     - LVT
+     - leakage
+   * - partition, release 3.0
+     - 1.0% (107 of 10,989 logic cells)
+     - 6.4% (705)
+     - 0.519 mW
+   * - partition, release 2.0
+     - 0.9% (96 of 11,194)
+     - 4.8% (532)
+     - 0.519 mW
+   * - top, release 3.0
+     - 4.8% (1,268 of 26,147)
+     - 4.8% (1,268)
+     - 0.539 mW
+   * - top, release 2.1
+     - 0.2% (38 of 25,069)
+     - 3.0% (744)
+     - 0.522 mW
+
+The shares are of the routed layouts' logic cells, spares apart. Leakage is
+the sign-off command's figure at TT (p30-release-1, and t30-1000-1 for the
+top, whose 833 ps power run does not finish). The partition draws 40.2 mW on
+its testbench at 833 ps (37.6 mW at 1.0 GHz in release 2.0), and the top
+200.6 mW on the workload at 1.0 GHz (190.2 mW in release 2.1), most of it
+the assumed 6 mW of each macro. The top's power and IR drop at 833 ps are
+not measured. The partition's drop is 0.36% against its 0.5% share, and the
+top's at 1.0 GHz 1.34% against the 2.0% share of this grade.
+
+Every mask of both levels changes, since both are laid out anew. The pins,
+the outline and both abstracts are release 1.0's, which ``make lef-equal``
+checks. Scan chains keep their order and ports, with the lengths that
+Integration, Scan gives.
+
+The partition's port budgets are 300 ps in and 500 ps out, taken from the
+routed top's arrivals. The final top delivers partition 0's inputs at
+332.7 ps, over the budget, which costs nothing in the chip (flat timing
++262.3 ps into the partitions) and is listed.
+
+Known limits of release 3.0, beyond those of release 2.1 that still hold:
+
+- The locked testbench fails at 833 ps on its STATS count window and, in
+  Verilator, on the zero-delay fault (Verification, Testbench faults at
+  833 ps), so the top's 833 ps function, power and IR-drop checks are open,
+  and their figures come from the 1.0 GHz run of the same RTL and layout.
+- The top's flow does not hold the partition's port budgets (Specification,
+  Release 3.0 timing plan).
+- Mutant 110's proof is undecided, and mutants 9, 24 and 106 stay open as
+  before. The ninth FULL_SEEN mutation and mutant 29 are now proved to
+  change no port (``make mutant-proofs``).
+- A one-gate spare fix fits about half the sort network's endpoints with
+  an RVT spare (Specification, Spare cells).
+- Release 2.1's missed asynchronous clear is Verilator 5.046's zero-delay
+  fault, not the RTL's: the reset phase bench passes 1,008 phase points of
+  both resets in the simulator and in Verilator with timed writes, and the
+  RTL is unchanged (Verification, Reset phase bench).
+
 Release 2.1
 -----------
 
@@ -67,10 +216,10 @@ setup and +19.6 ps of hold on its scan input. The fix costs 90 to 112 ps
 at SS on routed wires, below the lumped figure of Spare cells for the same
 wire.
 
-Release 2.1 is built from main: ``rtl/``, ``model/``, ``tests/`` and
-``tb/`` hold release 2.0, which make builds into release 2.0's routed top,
-and ``eco/`` holds the patches that make applies to a copy of them for
-release 2.1's RTL, model, cases and testbench (Rebuilding a release).
+At commit 4ac83dc ``rtl/``, ``model/``, ``tests/`` and ``tb/`` hold
+release 2.0, which make builds into release 2.0's routed top, and ``eco/``
+holds the patches that make applies to a copy of them for release 2.1's
+RTL, model, cases and testbench (Rebuilding a release).
 
 Known limits of release 2.1, beyond those of release 2.0:
 
@@ -83,16 +232,16 @@ Known limits of release 2.1, beyond those of release 2.0:
   those lines made by hand were each caught by the ``full_seen`` test but
   one, a full answer winning over a clear at the same edge, which no
   sequence of commands can show at the ports (a core reset lasts 40 ns and
-  a STATS header never forms at the edge of a full answer); that argument
-  is not proved.
+  a STATS header never forms at the edge of a full answer). Release 3.0
+  proves it (run record Mutant proofs, The ninth FULL_SEEN mutation).
 - In one earlier version of the testbench's reset sweep, the simulator
   missed the asynchronous clear of the management link's intake reset
   synchronizer once, with ``core_rst_n`` falling 0.1 ns before a
   ``mgmt_clk`` edge, and ``cfg_tready`` stayed high under reset. The RTL
   clears those stages asynchronously. The sweep now asserts each reset
-  0.25 ns after a ``core_clk`` edge and passes, and the cause, taken to be
-  the simulator's scheduling, is not fixed, so another bench with other
-  reset timing could meet it.
+  0.25 ns after a ``core_clk`` edge and passes. Release 3.0 found the cause
+  in Verilator 5.046's scheduling of a pin written after a ``#0``, not in
+  the RTL (Verification, Reset phase bench).
 
 Release 2.0
 -----------
@@ -187,13 +336,19 @@ Commit ab729da rebuilds release 1.0's layouts byte for byte and release
 1.1's ECO on its top, and its ``make handoff`` collects both releases
 (handoff-3).
 
-Release 2.0 is rebuilt from its release commit f2f154e, and from main,
-whose ``rtl/`` still holds it: ``make LEVEL=alpm_top final`` gives the
-routed top whose DEF the metal-only stage holds to t-spare-3's hash.
-Release 2.1 is rebuilt from main with ``make signoff
-SIGNOFF_FLAGS=--release`` and ``make handoff``, which build and sign off
-release 2.0's partition and top, then release 2.1's change on that top from
-the patches in ``eco/``, and collect release 2.1's views.
+Release 2.0 is rebuilt from its release commit f2f154e, and release 2.1
+from commit 4ac83dc, whose ``make signoff SIGNOFF_FLAGS=--release`` builds
+and signs off release 2.0's partition and top byte for byte, then release
+2.1's change on that top from the patches in ``eco/``, and whose ``make
+handoff`` collects release 2.1's views::
+
+    git checkout 4ac83dc     # release 2.0 byte for byte, and release 2.1
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+Release 3.0 is rebuilt from main, which holds release 2.1's function in
+its sources and no longer holds release 2.1's patches or metal-only
+stage.
 
 Release 1.1
 -----------
