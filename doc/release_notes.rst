@@ -233,7 +233,7 @@ Known limits of release 2.1, beyond those of release 2.0:
   one, a full answer winning over a clear at the same edge, which no
   sequence of commands can show at the ports (a core reset lasts 40 ns and
   a STATS header never forms at the edge of a full answer). Release 3.0
-  proves it (run record Mutant proofs, The ninth FULL_SEEN mutation).
+  proves it (run record Top, survivors of the seed 2 draw on the released sources, The ninth FULL_SEEN mutation).
 - In one earlier version of the testbench's reset sweep, the simulator
   missed the asynchronous clear of the management link's intake reset
   synchronizer once, with ``core_rst_n`` falling 0.1 ns before a
