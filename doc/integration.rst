@@ -492,3 +492,70 @@ from 2,018 to 2,019 flip-flops and changes its inversion at
 chains, the clock arrivals at the ports and the supply are as in release
 2.0.
 
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.2 GHz grade. For the chip it changes the clock, the
+views and the masks, and nothing at the ports or in the function.
+
+What changes:
+
+- ``core_clk`` may run at 833 ps. The port budgets of Timing at the ports
+  stand in ns as before, so at 833 ps they leave 353 ps from ``key_*`` to
+  the key port's registers and 303 ps from the result registers to
+  ``res_*``. ``mgmt_clk``, the scan shift clock and the stream budgets are
+  unchanged, and so are the management crossings' bound of one core
+  period and the reset lengths of Interface, Resets.
+- Both levels are laid out anew, so the GDS, netlists, SPEF and Liberty
+  views are new and every mask is made again. The views are timed on the
+  sign-off command's extraction of each routed level.
+- The partition draws 40.2 mW on its own testbench at 833 ps and the top
+  200.6 mW on its workload at 1.0 GHz (t30-1000-1), with the assumed 6 mW a
+  macro. The top's power at 833 ps is not measured. The IR-drop limit of
+  2.5% is now shared as 0.5% inside a partition (0.36% measured) and 2.0%
+  at the top (1.34% at 1.0 GHz).
+- The mean register clock arrival behind the clock pins moves with the new
+  trees, and the chip's tree must bring the neighbouring registers' clock
+  to release 3.0's figures.
+
+.. list-table:: Mean register clock arrival behind the clock pin, release 3.0 (ps, t30-1000-1 and p30-release-1)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, top
+     - 406.0
+     - 284.5
+     - 215.4
+   * - ``mgmt_clk``, top
+     - 248.1
+     - 171.5
+     - 128.1
+   * - ``core_clk``, partition
+     - 256.1
+     - 178.7
+     - 135.5
+
+.. list-table:: Scan chains of release 3.0 (scan shift check of t30-route-5)
+   :header-rows: 1
+
+   * - chain
+     - flip-flops in all (release 2.1)
+   * - 0, 2, 4, 6
+     - 2,018, 2,018, 2,017, 2,018 (2,018, 2,017, 2,019, 2,018)
+   * - 1, 3, 5, 7
+     - 2,016, 2,016, 2,016, 2,016 (2,016, 2,016, 2,015, 2,016)
+   * - 8
+     - 762 (762)
+
+What does not change: the pins and their places, the outline and notch,
+both LEFs (equal to release 1.0's in size, pins and obstructions), the
+bump map, the cycle behaviour at every port (a result nine cycles after its
+key, one key a cycle), the function and the design revision, 1, in the STATS
+header. The chip tells a 1.2 GHz part from a 1.0 GHz one itself. Release
+3.0's top is not signed off at 833 ps: its testbench fails at that period
+on faults of its own (Release notes, Release 3.0), and the same layout is
+signed off as the 1.0 GHz part.
