@@ -501,7 +501,7 @@ views and the masks, and nothing at the ports or in the function.
 
 What changes:
 
-- ``core_clk`` may run at 833 ps. The port budgets of Timing at the ports
+- ``core_clk`` may run at 833 ps. The port budgets of Clocks and resets
   stand in ns as before, so at 833 ps they leave 353 ps from ``key_*`` to
   the key port's registers and 303 ps from the result registers to
   ``res_*``. ``mgmt_clk``, the scan shift clock and the stream budgets are
