@@ -13,7 +13,7 @@ SIGNOFF_MEMORY := fakeram_256x64
 # top's list holds the partition's abstract and flat timing must read its netlist instead.
 CHECK_ENV = MEMORY_LEFS="$(call memory_view,$(SIGNOFF_MEMORY),2)" MEMORY_LIBS="$(call memory_view,$(SIGNOFF_MEMORY),3)"
 
-.PHONY: signoff-levels signoff-runs signoff-checks flat-timing clock-tree partition-budgets ir-share figures withdrawn-all notch lef-equal
+.PHONY: signoff-levels signoff-runs signoff-checks flat-timing clock-tree clock-slew partition-budgets ir-share figures withdrawn-all notch lef-equal
 
 # The runs and both tops' checks all go on when one of them fails, so that one pass shows every
 # open item, and the target fails at the end.
@@ -42,7 +42,7 @@ signoff-runs:
 signoff-checks:
 	@mkdir -p $(CHECKS_OUT)
 	status=0; \
-	for check in scan-shift check-floorplan check-slvt flat-timing clock-tree partition-budgets ir-share figures withdrawn-all notch; do \
+	for check in scan-shift check-floorplan check-slvt flat-timing clock-tree clock-slew partition-budgets ir-share figures withdrawn-all notch; do \
 		$(MAKE) --no-print-directory LEVEL=alpm_partition $$check || { echo "signoff: $$check FAIL"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=alpm_top top-scan-shift || { echo "signoff: top-scan-shift FAIL"; status=1; }; \
@@ -96,6 +96,21 @@ clock-tree:
 		PARTITION_VIEWS=$(BUILD)/alpm_partition $(CHECK_ENV) \
 		$(PNR_RUN) scripts/check_clock_tree.tcl > $(CHECKS_OUT)/clock_tree_$$level.log 2>&1 || status=1; \
 		grep '^check_clock_tree:' $(CHECKS_OUT)/clock_tree_$$level.log || { tail -n 20 $(CHECKS_OUT)/clock_tree_$$level.log; status=1; }; \
+	done; \
+	exit $$status
+
+# slew at every pin of each level's clock tree, one corner a session, in both modes
+clock-slew:
+	@mkdir -p $(CHECKS_OUT)
+	status=0; \
+	for level in alpm_partition alpm_top; do \
+		for corner in slow typical fast; do \
+			LEVEL=$$level CORNER=$$corner RUN=$(SIGNOFF_OUT)/$$level DATABASE=$(BUILD)/$$level/final.odb \
+			PARTITION_VIEWS=$(BUILD)/alpm_partition $(CHECK_ENV) \
+			$(PNR_RUN) scripts/check_clock_slew.tcl > $(CHECKS_OUT)/clock_slew_$${level}_$$corner.log 2>&1 || status=1; \
+			grep '^check_clock_slew:' $(CHECKS_OUT)/clock_slew_$${level}_$$corner.log \
+				|| { tail -n 20 $(CHECKS_OUT)/clock_slew_$${level}_$$corner.log; status=1; }; \
+		done; \
 	done; \
 	exit $$status
 

@@ -633,6 +633,33 @@ class ClockTree(Check):
         return make(f"BUILD={root}", "clock-tree"), "."
 
 
+# Both levels' clock trees at every corner, on the routed databases and the sign-off runs' parasitics.
+class ClockSlew(Check):
+    name = "clock-slew"
+    passes = r"^check_clock_slew: alpm_top shift fast \d+ clock pins, .* 0 over PASS"
+    faults = {
+        "pin_limit": r"^check_clock_slew: alpm_partition func slow \S+/CLK \d+\.\d ps over 40 FAIL",
+        "missing_spef": r"^check_clock_slew: input .*signoff/alpm_top/parasitics/FF\.spef missing FAIL",
+    }
+
+    def tree(self, root):
+        self.limit = []
+        copy_kit(self.build, root)
+        self.link_built(root, "alpm_partition/final.odb", "alpm_top/final.odb", *PARTITION_VIEWS)
+        self.link_built(root, *(f"signoff/{level}/parasitics/{corner}.spef" for level in ("alpm_partition", "alpm_top")
+                                for corner in ("SS", "TT", "FF")))
+
+    def plant(self, root, fault):
+        if fault == "missing_spef":
+            (root / "signoff/alpm_top/parasitics/FF.spef").unlink()
+            return "the top's fast-corner SPEF left out"
+        self.limit = ["CLOCK_PIN_LIMIT=40"]
+        return "the clock pins' limit taken as 40 ps"
+
+    def command(self, root):
+        return make(f"BUILD={root}", "clock-slew", *self.limit), "."
+
+
 # The routed top does not keep the partition's 300 ps input budget (signoff/pending), so the clean
 # copy is judged against a 400 ps input budget and the fault against 200 ps.
 class PartitionBudgets(ClockTree):
@@ -929,7 +956,7 @@ class TopLefEqual(LefEqual):
     level = "alpm_top"
 
 
-CHECKS = [ScanShift, TopScanShift, FlowLogs, FlatTiming, ClockTree, PartitionBudgets, IrShare, Figures, Withdrawn, WithdrawnAll,
+CHECKS = [ScanShift, TopScanShift, FlowLogs, FlatTiming, ClockTree, ClockSlew, PartitionBudgets, IrShare, Figures, Withdrawn, WithdrawnAll,
           Floorplan, TopFloorplan, Slvt, TopSlvt, Notch, Spares, SparesRouted, SparesTop, SparesTopRouted, LefEqual,
           TopLefEqual]
 
