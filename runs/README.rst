@@ -586,3 +586,91 @@ so. The commit is given where the run record names it.
      - the partition's and release 2.1's top's views
      - 4ac83dc
      - ``release_2_1.rst``
+   * - p30-place-1, t30-place-1
+     - both
+     - placement at 833 ps, release 2.1's flow, the partition's die held to release 1.0's
+     - +56.4 partition; -110.4 top (the partitions' latency on ideal clocks), -2.9 split select
+     - not judged
+     - not timed
+     - n/a
+     - n/a
+     - partition 52.7% starting utilization
+     - b2eda9e
+     - ``release_3_0.rst``
+   * - p30-signoff-1, t30-route-2
+     - both
+     - routed with the flow unchanged; partition whole sign-off, top timing
+     - +28.3, +22.7 (sign-off)
+     - 0
+     - +13.3, +7.8
+     - 0
+     - 0 (router)
+     - as above
+     - b2eda9e
+     - ``release_3_0.rst``
+   * - t30-exp-1, t30-exp-2, p30-exp-3
+     - both
+     - the tree and route stages with SLVT at the top and a 20 ps margin
+     - top +26.8 and +33.2, partition +38.8 (router's extraction)
+     - 0
+     - +8.6 to +14.1
+     - 0
+     - 0 (router)
+     - top SLVT 6.5% and 4.7%, partition 1.1%
+     - c2878f4
+     - ``release_3_0.rst``
+   * - p30-signoff-2, t30-signoff-1
+     - both
+     - the VT fix; whole sign-off
+     - +45.7, +56.6 at most (sign-off timing passed)
+     - 0
+     - +13.6, +7.9
+     - 0
+     - 0
+     - top SLVT 4.2%
+     - c2878f4
+     - ``release_3_0.rst`` (top open on the testbench's faults; flat timing found the view 11.2 ps slow)
+   * - t30-route-4
+     - alpm_top
+     - views on sign-off's extraction
+     - +37.5 (router's extraction)
+     - 0
+     - +7.4
+     - 0
+     - 0 (router)
+     - inputs 270.8 ps and outputs 463.7 ps against the budgets
+     - 3bcf942
+     - ``release_3_0.rst``
+   * - p30-signoff-4, t30-signoff-2, t30-signoff-3
+     - both
+     - budgets of 300 and 500 ps; whole sign-off
+     - +42.6, +56.6 (sign-off)
+     - 0
+     - +12.0, +7.9
+     - 0
+     - 0 (sign-off drc passed)
+     - 1,852.5 and 4,153.9 um² of cells
+     - 4471618
+     - ``release_3_0.rst``: PASS, and OPEN at the top on the testbench's faults
+   * - t30-1000-1
+     - alpm_top
+     - the same layout as the 1.0 GHz part
+     - +223.6 (sign-off)
+     - 0
+     - +7.9
+     - 0
+     - 0 (sign-off drc passed)
+     - 200.6 mW, IR drop 1.34%
+     - 4471618
+     - ``release_3_0.rst``: SIGNOFF PASS
+   * - handoff-6
+     - release 3.0
+     - ``make handoff`` after p30-signoff-4 and t30-signoff-3
+     - as the sign-off runs (views at most 3.6 ps optimistic)
+     - 0
+     - as the sign-off runs
+     - n/a
+     - both LEFs equal to release 1.0's
+     - both levels' views
+     - a949803 (the top's at a3898dd, with documents changed)
+     - ``release_3_0.rst``
