@@ -138,6 +138,10 @@ Known limits of release 3.0, beyond those of release 2.1 that still hold:
   Verilator, on the zero-delay fault (Verification, Testbench faults at
   833 ps), so the top's 833 ps function, power and IR-drop checks are open,
   and their figures come from the 1.0 GHz run of the same RTL and layout.
+- The locked statistics wrap bench compares each STATS header with release
+  2.0's, so the design revision in bits 35:32 fails it before it compares
+  the counts across the wrap, which stay unchecked (Verification, Testbench
+  faults at 833 ps).
 - The top's flow does not hold the partition's port budgets (Specification,
   Release 3.0 timing plan).
 - Mutant 110's proof is undecided, and mutants 9, 24 and 106 stay open as

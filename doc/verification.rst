@@ -278,3 +278,11 @@ lookups per thousand cycles alone, 940 with updates and 18 splits, as at
 in ``random`` seed 2, whose commands land on other phases on the netlists.
 Coverage, the mutant draw and power need every run to pass, so they are
 measured on the same RTL and layout at 1.0 ns by the 1.0 GHz configuration.
+
+The statistics wrap bench ``alpm_stats_wrap_tb`` is locked too, and fails
+at every period. It compares each STATS header with release 2.0's, whose
+bits 35:32 were 0, and the function of release 2.1, which release 3.0 holds
+in its sources, sets the design revision 1 there (Interface, Statistics).
+The bench reports ``preloaded: response of 3 beats, header
+0xc102000100000000`` and returns before it compares the counts, so the
+counts' wrap across 48 bits is not checked in release 3.0.
