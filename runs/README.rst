@@ -674,3 +674,14 @@ so. The commit is given where the run record names it.
      - both levels' views
      - a949803 (the top's at a3898dd, with documents changed)
      - ``release_3_0.rst``
+   * - p30-release-1, t30-release-1
+     - both
+     - clean ``make signoff SIGNOFF_FLAGS=--release`` of 243ebbc (1 hour 15 minutes)
+     - +42.6, +56.6 (sign-off)
+     - 0
+     - +12.0, +7.9
+     - as p30-signoff-4 and t30-signoff-3 (the same DEFs)
+     - 0 (sign-off drc passed)
+     - PASS (release bars); FAIL on the testbench's faults and the budget, each listed
+     - 243ebbc
+     - ``release_3_0.rst``

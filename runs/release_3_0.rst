@@ -191,7 +191,33 @@ check failed only because the partition's run was still going when the
 top's began, so the partition's report was missing. The same layout timed
 as the 1.0 GHz part (t30-1000-1) gives its figures in the release notes.
 
-What was not run: flat timing and the other project checks on these
-working-build runs are repeated by the release run, whose figures the
-release notes give; no gate-level simulation of either level at 833 ps
-passed on the top's testbench.
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 243ebbc, with
+an empty build folder, took 1 hour 15 minutes at four threads and four
+jobs. It built both levels' DEFs byte for byte as the working runs had
+(215533ff and 55afe462), and the command gave::
+
+    SIGNOFF PASS alpm_partition_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL alpm_top_1200 (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: frozen, antenna, rebuilt, faults
+
+With the release bars an open item fails, and every failed check of the
+top is on the pending list for the testbench's faults. The same top
+without them gives SIGNOFF OPEN (t30-signoff-3). Of the project's checks,
+the scan shift of both levels (1,026 and 3,569 bits), floorplan, SLVT,
+flat timing, notch, withdrawn macro, both LEFs against release 1.0's, the
+spares on the placed and routed layouts, the mutant proofs and the reset
+phase sweep passed, and three failed, each listed::
+
+    signoff: clock-tree FAIL     (u_partition_0 inputs arrive 332.7 ps, budget 300)
+    signoff: ir-share FAIL       (the top's report has no IR result)
+    signoff: figures FAIL        (the top's report has no testbench figures)
+
+At 243ebbc the budget was judged inside ``make clock-tree``, whose taps
+(15.9 ps at SS) and views (0.0 ps) passed. It is now ``make
+partition-budgets``, and ``make clock-slew`` was added after the release
+commit and run on the working build of the same layouts.
+
+What was not run: no gate-level simulation of the top passed at 833 ps on
+its testbench, and the top's power and IR drop at 833 ps are not measured.
