@@ -634,7 +634,7 @@ class ClockTree(Check):
 
 
 # Both levels' clock trees at every corner, on the routed databases and the sign-off runs' parasitics.
-class ClockSlew(Check):
+class ClockSlew(ClockTree):
     name = "clock-slew"
     passes = r"^check_clock_slew: alpm_top shift fast \d+ clock pins, .* 0 over PASS"
     faults = {
@@ -643,11 +643,8 @@ class ClockSlew(Check):
     }
 
     def tree(self, root):
+        super().tree(root)
         self.limit = []
-        copy_kit(self.build, root)
-        self.link_built(root, "alpm_partition/final.odb", "alpm_top/final.odb", *PARTITION_VIEWS)
-        self.link_built(root, *(f"signoff/{level}/parasitics/{corner}.spef" for level in ("alpm_partition", "alpm_top")
-                                for corner in ("SS", "TT", "FF")))
 
     def plant(self, root, fault):
         if fault == "missing_spef":
