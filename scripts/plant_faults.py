@@ -681,7 +681,7 @@ class PartitionBudgets(ClockTree):
 class IrShare(Check):
     name = "ir-share"
     passes = r"^check_ir_share: drop/VDD partition and top .* PASS"
-    faults = {"partition_drop": r"^check_ir_share: alpm_partition drop/VDD drop 1\.200% \(limit 1\.0%\) FAIL"}
+    faults = {"partition_drop": r"^check_ir_share: alpm_partition drop/VDD drop 1\.200% \(limit 0\.5%\) FAIL"}
 
     def tree(self, root):
         copy_kit(self.build, root)
