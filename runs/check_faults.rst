@@ -513,3 +513,57 @@ caught, 0 runs wrong PASS`` and ``2 faults caught, 0 runs wrong PASS``),
 the scan shift's 2 in 41 minutes, and the mask comparison's 4 in 1 minute
 30 seconds. ``make check-faults FAULT_CASES=all`` was not run on the
 release run's build.
+
+Release 3.0's checks
+--------------------
+
+``make check-faults FAULT_CASES=all`` ran on the release run's build of
+243ebbc (p30-release-1, t30-release-1) from the checkout at 710e43b, in 29
+minutes 42 seconds, and ended with ``plant_faults: 40 faults caught, 5 runs
+wrong FAIL``. Every case passed but the IR share's and the testbench
+figures', whose clean copies fail for the release's open items: the top's
+833 ps report holds no IR-drop result and no testbench figures, since its
+workload run meets the testbench's STATS window fault (``ir-share`` and
+``figures`` in ``signoff/pending``)::
+
+    plant_faults: ir-share clean: clean copy; does not pass on the clean copy (exit 2) in 0 s: check_ir_share: .../signoff/alpm_top/report.json has no ir result (error) FAIL FAIL
+    plant_faults: figures clean: clean copy; does not pass on the clean copy (exit 2) in 0 s: check_figures: bench_latency_cycles missing FAIL FAIL
+
+Those two cases then ran on copies of p30-signoff-4's report and of the
+1.0 GHz report of the same top (t30-1000-1), where both clean copies
+passed and each fault was caught. The IR share's fault pattern still named
+release 2.0's 1.0% share, and is now held to 0.5%::
+
+    plant_faults: ir-share partition_drop: VDD drop raised to 1.2% in alpm_partition's report; fails (exit 2) in 0 s: check_ir_share: alpm_partition drop/VDD drop 1.200% (limit 0.5%) FAIL PASS
+    plant_faults: figures latency: bench_latency_cycles set to 11 in a copy of alpm_top's report; fails (exit 2) in 0 s: check_figures: bench_latency_cycles 11 (at most 10) FAIL PASS
+
+The new cases of release 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault planted
+     - line of the failure
+   * - ``flat-timing``
+     - every delay of ``match_hit`` in a copy of the partition's slow view
+       raised 40 ps
+     - ``setup func slow out_of registers 149.5 ps flat, 126.2 ps alone,
+       difference +23.3 ps (limit 10) FAIL``
+   * - ``flat-timing``
+     - the period cut to 700 ps (900 ps before, which 833 ps made looser)
+     - ``setup func slow worst slack -91.0 ps over every path group FAIL``
+   * - ``clock-slew``
+     - the clock pins' limit taken as 40 ps; the top's FF parasitics left
+       out
+     - ``alpm_partition func slow u_sort.g_stage[1].u_stage.u_gate.u_cell/CLK
+       41.4 ps over 40 FAIL``; ``input ... missing FAIL``
+   * - ``partition-budgets``
+     - the input budget taken as 200 ps, with the clean copy judged at
+       400 ps, since the top does not keep 300 (``signoff/pending``)
+     - ``u_partition_0 inputs arrive 332.7 ps after its registers' clock
+       ... (budget 200) FAIL``
+
+Release 2.1's cases (``r21-*``, ``spares-map`` and ``mask-diff``) left
+main with the metal-only flow, and stand at commit 4ac83dc. The top's scan
+shift cases took 12 and 13 minutes each, most of the run.
