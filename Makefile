@@ -145,14 +145,15 @@ cts: $(BUILD_LEVEL)/cts.odb
 route: $(BUILD_LEVEL)/route.odb
 
 $(BUILD_LEVEL)/cts.stamp: $(BUILD_LEVEL)/spares.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) $(STAGES)/cts.tcl $(wildcard $(STAGES)/clock_taps.tcl) flow/common/port_buffers.tcl \
+	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) $(STAGES)/cts.tcl $(wildcard $(STAGES)/clock_taps.tcl $(STAGES)/budgets.tcl) flow/common/port_buffers.tcl \
 		flow/common/clock_tree.tcl flow/common/clock_arrival.tcl flow/common/cts_reports.tcl flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/cts.odb: $(BUILD_LEVEL)/cts.stamp
 	$(call PNR_STAGE,cts)
 
 $(BUILD_LEVEL)/route.stamp: $(BUILD_LEVEL)/cts.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) flow/common/route.tcl $(STAGES)/route_settings.tcl flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) flow/common/route.tcl $(STAGES)/route_settings.tcl \
+		$(wildcard $(STAGES)/budgets.tcl $(STAGES)/clock_taps.tcl) $(if $(wildcard $(STAGES)/budgets.tcl),flow/common/clock_arrival.tcl) flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/route.odb: $(BUILD_LEVEL)/route.stamp
 	$(call PNR_STAGE,route)
@@ -163,7 +164,7 @@ ECO ?= 0
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,route)
 
 $(BUILD_LEVEL)/eco.stamp: $(BUILD_LEVEL)/route.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) flow/common/eco.tcl $(STAGES)/route_settings.tcl $(wildcard $(STAGES)/eco_clock.tcl $(STAGES)/clock_taps.tcl) \
+	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) flow/common/eco.tcl $(STAGES)/route_settings.tcl $(wildcard $(STAGES)/eco_clock.tcl $(STAGES)/clock_taps.tcl $(STAGES)/budgets.tcl) \
 		$(if $(wildcard $(STAGES)/clock_taps.tcl),flow/common/clock_arrival.tcl) flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/eco.odb: $(BUILD_LEVEL)/eco.stamp

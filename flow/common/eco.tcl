@@ -51,6 +51,9 @@ foreach inst [$block getInsts] {
 if {[file exists $env(STAGES)/eco_clock.tcl]} {
     source $env(STAGES)/eco_clock.tcl
 }
+if {[file exists $env(STAGES)/budgets.tcl]} {
+    source $env(STAGES)/budgets.tcl
+}
 
 # Slew repair where the level asks for it, then hold buffers and sizing on the violations alone.
 global_route -start_incremental

@@ -18,6 +18,9 @@ global_route -guide_file $build/route.guide -congestion_report_file $reports/rou
 
 # timing on the global routes, then a last repair
 estimate_parasitics -global_routing
+if {[file exists $env(STAGES)/budgets.tcl]} {
+    source $env(STAGES)/budgets.tcl
+}
 report_worst_slack -max > $reports/groute_worst.txt
 report_worst_slack -min >> $reports/groute_worst.txt
 global_route -start_incremental

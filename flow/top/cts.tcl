@@ -236,6 +236,7 @@ read_sdc $env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+source $env(STAGES)/budgets.tcl
 
 report_clock_skew > $reports/cts_skew_before_repair.txt
 report_worst_slack -max > $reports/cts_worst_before_repair.txt
