@@ -55,21 +55,48 @@ sort_input_early_EXPOSE := $(sort_input_EXPOSE)
 sort_input_early_HARNESS := sort_input_early
 
 # mutant 110 of the default draw: the split search's valid_4 is 1 in every cycle out of reset,
-# against the sequencer with its bitmap and lane buffers cut
+# against the sequencer with its bitmap and lane buffers cut. valid_4 to valid_6 and the running
+# best are left out of the equal registers, and the harness proves how far they may differ.
 split_valid_TOP := alpm_sequencer
 split_valid_PATCH := tests/mutants/split_valid.patch
 split_valid_CUT := alpm_bitmap$$* alpm_lane_buffer$$*
-split_valid_LOOSE := $(GATE_LATCHES)
-split_valid_HARNESS := split_valid
+split_valid_LOOSE := $(GATE_LATCHES) u_split_select.valid_[456] u_split_select.best_*
+split_valid_SHOW := state step slot_index_addr u_split_select.valid_2 u_split_select.valid_3 \
+	u_split_select.candidate_2 u_split_select.candidate_3 u_split_select.score_4 u_split_select.group_best_5 \
+	u_split_select.source_best_6 u_split_select.valid_4 u_split_select.valid_5 u_split_select.valid_6 \
+	u_split_select.best_score u_split_select.best_id
+split_valid_HARNESS := split_valid_state
 
-PROOFS_3_0 := full_seen_win core_reset_length sort_reset sort_input
-PROOFS_3_0_BAD := full_seen_short full_seen_kept core_reset_long sort_reset_free sort_input_early
-PROOFS_3_0_OPEN := split_valid
+# bad inputs of mutant 110: the running bests claimed equal at every edge, the stages claimed
+# free of stale candidates from the reset edge on, and the mutant with ties taken by the later
+# source, which changes the chosen split
+split_valid_equal_TOP := alpm_sequencer
+split_valid_equal_PATCH := $(split_valid_PATCH)
+split_valid_equal_CUT := $(split_valid_CUT)
+split_valid_equal_LOOSE := $(split_valid_LOOSE)
+split_valid_equal_SHOW := $(split_valid_SHOW)
+split_valid_equal_HARNESS := split_valid_equal
+
+split_valid_reset_TOP := alpm_sequencer
+split_valid_reset_PATCH := $(split_valid_PATCH)
+split_valid_reset_CUT := $(split_valid_CUT)
+split_valid_reset_LOOSE := $(split_valid_LOOSE)
+split_valid_reset_SHOW := $(split_valid_SHOW)
+split_valid_reset_HARNESS := split_valid_reset
+
+split_valid_tie_TOP := alpm_sequencer
+split_valid_tie_PATCH := tests/mutants/split_valid_tie.patch
+split_valid_tie_CUT := $(split_valid_CUT)
+split_valid_tie_LOOSE := $(split_valid_LOOSE)
+split_valid_tie_SHOW := $(split_valid_SHOW)
+split_valid_tie_HARNESS := split_valid_tie
+
+PROOFS_3_0 := full_seen_win core_reset_length sort_reset sort_input split_valid
+PROOFS_3_0_BAD := full_seen_short full_seen_kept core_reset_long sort_reset_free sort_input_early \
+	split_valid_equal split_valid_reset split_valid_tie
 
 MUTANT_PROOFS += $(PROOFS_3_0)
 MUTANT_PROOFS_BAD += $(PROOFS_3_0_BAD)
-MUTANT_PROOFS_OPEN += $(PROOFS_3_0_OPEN)
 
 mutant-proofs: $(foreach name,$(PROOFS_3_0),$(PROOF_BUILD)/$(name)/verdict)
 mutant-proofs-bad: $(foreach name,$(PROOFS_3_0_BAD),$(PROOF_BUILD)/$(name)/verdict)
-mutant-proofs-open: $(foreach name,$(PROOFS_3_0_OPEN),$(PROOF_BUILD)/$(name)/verdict)
