@@ -65,7 +65,7 @@ in each. Neither run is a sign-off figure of the 833 ps configuration.
      - proved to change no port
    * - top survivors with a proof
      - none of 15, 19, 29, 92, 110
-     - 29
+     - 29, 110
 
 ``signoff run signoff/alpm_top_1200.toml --only design,bench,mutants -j 4
 --out build/signoff/mutants_3_0`` ended::
@@ -98,13 +98,78 @@ always lasts three core edges at least. The mutation therefore changes no
 port of the top in functional mode (Mutant proofs, The ninth FULL_SEEN
 mutation).
 
+Mutant 110
+----------
+
+Mutant 110 sets the split select's ``valid_4`` to 1 at every edge out of
+reset, so ``valid_5`` and ``valid_6`` follow it and the running best
+compares a score in every cycle from the third edge on. The scores
+themselves are unchanged, because the stage registers load at every edge.
+The allowed bit of a score (bit 10, its top bit) needs the candidate bit of
+its column, which is 0 whenever the stage's source was not valid, so every
+extra score has the allowed bit low. An allowed score therefore beats every
+extra one, and among allowed scores the order and the tie rule are those of
+the RTL.
+
+The sequencer reads the running best in two places only. At the last step
+of EVALUATE it reads ``best_allowed``, and in CLASSIFY it reads the whole
+best (the source held for the masks, the split code, the member count and
+the shift). Both follow the start at step 0 of EVALUATE, which clears the
+running best in both designs. At the last step the two bests agree on the
+allowed bit. If it is low, the command ends in NO_SPLIT in both designs. If
+it is high, the two bests are equal and stay equal through CLASSIFY, since
+no later score can beat them. A core reset clears the valid bits but not
+the candidates, so for a few edges after a reset a stage can hold an
+allowed candidate with its valid bit low, and the mutant takes it into the
+running best. CLEARING lasts 256 edges after every reset, and the next start
+clears that score before any search reads it.
+
+The first form of ``split_valid`` asserted the ports alone, and pdr was
+undecided at frame 92 when its 1,800 s ran out (in
+``build/mutants_3_0/proofs``). The harness
+(``tests/mutants/split_valid_state.sv``) now leaves ``valid_4`` to
+``valid_6``, ``best_score`` and ``best_id`` out of the equal registers and
+asserts the following beside the ports and every other register:
+
+- the mutant's stage is valid wherever the RTL's is,
+- stage n holds no allowed candidate without the RTL's valid bit, from
+  edge n - 1 after a reset on,
+- the first eight edges after a reset are spent in CLEARING,
+- the running best has its allowed bit set throughout CLASSIFY,
+- from the edge after the start to the end of CLASSIFY both running bests
+  agree on the allowed bit, and they are equal while it is set.
+
+The harness adds no assumption to the first reset of 16 edges and the equal
+start of every register but the clock gates' latches. Later resets may last
+a single edge. With these assertions k-induction (smtbmc with Yices, depth
+4) closes in 29 s. The bitmap's and the lane buffers' outputs are free
+inputs of the proof, so the records may change at any edge. The mutant
+therefore changes no output of the sequencer, and no port of the top in
+functional mode.
+
+Three bad inputs check the harness. ``split_valid_equal`` claims the two
+running bests equal at every edge. It fails at step 20, the fourth edge
+after the first reset, where the mutant takes an extra score of 0x08c
+(allowed bit low) in CLEARING. ``split_valid_reset`` claims that no stage
+holds a candidate without its valid bit even at a reset edge, and it fails
+at step 1 on a candidate that was in stage 2 at power-up.
+``split_valid_tie`` runs the harness on mutant 110 together with ties taken by the later source
+(``>=`` in the running best), which changes the chosen split. pdr fails it
+at step 293, at step 11 of EVALUATE, where the two bests hold the same
+allowed score from lanes 0 and 3. Earlier in the same search the mutant's
+best had taken three extra scores with the allowed bit low, which the first
+allowed score replaced in both designs.
+
 Proofs
 ------
 
 ``make -j 3 mutant-proofs PROOF_BUILD=build/mutants_3_0/final`` passed in
-2 min 32 s with the four earlier proofs and the four below. The bad inputs
-ran through their ``verdict`` targets in the same folder, and
-``split_valid`` in ``build/mutants_3_0/proofs``.
+2 min 32 s with the four earlier proofs and the first four below. The bad
+inputs ran through their ``verdict`` targets in the same folder. Mutant
+110's proof and its bad inputs were run on the files of commit 2f78d2e,
+where ``make -j 2 mutant-proofs PROOF_BUILD=build/m110/commit`` passed in
+2 min 58 s with ``split_valid`` among its nine proofs, and the bad inputs
+ran through their ``verdict`` targets in the same folder.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +200,11 @@ ran through their ``verdict`` targets in the same folder, and
      - PASS, under 1 s
    * - ``split_valid``
      - 110
-     - the mutated sequencer's outputs equal the RTL's
-     - undecided at the 1,800 s limit (pdr frame 92)
+     - the mutated sequencer's outputs equal the RTL's, with the split
+       select's valid_4 to valid_6 and running best stated where they may
+       differ
+     - PASS, 29 s (with the ports alone, undecided at the 1,800 s limit,
+       pdr frame 92)
    * - ``full_seen_short``
      - bad input
      - the ninth mutation with resets of one edge
@@ -157,6 +225,18 @@ ran through their ``verdict`` targets in the same folder, and
      - bad input
      - no input valid at the reset's first edge either
      - FAIL, under 1 s
+   * - ``split_valid_equal``
+     - bad input
+     - mutant 110 with the running bests equal at every edge
+     - FAIL, 232 s, at step 20
+   * - ``split_valid_reset``
+     - bad input
+     - mutant 110 with no stale candidate at a reset edge
+     - FAIL, 3 s, at step 1
+   * - ``split_valid_tie``
+     - bad input
+     - mutant 110 with ties taken by the later source
+     - FAIL, 487 s, at step 293
 
 The first runs of ``full_seen_short`` and ``full_seen_kept`` ended with
 pdr's counterexample and SymbiYosys's status ERROR, because the trace
@@ -186,7 +266,7 @@ survivor is a known one.
    * - 110
      - top, control
      - Top, mutants that survive its design bench
-     - argued from the RTL; ``split_valid`` undecided
+     - proved to change no port (``split_valid``)
    * - 15, 19, 92
      - top, all and control
      - Top, mutants that survive its design bench
@@ -209,3 +289,5 @@ What was not checked
   from the RTL.
 - ``make mutant-proofs-bad`` and ``make mutant-proofs-open`` were not run
   as whole targets, only the proofs named above.
+- The ports-only harness of mutant 110 (``tests/mutants/split_valid.sv``
+  and its ``.sby``) is no longer run by any target.
