@@ -408,13 +408,11 @@ Mutant 110 of the default draw
 ------------------------------
 
 Mutant 110 holds the split search's ``valid_4`` at 1 out of reset
-(``tests/mutants/split_valid.patch``). The proof ``split_valid`` compares the sequencer with the
-mutated one, its bitmap and lane buffers left out and its split select kept, with the ports alone
-asserted. pdr had reached frame 92 and was undecided when the 1,800 s limit ended it, so the proof
-stands in ``make mutant-proofs-open``. By
-the reading of the RTL (Top, mutants that survive its design bench) the running best takes extra
-scores whose allowed bit is low, so a proof would also need the registers of the split select
-stated where they may differ, as ``sort_reset`` states ``entries_valid_q``.
+(``tests/mutants/split_valid.patch``). A first proof on the sequencer with the ports alone asserted
+was undecided when its 1,800 s limit ended it (pdr at frame 92). The proof ``split_valid`` now
+states where the split select's registers may differ, as ``sort_reset`` states
+``entries_valid_q``, and closes by k-induction in 29 s (Release 3.0, mutant draws at 833 ps,
+Mutant 110).
 
 The figures of this section and the two before it are from ``make -j 3 mutant-proofs
 PROOF_BUILD=build/mutants_3_0/final``, which passed in 2 min 32 s, from the bad inputs' own

@@ -289,5 +289,5 @@ What was not checked
   from the RTL.
 - ``make mutant-proofs-bad`` and ``make mutant-proofs-open`` were not run
   as whole targets, only the proofs named above.
-- The ports-only harness of mutant 110 (``tests/mutants/split_valid.sv``
-  and its ``.sby``) is no longer run by any target.
+- The ports-only harness of mutant 110, undecided at 1,800 s, was removed
+  once ``split_valid_state`` replaced it.

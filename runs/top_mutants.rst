@@ -179,6 +179,6 @@ draws at 833 ps). The same configuration with the seven runs that pass, and with
 20 caught, with two control mutants proved equivalent and one set aside. The survivors are again
 15, 19, 29, 92 and 110, with the same places and changes. No mutant fell on the FULL_SEEN lines.
 
-Mutant 29 is now proved to change no port (Mutant proofs, Mutant 29 of the default draw). A proof
-of mutant 110 on the sequencer was undecided at its 1,800 s limit (Mutant proofs, Mutant 110 of
-the default draw), and 15, 19 and 92 rest on the reading above.
+Mutant 29 is now proved to change no port (Mutant proofs, Mutant 29 of the default draw). Mutant
+110 is proved to change no port too (``split_valid``, ``make mutant-proofs``), and 15, 19 and 92
+rest on the reading above.
