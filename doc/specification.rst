@@ -1496,17 +1496,23 @@ alone. ``make flat-timing`` now also compares the paths into and out of the
 partitions on their own, and ``make partition-budgets`` holds each
 partition's arrivals to the budgets.
 
-The top's flow does not hold its side to these budgets, since it times each
-partition through its view, which carries the partition's real arcs and no
-budget. The boundary paths therefore float within their slack from one
-layout to the next. On the final top (t30-route-5) partition 0's inputs
-arrive up to 332.7 ps after its clock, over the 300 ps budget, and partition
-1's outputs take 498.2 ps of the 500. The partition keeps its inputs'
-register within 60 ps of the pin, so the overrun costs nothing in the chip:
-flat timing keeps +262.3 ps into the partitions and +149.5 ps out of them,
-within 4.5 ps of the top timed alone. A budget view for the top's repair,
-whose pin arcs are the budgets, would hold the top to them. The miss is
-listed in ``signoff/pending``.
+The top's flow holds its side of these budgets. Each view carries the
+partition's real arcs, which ask less than the budgets, so after the tree
+is built, at global route and in the ECO stage the flow replaces them at
+SS. Each input's setup check is set so that the pin must be reached within
+300 ps of the partition's tap (its clock pin plus the view's mean latency),
+and each clock-to-output arc is set to the time that leaves the top 500 ps
+before the next edge. The budget check leaves on-chip variation out and the
+flow keeps it in, so both values allow for the 5% derates and the 30 ps
+uncertainty. For the outputs the allowance takes the top's path as the rest
+of the budget and its capture registers at the partition's tap. On the
+routed t30-route-5 the flow's reading of every boundary endpoint lay within
+8 ps of the check's. The repair's 20 ps margin then covers these estimates.
+The sign-off constraints and views do not change. On the final top
+(t30-route-6) the inputs arrive at most 223.2 ps after the tap (partition
+0's ``lookup_suffix``) and the top takes at most 395.6 ps for the outputs
+(partition 2's ``match_hit``), against 332.7 and 498.2 ps before. The
+budgets themselves are unchanged.
 
 The clock trees keep release 2.0's structure. The top's register tree is
 balanced to the partitions' registers, so their own tree of about 270 ps
