@@ -953,9 +953,38 @@ class TopLefEqual(LefEqual):
     level = "alpm_top"
 
 
+# The top's testbench is built from a copy of rtl/ and tb/, with a fault of the STATS counts patched
+# into the RTL, and runs its STATS tests at 833 ps.
+class BenchStats(Check):
+    name = "bench-stats"
+    slow = True
+    passes = r"^bench-faults: full_seen at 0\.833 ns PASS"
+    faults = {
+        "lookup_plus_one": r"^ERROR .* ns: STATS gave \d+ lookups and \d+ hits; no edge from \d+ to \d+ has them",
+        "hit_late": r"^ERROR .* ns: STATS gave \d+ lookups and \d+ hits; no edge from \d+ to \d+ has them",
+        "snapshot_late": r"^ERROR .* ns: STATS gave \d+ lookups and \d+ hits; no edge from \d+ to \d+ has them",
+    }
+
+    def tree(self, root):
+        for folder in ("rtl", "tb"):
+            shutil.copytree(folder, root / folder)
+
+    def plant(self, root, fault):
+        patch = Path("tests/faults") / f"stats_{fault}.patch"
+        with patch.open() as text:
+            result = subprocess.run(["patch", "-s", "-p1", "-d", str(root)], stdin=text, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise ValueError(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+        return f"{patch} applied"
+
+    def command(self, root):
+        return make(f"BENCH_FAULTS_RTL={root}/rtl", f"BENCH_FAULTS_TB={root}/tb", f"BENCH_FAULTS_BUILD={root}/bench",
+                    "bench-faults"), "."
+
+
 CHECKS = [ScanShift, TopScanShift, FlowLogs, FlatTiming, ClockTree, ClockSlew, PartitionBudgets, IrShare, Figures, Withdrawn, WithdrawnAll,
           Floorplan, TopFloorplan, Slvt, TopSlvt, Notch, Spares, SparesRouted, SparesTop, SparesTopRouted, LefEqual,
-          TopLefEqual]
+          TopLefEqual, BenchStats]
 
 
 def first_line(pattern, output):
