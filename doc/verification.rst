@@ -228,61 +228,223 @@ first.
 Testbench faults at 833 ps
 --------------------------
 
-At 833 ps the testbench ``alpm_tb`` fails four of its eleven runs, and
-every failure lies in the testbench or in Verilator, not in the RTL. The
-testbench is locked, so the runs are recorded as misses and not mended.
+Release 2.1's testbench ``alpm_tb`` (commit ef194c8) failed four of its
+eleven runs at 833 ps in Verilator 5.046 and three in the simulator, on two
+faults of its own, and passed every run at 1.0 ns. Both faults are mended,
+and every run now passes at both periods in the sign-off command's bench
+check and in the simulator. The RTL was not changed.
 
 The STATS check takes the two counts that a STATS response returns and
 looks for one edge, from the edge after the command was taken to the edge
-that loaded its header, at which the testbench's own counts equal them. The
-testbench records its counts at each ``core_tick``, 20 ps before a rising
-edge of ``core_clk``, and only while a STATS response is awaited. A command
-is taken at a rising edge of ``mgmt_clk``. When that edge falls in the 20 ps
-between a ``core_tick`` and its ``core_clk`` edge, the command's first
-candidate edge comes before the first recorded one, and the check fails
+at which its header was taken, at which the testbench's own counts equal
+both. That edge must not come before the edge found for the previous
+response. The testbench records the counts for an edge at its
+``core_tick``, 20 ps before the edge. Release 2.1's testbench recorded them
+only while a STATS response was awaited, so a command taken at a
+``mgmt_clk`` edge that fell between a ``core_tick`` and its ``core_clk``
+edge found the first edge of its window unrecorded, and the check failed
 with "STATS edges A to B lie outside the bench's count history (A + 1 to
-C)" before it looks for the counts. The design's own snapshot edge lies
-several edges later, behind the management link's synchronizers. At 1.0 ns
-every ``mgmt_clk`` edge lies at 0 or 500 ps of a ``core_clk`` cycle and
-never in that window. At 833 ps the two clocks drift by 1 ps every
-``mgmt_clk`` cycle, so a run with many STATS commands meets it.
+C)". At 1.0 ns every ``mgmt_clk`` edge lies at 0 or 500 ps of a
+``core_clk`` cycle, while at 833 ps the two clocks drift through that 20 ps
+by 1 ps every ``mgmt_clk`` cycle. The counts are now recorded at every
+``core_tick``, and the last four edges are kept while no STATS response is
+awaited, so the first edge of each window is held whatever the phase at
+which the command is taken. A core reset empties the history as it clears
+the counts. The window and both rules are those of release 2.1.
 
-.. list-table:: Runs of ``alpm_tb`` at 833 ps in the sign-off's bench check (t30-signoff-1)
+The reset task moves each reset edge clear of the clocks' sampling points
+and then waits until it. Where nothing had to be moved, that wait was a
+``#0``, and Verilator 5.046 then evaluates the management link's intake
+reset only at the next event (Reset phase bench), so ``cfg_tready`` was
+seen high under a core reset in ``reset_sweep`` and ``full_seen``. The
+reset pins are now written only when a positive delay ends. A test that
+waits before a reset passes its wait to the reset task, which adds it to
+the start before moving the start clear of the edges, so each reset edge
+falls where it fell before. The task fails the run when a write would
+follow a zero delay. The zero-delay style stays covered by the reset phase
+bench, whose ``+zero_delay`` runs are not changed. ``+reset_log`` prints
+each reset edge with its time after the last rising edge of each clock.
+
+.. list-table:: Runs of ``alpm_tb`` at 833 ps (run record Testbench at 833 ps)
    :header-rows: 1
 
    * - run
-     - errors in Verilator 5.046
-     - errors in the simulator
+     - ef194c8, Verilator 5.046
+     - ef194c8, the simulator
+     - mended, both
    * - ``workload``
-     - 1, STATS window
-     - none
+     - 1 error, STATS window
+     - passed
+     - passed
    * - ``random``, seed 1
-     - 1, STATS window
-     - 1, STATS window
+     - 1 error, STATS window
+     - 1 error, STATS window
+     - passed
    * - ``reset_sweep``
-     - 1, STATS window; 1, ``cfg_tready`` high under a core reset (25,119.1 ns)
-     - 1, STATS window
+     - 2 errors, STATS window and ``cfg_tready`` high under a core reset
+     - passed
+     - passed
+   * - ``stats``
+     - passed
+     - 1 error, STATS window
+     - passed
    * - ``full_seen``
-     - 3, STATS window; 2, ``cfg_tready`` high under a core reset
-       (28,921.6 and 31,266.6 ns)
-     - 3, STATS window
-   * - the seven other runs
-     - none
-     - not run
+     - 5 errors, STATS window (3) and ``cfg_tready`` high under a core
+       reset (2)
+     - 3 errors, STATS window
+     - passed
+   * - the six other runs
+     - passed
+     - passed
+     - passed
 
-The ``cfg_tready`` errors are the zero-delay fault of Verilator 5.046
-(Reset phase bench), which the simulator does not show. Each failing run
-goes on to its end, and the workload run still measures latency 9, 1,000
-lookups per thousand cycles alone, 940 with updates and 18 splits, as at
-1.0 ns. The gate-level runs meet the STATS window fault in the same runs and
-in ``random`` seed 2, whose commands land on other phases on the netlists.
-Coverage, the mutant draw and power need every run to pass, so they are
-measured on the same RTL and layout at 1.0 ns by the 1.0 GHz configuration.
+The two simulators meet the STATS window in different runs, because their
+random numbers differ, and so do the phases at which commands are taken.
+The mended testbench prints the workload run's figures as before: latency
+9, 1,000 lookups per thousand cycles alone and 940 with updates, and 18
+splits. With it, coverage and the mutant draw of ``alpm_top_1200`` pass at
+833 ps on the sources, with 99.4% of lines and 98.5% of branches covered
+and 27 of 30 and 18 of 20 control mutants caught.
 
-The statistics wrap bench ``alpm_stats_wrap_tb`` is locked too, and fails
-at every period. It compares each STATS header with release 2.0's, whose
-bits 35:32 were 0, and the function of release 2.1, which release 3.0 holds
-in its sources, sets the design revision 1 there (Interface, Statistics).
-The bench reports ``preloaded: response of 3 beats, header
-0xc102000100000000`` and returns before it compares the counts, so the
-counts' wrap across 48 bits is not checked in release 3.0.
+The STATS check still fails on a wrong count. ``make check-faults
+FAULT_CASES=bench-stats`` patches each fault below into a copy of ``rtl/``,
+builds the testbench on it in Verilator and runs ``stats`` and
+``full_seen`` at 833 ps (``make bench-faults``). The copy without a fault
+passes.
+
+.. list-table:: Planted STATS faults
+   :header-rows: 1
+
+   * - fault in a copy of the RTL
+     - first error of the STATS check
+   * - the lookup count's beat one above its snapshot
+     - ``STATS gave 1 lookups and 0 hits; no edge from 579 to 599 has them``
+   * - the hit count's snapshot taken one edge after the lookup count's
+     - ``STATS gave 60 lookups and 28 hits; no edge from 693 to 713 has them``
+   * - both snapshots taken one edge after the header is loaded, so that the
+       lookup beat takes the previous response's snapshot
+     - ``STATS gave 0 lookups and 28 hits; no edge from 693 to 713 has them``
+
+Reset sweep phases
+~~~~~~~~~~~~~~~~~~
+
+``reset_sweep`` takes an insert command and then asserts one reset a delay
+after the ``mgmt_clk`` edge that took it, at 14 points for each reset at
+833 ps and 16 at 1.0 ns. The delay of point *n* is 2.5 ns times *n* plus a
+tenth of (3\ *n* mod 10), and the reset task then moves the edge 60 ps on
+while it lies within 5 ps after or 40 ps before a rising edge of either
+clock. Each reset is released 40 ns later, with the same moves. The table
+gives each fall in ps after the last rising edge of ``core_clk`` and of
+``mgmt_clk``, from ``+reset_log`` in Verilator 5.046, in release 2.1's
+testbench (with the same print added to a copy) and in the mended one.
+Both give the same 57 reset edges at the same times at 833 ps, and the
+same 65 at 1.0 ns, and so do the simulator's runs, whose traffic and
+hence times differ from Verilator's. Every release falls 16 ps later
+than its fall in the ``core_clk`` cycle and at the same ``mgmt_clk``
+phase.
+
+.. list-table:: ``reset_sweep`` reset falls at 833 ps, ps after ``core_clk`` and ``mgmt_clk``
+   :header-rows: 1
+
+   * - point
+     - delay (ns)
+     - ``core_rst_n``, ef194c8
+     - ``core_rst_n``, mended
+     - ``mgmt_rst_n``, ef194c8
+     - ``mgmt_rst_n``, mended
+   * - 0
+     - 0.00
+     - 613, 60
+     - 613, 60
+     - 153, 60
+     - 153, 60
+   * - 1
+     - 3.25
+     - 193, 750
+     - 193, 750
+     - 88, 750
+     - 88, 750
+   * - 2
+     - 6.50
+     - 361, 1500
+     - 361, 1500
+     - 89, 1500
+     - 89, 1500
+   * - 3
+     - 9.75
+     - 45, 2310
+     - 45, 2310
+     - 91, 2250
+     - 91, 2250
+   * - 4
+     - 10.50
+     - 505, 500
+     - 505, 500
+     - 93, 500
+     - 93, 500
+   * - 5
+     - 13.75
+     - 660, 1250
+     - 660, 1250
+     - 97, 1250
+     - 97, 1250
+   * - 6
+     - 17.00
+     - 61, 2000
+     - 61, 2000
+     - 102, 2000
+     - 102, 2000
+   * - 7
+     - 17.75
+     - 197, 250
+     - 197, 250
+     - 107, 250
+     - 107, 250
+   * - 8
+     - 21.00
+     - 738, 1000
+     - 738, 1000
+     - 114, 1000
+     - 114, 1000
+   * - 9
+     - 24.25
+     - 143, 1750
+     - 143, 1750
+     - 122, 1750
+     - 122, 1750
+   * - 10
+     - 25.00
+     - 372, 60
+     - 372, 60
+     - 190, 60
+     - 190, 60
+   * - 11
+     - 28.25
+     - 172, 750
+     - 172, 750
+     - 140, 750
+     - 140, 750
+   * - 12
+     - 31.50
+     - 31, 1500
+     - 31, 1500
+     - 132, 1500
+     - 132, 1500
+   * - 13
+     - 34.75
+     - 172, 2250
+     - 172, 2250
+     - 125, 2250
+     - 125, 2250
+
+The other runs that assert resets (``cases``, ``resets``, ``partitions``,
+``stats`` and ``full_seen``) also give every reset edge at the same time as
+before, in both simulators and at both periods.
+
+The statistics wrap bench ``alpm_stats_wrap_tb`` fails at every period. It
+compares each STATS header with release 2.0's, whose bits 35:32 were 0, and
+the function of release 2.1, which release 3.0 holds in its sources, sets
+the design revision 1 there (Interface, Statistics). The bench reports
+``preloaded: response of 3 beats, header 0xc102000100000000`` and returns
+before it compares the counts, so the counts' wrap across 48 bits is not
+checked in release 3.0.
