@@ -197,13 +197,11 @@ Verilator 5.046 gives 1. Without the ``#0`` Verilator 5.046 gives 0 too.
 Verilator 5.046's release notes list its new scheduling of ``#0`` delays,
 and with ``--no-sched-zero-delay`` a ``#0`` at run time is an error.
 
-The testbench's own ``reset_sweep`` run meets the same fault. Its reset task
-waits until a start that has been moved clear of the sampling points, and
-where nothing is moved that wait is a ``#0``. At 833 ps the run stops in
-Verilator 5.046 with ``cfg_tready`` high under a core reset at 25,119.1 ns,
-where ``core_rst_n`` fell 250 ps before a ``mgmt_clk`` edge and the bench's
-sampling point was the next event. The testbench is locked, so this is
-recorded and not mended here.
+Release 2.1's testbench met the same fault in its ``reset_sweep`` run at
+833 ps, where its reset task's wait was a ``#0``, and stopped in Verilator
+5.046 with ``cfg_tready`` high under a core reset at 25,119.1 ns. The
+testbench now writes its reset pins only after a positive delay (Testbench
+faults at 833 ps), and the zero-delay style stays covered here.
 
 .. list-table:: Planted faults (``make reset-phase-fault``, the simulator, timed writes)
    :header-rows: 1
@@ -441,10 +439,17 @@ The other runs that assert resets (``cases``, ``resets``, ``partitions``,
 ``stats`` and ``full_seen``) also give every reset edge at the same time as
 before, in both simulators and at both periods.
 
-The statistics wrap bench ``alpm_stats_wrap_tb`` fails at every period. It
-compares each STATS header with release 2.0's, whose bits 35:32 were 0, and
-the function of release 2.1, which release 3.0 holds in its sources, sets
-the design revision 1 there (Interface, Statistics). The bench reports
-``preloaded: response of 3 beats, header 0xc102000100000000`` and returns
-before it compares the counts, so the counts' wrap across 48 bits is not
-checked in release 3.0.
+The statistics wrap bench ``alpm_stats_wrap_tb`` forces both counts inside
+the top to five events below 2^48 and takes three STATS responses: at the
+preloaded counts, after three keys, and after nine more keys, the last
+ones across the wrap. Every third key misses the one /16 in the table. Each
+header must be as Interface, Statistics gives it, with status 12, the
+command's tag, N = 2, design revision 1 and every other bit 0. FULL_SEEN
+must follow the bench's own record of the answers before it, which gives 0
+here, since the bench causes no full answer. The counts must be 2^48 - 5,
+2^48 - 2 and 7 lookups and 2^48 - 5, 2^48 - 3 and 3 hits, and the hits seen
+at the result port must match. Release 2.1's bench expected release 2.0's
+header, without the design revision, and stopped at the first header. Two
+planted counter faults in a copy of the RTL (``STATS_WRAP_RTL``), a count
+that wraps at 47 bits and one that saturates at 2^48 - 1, fail it at the
+count check after the wrap (``make check-faults FAULT_CASES=stats-wrap``).

@@ -61,15 +61,22 @@ alpm_top-2_1,setup_slack_ns,0.073822
 alpm_top-2_1,synth_cells,17883
 alpm_top-2_1,timed_endpoints,26100
 alpm_top-2_1,wire_length_um,202696
-alpm_top_1200,cell_area_um2,4153.86
+alpm_top_1200,bench_latency_cycles,9
+alpm_top_1200,bench_lookup_rate_permille,1000
+alpm_top_1200,bench_split_count,18
+alpm_top_1200,bench_update_rate_permille,940
+alpm_top_1200,bench_workload_updates_end_ns,33694
+alpm_top_1200,bench_workload_updates_start_ns,32102
+alpm_top_1200,cell_area_um2,4135.69
 alpm_top_1200,core_area_um2,63437.2
 alpm_top_1200,die_area_um2,63437.2
 alpm_top_1200,excepted_endpoints,660
 alpm_top_1200,exceptions,14
-alpm_top_1200,hold_slack_ns,0.007878
+alpm_top_1200,hold_slack_ns,0.007887
 alpm_top_1200,max_delays_ns,1.833
 alpm_top_1200,period_ns,0.833
-alpm_top_1200,setup_slack_ns,0.056558
+alpm_top_1200,power_mw,203.261
+alpm_top_1200,setup_slack_ns,0.040651
 alpm_top_1200,synth_cells,18200
 alpm_top_1200,timed_endpoints,26100
-alpm_top_1200,wire_length_um,211576
+alpm_top_1200,wire_length_um,207713

@@ -982,9 +982,33 @@ class BenchStats(Check):
                     "bench-faults"), "."
 
 
+# The wrap bench is built from a copy of rtl/ with a fault of the 48-bit counts patched in.
+class StatsWrap(Check):
+    name = "stats-wrap"
+    passes = r"^STATS WRAP PASS"
+    faults = {
+        "47bit": r"^ERROR \S+ ns: after the wrap: expected 7 lookups and 3 hits",
+        "saturate": r"^ERROR \S+ ns: after the wrap: expected 7 lookups and 3 hits",
+    }
+
+    def tree(self, root):
+        shutil.copytree("rtl", root / "rtl")
+
+    def plant(self, root, fault):
+        patch = Path("tests/faults") / f"stats_wrap_{fault}.patch"
+        with patch.open() as text:
+            result = subprocess.run(["patch", "-s", "-p1", "-d", str(root)], stdin=text, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise ValueError(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+        return f"{patch} applied"
+
+    def command(self, root):
+        return make(f"BUILD={root}", f"STATS_WRAP_RTL={root}/rtl", "THREADS=2", "stats-wrap"), "."
+
+
 CHECKS = [ScanShift, TopScanShift, FlowLogs, FlatTiming, ClockTree, ClockSlew, PartitionBudgets, IrShare, Figures, Withdrawn, WithdrawnAll,
           Floorplan, TopFloorplan, Slvt, TopSlvt, Notch, Spares, SparesRouted, SparesTop, SparesTopRouted, LefEqual,
-          TopLefEqual, BenchStats]
+          TopLefEqual, BenchStats, StatsWrap]
 
 
 def first_line(pattern, output):
