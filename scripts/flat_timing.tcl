@@ -127,6 +127,16 @@ foreach register $registers {
         lappend outer $register
     }
 }
+# A partition's view folds the clock gating checks behind its input pins into their setup and hold
+# arcs, so flat timing counts the partitions' clock gates among the ends of the paths into them.
+set inner_ends $inner
+if {$scope eq "flat"} {
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        if {[regexp {^u_partition_[0-3]/} [get_full_name $gate]]} {
+            lappend inner_ends $gate
+        }
+    }
+}
 if {$scope eq "top"} {
     set blocks [get_cells -filter "ref_name == alpm_partition" *]
     if {[llength $blocks] != 4} {
@@ -158,7 +168,7 @@ dict for {corner name} $spef_names {
                 }
                 puts [format "flat_timing: %s %s %s worst slack %.1f ps over every path group %s" \
                     $check $mode $corner $worst [expr {$worst < 0 ? "FAIL" : "PASS"}]]
-                set into [worst_between ${base}_into.txt $outer $inner {*}$options]
+                set into [worst_between ${base}_into.txt $outer $inner_ends {*}$options]
                 set out_of [worst_between ${base}_out_of.txt $inner $outer {*}$options]
                 set top [minimum [list [worst_between ${base}_top.txt $outer $outer {*}$options] $into $out_of]]
                 puts $figures [list $check $corner top $top]
