@@ -510,16 +510,16 @@ What changes:
 - Both levels are laid out anew, so the GDS, netlists, SPEF and Liberty
   views are new and every mask is made again. The views are timed on the
   sign-off command's extraction of each routed level.
-- The partition draws 40.2 mW on its own testbench at 833 ps and the top
-  200.6 mW on its workload at 1.0 GHz (t30-1000-1), with the assumed 6 mW a
-  macro. The top's power at 833 ps is not measured. The IR-drop limit of
-  2.5% is now shared as 0.5% inside a partition (0.36% measured) and 2.0%
-  at the top (1.34% at 1.0 GHz).
+- At 833 ps the top draws 203.3 mW on its workload, with each partition
+  counted at the 40.2 mW of its own testbench and the assumed 6 mW a macro
+  (t30-signoff-5; 200.6 mW at 1.0 GHz and 190.2 mW in release 2.1). The
+  IR-drop limit of 2.5% is shared as 0.5% inside a partition (0.36%
+  measured) and 2.0% at the top (1.42% at 833 ps), 1.78% in all.
 - The mean register clock arrival behind the clock pins moves with the new
   trees, and the chip's tree must bring the neighbouring registers' clock
   to release 3.0's figures.
 
-.. list-table:: Mean register clock arrival behind the clock pin, release 3.0 (ps, t30-1000-1 and p30-release-1)
+.. list-table:: Mean register clock arrival behind the clock pin, release 3.0 (ps, t30-signoff-5 and p30-release-1)
    :header-rows: 1
 
    * - clock
@@ -527,19 +527,19 @@ What changes:
      - TT
      - FF
    * - ``core_clk``, top
-     - 406.0
-     - 284.5
-     - 215.4
+     - 406.3
+     - 284.8
+     - 215.7
    * - ``mgmt_clk``, top
-     - 248.1
-     - 171.5
-     - 128.1
+     - 246.0
+     - 169.9
+     - 126.8
    * - ``core_clk``, partition
      - 256.1
      - 178.7
      - 135.5
 
-.. list-table:: Scan chains of release 3.0 (scan shift check of t30-route-5)
+.. list-table:: Scan chains of release 3.0 (scan shift check of t30-route-5, whose placement t30-route-6 keeps)
    :header-rows: 1
 
    * - chain
@@ -555,7 +555,13 @@ What does not change: the pins and their places, the outline and notch,
 both LEFs (equal to release 1.0's in size, pins and obstructions), the
 bump map, the cycle behaviour at every port (a result nine cycles after its
 key, one key a cycle), the function and the design revision, 1, in the STATS
-header. The chip tells a 1.2 GHz part from a 1.0 GHz one itself. Release
-3.0's top is not signed off at 833 ps: its testbench fails at that period
-on faults of its own (Release notes, Release 3.0), and the same layout is
-signed off as the 1.0 GHz part.
+header. The chip tells a 1.2 GHz part from a 1.0 GHz one itself.
+
+The partitions' port budgets (300 ps in, 500 ps out of each partition) lie
+inside the top and are held by its flow, so the chip sees none of them.
+At the ports the top's worst setup path is from ``key_valid`` to the key
+port's index enables, with 40.7 ps left of the 353 ps after the 450 ps
+budget (t30-signoff-5), and the results leave the top with 58.0 ps to
+spare at SS (``make path-classes`` on t30-route-6 with sign-off's
+extraction). Release 3.0 is signed off at 833 ps and as the 1.0 GHz
+part (Release notes, Release 3.0).
