@@ -1,16 +1,16 @@
 name,figure,value
-alpm_partition,cell_area_um2,1859.05
+alpm_partition,cell_area_um2,1852.46
 alpm_partition,core_area_um2,8351.42
 alpm_partition,die_area_um2,9170.7
 alpm_partition,excepted_endpoints,0
 alpm_partition,exceptions,4
-alpm_partition,hold_slack_ns,0.012503
+alpm_partition,hold_slack_ns,0.01201
 alpm_partition,period_ns,1
-alpm_partition,power_mw,37.6153
-alpm_partition,setup_slack_ns,0.073447
-alpm_partition,synth_cells,8710
+alpm_partition,power_mw,37.6201
+alpm_partition,setup_slack_ns,0.209606
+alpm_partition,synth_cells,8632
 alpm_partition,timed_endpoints,11572
-alpm_partition,wire_length_um,80842.8
+alpm_partition,wire_length_um,80374.1
 alpm_partition_1200,cell_area_um2,1852.46
 alpm_partition_1200,core_area_um2,8351.42
 alpm_partition_1200,die_area_um2,9170.7
