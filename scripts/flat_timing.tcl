@@ -147,6 +147,32 @@ if {$scope eq "top"} {
     lappend outer {*}$blocks
 }
 
+# Each partition's pins are also compared a bus at a time, so that a view wrong at pins whose paths
+# keep more slack than the worst boundary path is seen as well.
+set input_buses {lookup_* update_*}
+set output_buses {match_* readback_*}
+proc worst_through {report arguments options} {
+    report_checks {*}$arguments {*}$options -group_path_count 1 -format full_clock_expanded -digits 1 > $report
+    set groups [group_worst $report]
+    expr {[dict exists $groups core_clk] ? [dict get $groups core_clk] : ""}
+}
+proc bus_figures {channel scope check corner base options} {
+    global partitions input_buses output_buses outer own
+    foreach partition $partitions {
+        foreach bus [concat $input_buses $output_buses] {
+            set pins [get_pins $partition/$bus]
+            set name [string map {* {}} $bus]
+            if {$bus in $input_buses} {
+                set arguments [expr {$scope eq "top" ? [list -from $own -to $pins] : [list -from $outer -through $pins]}]
+            } else {
+                set arguments [list -through $pins -to [expr {$scope eq "top" ? $own : $outer}]]
+            }
+            set worst [worst_through ${base}_${partition}_$name.txt $arguments $options]
+            puts $channel [list $check $corner $partition/$bus $worst]
+        }
+    }
+}
+
 set failed 0
 set figures [open $reports/figures_${scope}_$mode.txt w]
 dict for {corner name} $spef_names {
@@ -175,6 +201,7 @@ dict for {corner name} $spef_names {
                 puts $figures [list $check $corner into $into]
                 puts $figures [list $check $corner out_of $out_of]
                 puts $figures [list $check $corner partition [worst_between ${base}_inside.txt $inner $inner {*}$options]]
+                bus_figures $figures $scope $check $corner $base $options
             }
             top {
                 # The paths into and out of the partitions are also compared alone, since the top's
@@ -182,6 +209,7 @@ dict for {corner name} $spef_names {
                 puts $figures [list $check $corner top [worst_between $base.txt $outer $outer {*}$options]]
                 puts $figures [list $check $corner into [worst_between ${base}_into.txt $own $blocks {*}$options]]
                 puts $figures [list $check $corner out_of [worst_between ${base}_out_of.txt $blocks $own {*}$options]]
+                bus_figures $figures $scope $check $corner $base $options
             }
             partition {
                 puts $figures [list $check $corner partition [worst_between $base.txt $registers $registers {*}$options]]
@@ -221,8 +249,9 @@ if {$scope eq "flat"} {
         if {!$pass} {
             set failed 1
         }
-        puts [format "flat_timing: %s %s %s %s registers %.1f ps flat, %.1f ps alone, difference %+.1f ps (limit %.0f) %s" \
-            $check $mode $corner $kind $flat $alone $difference $agreement_limit [expr {$pass ? "PASS" : "FAIL"}]]
+        set what [expr {[string match */* $kind] ? "through $kind" : "$kind registers"}]
+        puts [format "flat_timing: %s %s %s %s %.1f ps flat, %.1f ps alone, difference %+.1f ps (limit %.0f) %s" \
+            $check $mode $corner $what $flat $alone $difference $agreement_limit [expr {$pass ? "PASS" : "FAIL"}]]
     }
     close $channel
 }

@@ -573,7 +573,7 @@ class FlatTiming(Check):
     faults = {
         "missing_spef": r"^flat_timing: input .*alpm_top/parasitics/SS\.spef missing FAIL",
         "tight_clock": r"^flat_timing: setup func slow worst slack -.* FAIL",
-        "slow_view_output": r"^flat_timing: setup func slow out_of registers .* flat, .* alone, difference \+\d\d\.\d ps \(limit 10\) FAIL",
+        "slow_view_output": r"^flat_timing: setup func slow (out_of registers|through u_partition_\d/match_\*) .* flat, .* alone, difference \+\d\d\.\d ps \(limit 10\) FAIL",
     }
 
     def tree(self, root):
