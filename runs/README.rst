@@ -685,3 +685,47 @@ so. The commit is given where the run record names it.
      - PASS (release bars); FAIL on the testbench's faults and the budget, each listed
      - 243ebbc
      - ``release_3_0.rst``
+   * - t30-route-6, t30-signoff-4, t30-signoff-5
+     - alpm_top
+     - the tree and routing stages again with the partition budgets held in the repair; whole sign-off with the mended testbench
+     - +40.7 (sign-off)
+     - 0
+     - +7.9
+     - 16 (on 16 gcell edges over the adjusted capacity, all with free tracks)
+     - 0 (sign-off drc passed)
+     - 4,135.7 um² of cells; inputs 223.2 ps, outputs 395.6 ps against the budgets
+     - 119b854 (layout), a316a74
+     - ``release_3_0.rst``: SIGNOFF PASS (t30-signoff-5; t30-signoff-4 failed on pending rows with no miss under them)
+   * - p30-1000-1, t30-1000-2
+     - both
+     - the release 3.0 layouts as the 1.0 GHz part
+     - +209.6, +207.7 (sign-off)
+     - 0
+     - +12.0, +7.9
+     - as t30-route-6
+     - 0 (sign-off drc passed)
+     - 37.6 and 200.5 mW, top IR drop 1.34%
+     - d7d9b27
+     - ``release_3_0.rst``: SIGNOFF PASS, SIGNOFF PASS
+   * - p30-release-2, t30-release-2
+     - both
+     - clean ``make signoff SIGNOFF_FLAGS=--release`` of 5bd0725 (1 hour 15 minutes)
+     - +42.6, +40.7 (sign-off)
+     - 0
+     - +12.0, +7.9
+     - as p30-signoff-4 and t30-route-6 (the same DEFs)
+     - 0 (sign-off drc passed)
+     - PASS, PASS (release bars); every project check passed
+     - 5bd0725
+     - ``release_3_0.rst``
+   * - handoff-7
+     - release 3.0
+     - ``make handoff`` after p30-release-2 and t30-release-2
+     - as the sign-off runs (views at most 2.0 ps optimistic)
+     - 0
+     - as the sign-off runs
+     - n/a
+     - both LEFs equal to release 1.0's
+     - both levels' views
+     - 8d1e05f (layout inputs of 5bd0725)
+     - ``release_3_0.rst``

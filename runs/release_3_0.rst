@@ -5,7 +5,9 @@ Release 3.0 closes both levels at an 833 ps ``core_clk`` with release 2.1's
 function (Specification, Release 3.0 timing plan). The runs below were made
 on the working build at four threads a layout run, from commit 0f67ecc
 (release 2.1's function in the sources, the period from ``PERIOD``) to
-4471618 (the budgets taken from the routed top). Every figure marked
+4471618 (the budgets taken from the routed top), and then to the release
+commit 5bd0725 (the budgets held by the top's flow, the testbench
+mended). The pictures are of the release run's layouts. Every figure marked
 sign-off comes from the sign-off command's own extraction and timer, and
 every other from ``make path-classes`` on the router's extraction or on
 sign-off's where it says so.
@@ -191,8 +193,8 @@ check failed only because the partition's run was still going when the
 top's began, so the partition's report was missing. The same layout timed
 as the 1.0 GHz part (t30-1000-1) gives its figures in the release notes.
 
-Release run
------------
+First release run
+-----------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 243ebbc, with
 an empty build folder, took 1 hour 15 minutes at four threads and four
@@ -221,3 +223,133 @@ commit and run on the working build of the same layouts.
 
 What was not run: no gate-level simulation of the top passed at 833 ps on
 its testbench, and the top's power and IR drop at 833 ps are not measured.
+
+Budgets held by the top's flow
+------------------------------
+
+The top's repair saw each partition through its view, whose input checks
+and clock-to-output arcs are the partition's real needs and ask less than
+the budgets. The flow now replaces them at SS after the tree is built, at
+global route and in the ECO stage (``flow/top/budgets.tcl``, 119b854), so
+that each input must arrive within 300 ps of the partition's tap and each
+output leaves the top its 500 ps. The values allow for the derates and the
+setup uncertainty that the budget check leaves out. Timed on t30-route-5's
+final database and sign-off extraction, the flow's reading of each
+partition's worst input and output lay within 8 ps of the check's, the
+inputs on the optimistic side by the clock reconvergence credit (about
+7 ps), which the repair's 20 ps margin covers. The tree and routing stages
+were then run again on the same placement (t30-route-6)::
+
+    budgets: u_partition_0 tap 404.6 ps, input setup 214.5 ps, output arc 497.0 ps
+    check_clock_tree: alpm_top slow u_partition_0 inputs arrive 223.2 ps after its registers' clock, at u_partition_0/lookup_suffix[13] (budget 300) PASS
+    check_clock_tree: alpm_top slow u_partition_2 outputs taken 395.6 ps before the next edge, at u_partition_2/match_hit (budget 500) PASS
+
+.. list-table:: The top before and after the budgets were held (SS, sign-off extraction)
+   :header-rows: 1
+
+   * - figure
+     - t30-route-5
+     - t30-route-6
+   * - latest input after a partition's tap
+     - 332.7 ps (partition 0)
+     - 223.2 ps (partition 0)
+   * - longest output time taken by the top
+     - 498.2 ps (partition 1)
+     - 395.6 ps (partition 2)
+   * - worst setup, sign-off
+     - +56.6 ps
+     - +40.7 ps, ``key_valid`` to the key port's index enables
+   * - worst hold, sign-off
+     - +7.9 ps
+     - +7.9 ps
+   * - top tap spread at SS, TT, FF
+     - 15.9, 15.3, 14.0 ps
+     - 17.6, 16.5, 15.1 ps
+   * - cell area
+     - 4,153.9 um²
+     - 4,135.7 um²
+   * - SLVT and LVT of logic cells, routed
+     - 4.8%, 4.8%
+     - 3.3%, 5.3%
+
+The key port's paths lost 14.7 ps to the new layout but keep over twice
+the repair's margin. Clock slew, the spares and the LEF stayed within
+their checks, and flat timing within 4.7 ps of each level alone once its
+own fault below was mended.
+
+Testbench mended
+----------------
+
+The testbench's STATS count history and reset writes were mended, and
+the statistics wrap bench follows release 2.1's header (Testbench at
+833 ps, the run record of those changes). The first whole sign-off of the
+top with them (t30-signoff-4) passed every check and failed only on the
+pending rows that no longer had a miss under them. With the rows taken
+off, t30-signoff-5 gave::
+
+    SIGNOFF PASS alpm_top_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the mutant draw at 27 of 30 and 18 of 20 control mutants, as at
+1.0 GHz, coverage at 99.4% of lines and 98.5% of branches, 203.3 mW on the
+workload and an IR drop of 1.42%.
+
+Flat timing's ends into a partition
+-----------------------------------
+
+On t30-route-6 flat timing failed in shift mode::
+
+    flat_timing: setup shift slow into registers 9559.3 ps flat, 9471.5 ps alone, difference +87.8 ps (limit 10) FAIL
+
+The top alone ended its worst path into a partition at partition 1's
+``update_valid``, whose view folds the gating check of the partition's
+``u_gate_update`` clock gate into the pin's setup arc. Flat timing took
+only the partitions' registers as ends and so left that clock gate out.
+Its path is 9468.0 ps in the flat design. Once the lookup paths were
+faster the clock gate's path became the worst. The partitions' clock gates
+are now ends of the paths into them as well (5bd0725), and every
+comparison is within 4.7 ps::
+
+    flat_timing: setup shift slow into registers 9468.0 ps flat, 9471.5 ps alone, difference -3.5 ps (limit 10) PASS
+
+Second release run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 5bd0725,
+with an empty build folder, took 1 hour 15 minutes at four threads and four jobs. It built the partition's DEF
+byte for byte as release 3.0's first layout (sha256 215533ff) and the
+top's as t30-route-6 (715bbd1f), and the command gave::
+
+    SIGNOFF PASS alpm_partition_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpm_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every project check passed, among them both levels' scan shift, floorplan,
+SLVT, flat timing, clock tree, clock slew, partition budgets, IR share,
+figures, notch, withdrawn macro, LEFs against release 1.0's, spares, the
+mutant proofs and the reset phase sweep. The worst paths at SS (setup) and
+FF (hold)::
+
+    alpm_partition setup SS +42.6 ps  u_sort.g_stage[2].u_stage.g_record[6].g_lane_bit[0].g_register.lane_bit_q$_DFF_P_ -> u_sort.g_stage[3].u_stage.entries_q[254]$_DFF_P_
+    alpm_partition setup SS +44.3 ps  u_sort.g_stage[2].u_stage.g_record[6].g_lane_bit[0].g_register.lane_bit_q$_DFF_P_ -> u_sort.g_stage[3].u_stage.entries_q[236]$_DFF_P_
+    alpm_partition hold FF +12.0 ps  u_sort.g_stage[5].u_stage.entries_q[148]$_DFF_P_ -> u_sort.g_stage[4].u_stage.entries_q[190]$_DFF_P_
+    alpm_partition hold FF +12.4 ps  u_sort.g_stage[5].u_stage.entries_q[78]$_DFF_P_ -> u_sort.g_stage[3].u_stage.entries_q[42]$_DFF_P_
+    alpm_top setup SS +40.7 ps  key_valid -> u_key_port.stage_index_enable[1]$_SDFF_PP0_
+    alpm_top setup SS +41.7 ps  key_valid -> u_key_port.stage_index_enable[0]$_SDFF_PP0_
+    alpm_top hold FF +7.9 ps  u_result_select.res_index[4]$_DFF_P_ -> u_result_select.res_length[2]$_DFF_P_
+    alpm_top hold FF +8.1 ps  u_result_select.res_index[11]$_DFF_P_ -> u_result_select.res_index[8]$_DFF_P_
+
+The same layouts judged as the 1.0 GHz part gave SIGNOFF PASS at
+``alpm_partition`` (p30-1000-1, setup +209.6 ps) and ``alpm_top``
+(t30-1000-2, setup +207.7 ps, hold +7.9 ps, 200.5 mW, IR drop 1.34%), on the working build of the same DEFs.
+
+Flat timing's bus comparisons (8d1e05f) were added after the release
+commit, when the planted slow view at ``match_hit`` passed the check on
+these layouts (``make check-faults``, 47 faults caught and that one run
+wrong). Run again on the release build, all 168 comparisons lie within
+4.7 ps. ``make handoff`` at 8d1e05f, whose layout inputs are those of
+5bd0725, collected both levels from the release run (handoff-7), with both
+LEFs equal to release 1.0's, the partition's views within 1.2 ps of its
+sign-off timing and the top's at most 2.0 ps optimistic.
+
+What was not run: the simulator's runs of the testbench are not judged by
+the sign-off command, and no spare flip-flop in a gated group or spare
+clock gate has been used.
