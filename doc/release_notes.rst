@@ -12,18 +12,14 @@ derates and uncertainties, with the same cycle behaviour, pins and outline
 (Specification, Release 3.0 timing plan). A layout that closes at 833 ps
 also serves the 1.0 GHz part.
 
-Release 3.0 is not signed off. The release run from a fresh clone of commit
-243ebbc gave SIGNOFF PASS with the release bars at ``alpm_partition_1200``
-(p30-release-1). At ``alpm_top_1200`` (t30-release-1) every timing, logic,
-layout and deck check passed, and the run is open on the locked testbench:
-four of its eleven runs fail at 833 ps on the testbench's own STATS count
-window, and two of them also on a zero-delay fault of Verilator 5.046
-(Verification, Testbench faults at 833 ps). The testbench, coverage, mutant,
-gate-level, power, IR-drop and testbench-goal checks stand in
-``signoff/pending`` for that reason alone. The same layouts, timed as the
-1.0 GHz part with that grade's limits, give SIGNOFF PASS at ``alpm_top``
-(t30-1000-1), with the testbench's eleven runs, coverage and mutants
-passing.
+Release 3.0 is signed off at commit 5bd0725. One ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone gave SIGNOFF PASS with the
+release bars at ``alpm_partition_1200`` (p30-release-2) and
+``alpm_top_1200`` (t30-release-2), and every project check passed. The
+same layouts, timed as the 1.0 GHz part with that grade's limits, give
+SIGNOFF PASS at ``alpm_partition`` and ``alpm_top`` too. The partition is
+release 3.0's first layout, byte for byte, and the top was routed again so
+that its repair holds the partition budgets.
 
 .. list-table:: Path classes before and after, SS (ps)
    :header-rows: 1
@@ -51,43 +47,45 @@ passing.
    * - top count carries
      - +63.6
      - +8.8
-     - +64.5
+     - +123.1
    * - top sequencer next state
      - +82.1
      - +58.3
-     - +107.2
+     - +67.9
    * - top split select
      - +118.6
      - -2.9
-     - +61.4
+     - +67.6
    * - top key port
      - +103.1
      - +98.3
-     - +55.4
+     - +43.0
    * - top pivot compares (estimate)
      - +125.0
      - +77.6
-     - +125.2
+     - +66.0
    * - top to the farthest partition
      - +484.2
      - +384.4
-     - +265.6
+     - +304.5
    * - top from the partitions
      - +182.1
      - -110.4
-     - +168.2
+     - +233.9
    * - top ``res_*``
      - +186.6
      - +78.0
-     - +102.7
+     - +58.0
 
-The final column is ``make path-classes`` on p30-route-5 and t30-route-5
+The final column is ``make path-classes`` on p30-route-5 and t30-route-6
 with sign-off's extraction (Release 3.0, the 1.2 GHz grade, run record).
 Sign-off's own worst figures are setup +42.6 ps and hold +12.0 ps in the
-partition and +56.6 and +7.9 ps at the top, and flat timing gives +42.0 and
-+7.9 ps. Every class closed without an RTL change, by synthesis at 833 ps,
-setup repair to a 20 ps margin at both levels and, at the top, SLVT for the
-endpoints that RVT and LVT left short.
+partition and +40.7 and +7.9 ps at the top, and flat timing gives +36.4
+and +7.9 ps, the setup figure at ``res_hit``, whose budget flat timing
+takes from every register of the chip. Every class closed without an RTL
+change, by synthesis at 833 ps, setup repair to a 20 ps margin at both
+levels and, at the top, SLVT for the endpoints that RVT and LVT left
+short.
 
 .. list-table:: Threshold-voltage shares and leakage at TT
    :header-rows: 1
@@ -105,48 +103,55 @@ endpoints that RVT and LVT left short.
      - 4.8% (532)
      - 0.519 mW
    * - top, release 3.0
-     - 4.8% (1,268 of 26,147)
-     - 4.8% (1,268)
-     - 0.539 mW
+     - 3.3% (843 of 25,784)
+     - 5.3% (1,357)
+     - 0.530 mW
    * - top, release 2.1
      - 0.2% (38 of 25,069)
      - 3.0% (744)
      - 0.522 mW
 
 The shares are of the routed layouts' logic cells, spares apart. Leakage is
-the sign-off command's figure at TT (p30-release-1, and t30-1000-1 for the
-top, whose 833 ps power run does not finish). The partition draws 40.2 mW on
-its testbench at 833 ps (37.6 mW at 1.0 GHz in release 2.0), and the top
-200.6 mW on the workload at 1.0 GHz (190.2 mW in release 2.1), most of it
-the assumed 6 mW of each macro. The top's power and IR drop at 833 ps are
-not measured. The partition's drop is 0.36% against its 0.5% share, and the
-top's at 1.0 GHz 1.34% against the 2.0% share of this grade.
+the sign-off command's figure at TT (p30-release-2 and t30-release-2). The
+partition draws 40.2 mW on its testbench at 833 ps (37.6 mW at 1.0 GHz in
+release 2.0), and the top 203.3 mW on the workload at 833 ps (190.2 mW at
+1.0 GHz in release 2.1), most of it the assumed 6 mW of each macro. The
+static IR drop is 0.36% in the partition against its 0.5% share and 1.42%
+at the top against 2.0%, 1.78% together against 2.5% (1.34% at the top in
+release 2.1's grade).
 
 Every mask of both levels changes, since both are laid out anew. The pins,
 the outline and both abstracts are release 1.0's, which ``make lef-equal``
 checks. Scan chains keep their order and ports, with the lengths that
 Integration, Scan gives.
 
-The partition's port budgets are 300 ps in and 500 ps out, taken from the
-routed top's arrivals. The final top delivers partition 0's inputs at
-332.7 ps, over the budget, which costs nothing in the chip (flat timing
-+262.3 ps into the partitions) and is listed.
+The partition's port budgets are 300 ps in and 500 ps out. The top's flow
+now holds its side of them: at SS it replaces the partition view's input
+checks and clock-to-output arcs with the budgets (Specification, Release
+3.0 timing plan). The final top delivers the inputs at most 223.2 ps after
+a partition's clock and takes at most 395.6 ps for the outputs, where the
+top of release 3.0's first layout gave 332.7 and 498.2 ps.
+
+Testbench changes against release 2.1's, each shown by the runs of the run
+record Testbench at 833 ps:
+
+- The STATS check's count history is recorded at every ``core_tick`` and
+  the last four edges are kept while no STATS response is awaited, so a
+  command taken in the 20 ps before a ``core_clk`` edge finds its first
+  candidate edge. The window and the rule that one edge must match both
+  counts are unchanged (Verification, Testbench faults at 833 ps).
+- The reset pins are written only after a positive delay, at the times the
+  sweep gave before, to stay clear of Verilator 5.046's zero-delay fault.
+  A run now fails if a reset write would follow a zero delay.
+- The statistics wrap bench expects release 2.1's STATS header, design
+  revision 1 and FULL_SEEN from the answers it has seen, and then checks
+  both counts across the 48-bit wrap again.
 
 Known limits of release 3.0, beyond those of release 2.1 that still hold:
 
-- The locked testbench fails at 833 ps on its STATS count window and, in
-  Verilator, on the zero-delay fault (Verification, Testbench faults at
-  833 ps), so the top's 833 ps function, power and IR-drop checks are open,
-  and their figures come from the 1.0 GHz run of the same RTL and layout.
-- The locked statistics wrap bench compares each STATS header with release
-  2.0's, so the design revision in bits 35:32 fails it before it compares
-  the counts across the wrap, which stay unchecked (Verification, Testbench
-  faults at 833 ps).
-- The top's flow does not hold the partition's port budgets (Specification,
-  Release 3.0 timing plan).
-- Mutant 110's proof is undecided, and mutants 9, 24 and 106 stay open as
-  before. The ninth FULL_SEEN mutation and mutant 29 are now proved to
-  change no port (``make mutant-proofs``).
+- Mutants 9, 24 and 106 stay open as before. Mutant 110, the ninth
+  FULL_SEEN mutation and mutant 29 are proved to change no port (``make
+  mutant-proofs``).
 - A one-gate spare fix fits about half the sort network's endpoints with
   an RVT spare (Specification, Spare cells).
 - Release 2.1's missed asynchronous clear is Verilator 5.046's zero-delay
@@ -350,9 +355,13 @@ handoff`` collects release 2.1's views::
     make signoff SIGNOFF_FLAGS=--release
     make handoff
 
-Release 3.0 is rebuilt from main, which holds release 2.1's function in
-its sources and no longer holds release 2.1's patches or metal-only
-stage.
+Release 3.0 is rebuilt from its release commit 5bd0725, whose sources hold
+release 2.1's function and no longer hold release 2.1's patches or
+metal-only stage::
+
+    git checkout 5bd0725     # release 3.0
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
 
 Release 1.1
 -----------
