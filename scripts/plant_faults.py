@@ -664,18 +664,22 @@ class PartitionBudgets(ClockTree):
     passes = r"^check_clock_tree: alpm_top slow u_partition_3 outputs taken .* \(budget 500\) PASS"
     faults = {
         "input_budget": r"^check_clock_tree: alpm_top slow u_partition_\d inputs arrive .* \(budget 200\) FAIL",
+        "output_budget": r"^check_clock_tree: alpm_top slow u_partition_\d outputs taken .* \(budget 350\) FAIL",
     }
 
     def tree(self, root):
         super().tree(root)
-        self.budget = "INPUT_BUDGET=400"
+        self.budget = []
 
     def plant(self, root, fault):
-        self.budget = "INPUT_BUDGET=200"
+        if fault == "output_budget":
+            self.budget = ["OUTPUT_BUDGET=350"]
+            return "the partition's output budget taken as 350 ps"
+        self.budget = ["INPUT_BUDGET=200"]
         return "the partition's input budget taken as 200 ps"
 
     def command(self, root):
-        return make(f"BUILD={root}", "partition-budgets", self.budget), "."
+        return make(f"BUILD={root}", "partition-budgets", *self.budget), "."
 
 
 class IrShare(Check):
