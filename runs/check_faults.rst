@@ -567,3 +567,57 @@ The new cases of release 3.0:
 Release 2.1's cases (``r21-*``, ``spares-map`` and ``mask-diff``) left
 main with the metal-only flow, and stand at commit 4ac83dc. The top's scan
 shift cases took 12 and 13 minutes each, most of the run.
+
+Release 3.0's closure
+---------------------
+
+``make check-faults FAULT_CASES=all`` ran on the working build of
+t30-route-6, whose DEFs the second release run built byte for byte, from
+the checkout at 5bd0725, in 46 minutes 18 seconds beside other runs. It
+ended with ``plant_faults: 47 faults caught, 1 runs wrong FAIL``. The IR
+share's and the figures' clean copies pass again, since the top's 833 ps
+report now holds both. The wrong run was flat timing's slow view at
+``match_hit``::
+
+    plant_faults: flat-timing slow_view_output: 4 delay tables of match_hit raised 40 ps in a copy of alpm_partition_slow.lib; passes on its fault in 18 s: ... FAIL
+
+The budgets held by the top's flow left the match paths well short of the
+worst path out of the partitions, so a view 40 ps slow there no longer
+moved the boundary's worst figure. Flat timing now also compares each
+partition's buses alone (8d1e05f), and the case fails again::
+
+    plant_faults: flat-timing slow_view_output: 4 delay tables of match_hit raised 40 ps in a copy of alpm_partition_slow.lib; fails (exit 2) in 18 s: flat_timing: setup func slow through u_partition_0/match_* 338.5 ps flat, 321.8 ps alone, difference +16.7 ps (limit 10) FAIL PASS
+
+The partition budgets' clean copy is now judged at the real budgets of 300
+and 500 ps, and an output budget fault joins the input one::
+
+    plant_faults: partition-budgets input_budget: the partition's input budget taken as 200 ps; fails (exit 2) in 4 s: check_clock_tree: alpm_top slow u_partition_0 inputs arrive 223.2 ps after its registers' clock, at u_partition_0/lookup_suffix[13] (budget 200) FAIL PASS
+    plant_faults: partition-budgets output_budget: the partition's output budget taken as 350 ps; fails (exit 2) in 4 s: check_clock_tree: alpm_top slow u_partition_1 outputs taken 386.8 ps before the next edge, at u_partition_1/match_hit (budget 350) FAIL PASS
+
+The new cases of the closure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault planted in a copy of the RTL
+     - line of the failure
+   * - ``bench-stats``
+     - the lookup count's beat one above its snapshot
+     - ``STATS gave 1 lookups and 0 hits; no edge from 579 to 599 has them``
+   * - ``bench-stats``
+     - the hit count's snapshot taken one edge after the lookup count's
+     - ``STATS gave 60 lookups and 28 hits; no edge from 693 to 713 has them``
+   * - ``bench-stats``
+     - both snapshots taken one edge after the header is loaded
+     - ``STATS gave 0 lookups and 28 hits; no edge from 693 to 713 has them``
+   * - ``stats-wrap``
+     - the counts wrap at 47 bits
+     - ``after the wrap: expected 7 lookups and 3 hits``
+   * - ``stats-wrap``
+     - the counts saturate at 2^48 - 1
+     - ``after the wrap: expected 7 lookups and 3 hits``
+
+Each clean copy passed. The flat timing and partition budget cases were
+run again alone after their changes, and every other case gave the same
+verdict as in release 3.0's first run.
