@@ -619,5 +619,5 @@ The new cases of the closure:
      - ``after the wrap: expected 7 lookups and 3 hits``
 
 Each clean copy passed. The flat timing and partition budget cases were
-run again alone after their changes, and every other case gave the same
-verdict as in release 3.0's first run.
+run again alone after their changes, and every other planted fault was
+caught, as in release 3.0's first run.
