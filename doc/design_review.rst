@@ -597,10 +597,12 @@ against the requirements.
        partitions on their own. That comparison found the partition's view
        11.2 ps slow at the outputs (the router's extraction, now replaced by
        sign-off's) and the top's steer registers counted as a partition's.
-       The final top still delivers partition 0's inputs at 332.7 ps, since
-       its flow holds no budget, and that miss is listed.
-     - ``make partition-budgets`` (open, 332.7 ps against 300) and ``make
-       flat-timing`` (+262.3 ps into the partitions); their planted faults
+       A top routed without a budget in its flow delivered partition 0's
+       inputs at 332.7 ps, so the top's flow now holds its side of the
+       budgets at SS (Specification, Release 3.0 timing plan).
+     - ``make partition-budgets`` (inputs within 223.2 ps and outputs
+       within 395.6 ps on t30-release-2) and ``make flat-timing``, which
+       also compares each partition bus alone; their planted faults
        (Planted faults in the project's own checks)
    * - No routed 833 ps figure was given for the partition's classes, the
        split select or the count carries, whose projections from 1.0 GHz
