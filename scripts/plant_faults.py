@@ -487,6 +487,14 @@ def set_figure(path, name, value):
     return f"{said} in a copy of {path.parent.name}'s report"
 
 
+def apply_patch(root, patch):
+    with patch.open() as text:
+        result = subprocess.run(["patch", "-s", "-p1", "-d", str(root)], stdin=text, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+    return f"{patch} applied"
+
+
 def append_line(path, line):
     text = path.read_text()
     replace_file(path, text + line + "\n")
@@ -974,12 +982,7 @@ class BenchStats(Check):
             shutil.copytree(folder, root / folder)
 
     def plant(self, root, fault):
-        patch = Path("tests/faults") / f"stats_{fault}.patch"
-        with patch.open() as text:
-            result = subprocess.run(["patch", "-s", "-p1", "-d", str(root)], stdin=text, capture_output=True, text=True)
-        if result.returncode != 0:
-            raise ValueError(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
-        return f"{patch} applied"
+        return apply_patch(root, Path("tests/faults") / f"stats_{fault}.patch")
 
     def command(self, root):
         return make(f"BENCH_FAULTS_RTL={root}/rtl", f"BENCH_FAULTS_TB={root}/tb", f"BENCH_FAULTS_BUILD={root}/bench",
@@ -999,12 +1002,7 @@ class StatsWrap(Check):
         shutil.copytree("rtl", root / "rtl")
 
     def plant(self, root, fault):
-        patch = Path("tests/faults") / f"stats_wrap_{fault}.patch"
-        with patch.open() as text:
-            result = subprocess.run(["patch", "-s", "-p1", "-d", str(root)], stdin=text, capture_output=True, text=True)
-        if result.returncode != 0:
-            raise ValueError(f"{patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
-        return f"{patch} applied"
+        return apply_patch(root, Path("tests/faults") / f"stats_wrap_{fault}.patch")
 
     def command(self, root):
         return make(f"BUILD={root}", f"STATS_WRAP_RTL={root}/rtl", "THREADS=2", "stats-wrap"), "."

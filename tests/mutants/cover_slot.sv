@@ -11,14 +11,9 @@ module cover_slot_proof (
 
   proof_first_reset u_first_reset (
     .clk(core_clk),
+    .reset(core_reset),
     .started(started)
   );
-
-  always @* begin
-    if (!started) begin
-      assume (core_reset);
-    end
-  end
 
   proof_same_start u_same_start (
     .same_state(same_state)

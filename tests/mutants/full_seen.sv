@@ -13,14 +13,9 @@ module full_seen_proof #(
 
   proof_first_reset u_first_reset (
     .clk(core_clk),
+    .reset(core_reset),
     .started(started)
   );
-
-  always @* begin
-    if (!started) begin
-      assume (core_reset);
-    end
-  end
 
   // A core reset lasts at least two edges, as core_reset_length proves of the management link.
   // SHORT_RESETS drops that rule, so that a reset of one edge can show the mutant.

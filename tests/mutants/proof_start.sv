@@ -11,10 +11,11 @@ module proof_same_start (
 
 endmodule
 
-// A first reset of 16 cycles from power-up. It is shorter than the Interface's 40 ns, so every
-// longer first reset is covered too.
+// A first reset of 16 cycles from power-up, assumed on the harness's reset. It is shorter than the
+// Interface's 40 ns, so every longer first reset is covered too.
 module proof_first_reset (
   input  logic clk,
+  input  logic reset,
   output logic started
 );
 
@@ -27,5 +28,11 @@ module proof_first_reset (
   end
 
   assign started = cycle == 5'd16;
+
+  always @* begin
+    if (!started) begin
+      assume (reset);
+    end
+  end
 
 endmodule

@@ -9,14 +9,9 @@ module record_slots_proof (
 
   proof_first_reset u_first_reset (
     .clk(core_clk),
+    .reset(core_reset),
     .started(started)
   );
-
-  always @* begin
-    if (!started) begin
-      assume (core_reset);
-    end
-  end
 
   gold u_sequencer (
     .core_clk(core_clk),

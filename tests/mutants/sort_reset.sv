@@ -15,14 +15,9 @@ module sort_reset_proof #(
 
   proof_first_reset u_first_reset (
     .clk(clk),
+    .reset(reset),
     .started(started)
   );
-
-  always @* begin
-    if (!started) begin
-      assume (reset);
-    end
-  end
 
   // Resets last two edges or more, as the partition's reset register gives them from the core
   // reset (core_reset_length), and no input is valid after an edge that sees the reset

@@ -35,14 +35,9 @@ module split_valid_state_proof #(
 
   proof_first_reset u_first_reset (
     .clk(core_clk),
+    .reset(core_reset),
     .started(started)
   );
-
-  always @* begin
-    if (!started) begin
-      assume (core_reset);
-    end
-  end
 
   // edges since the last edge that saw the core reset
   logic       reset_edge_seen = 1'b0;

@@ -30,14 +30,9 @@ module top_proof (
 
   proof_first_reset u_first_reset (
     .clk(core_clk),
+    .reset(!core_rst_n),
     .started(started)
   );
-
-  always @* begin
-    if (!started) begin
-      assume (!core_rst_n);
-    end
-  end
 
   // sequencer slot while the core is reset, proved in sequencer_reset
   assign fields = {slot_vrf, slot_dst, slot_maxlen, slot_bucket, slot_index_word};
