@@ -694,7 +694,7 @@ so. The commit is given where the run record names it.
      - 16 (on 16 gcell edges over the adjusted capacity, all with free tracks)
      - 0 (sign-off drc passed)
      - 4,135.7 um² of cells; inputs 223.2 ps, outputs 395.6 ps against the budgets
-     - 119b854 (layout), a316a74
+     - 119b854 (layout); 653d094 and 54ed473 for t30-signoff-4 and -5
      - ``release_3_0.rst``: SIGNOFF PASS (t30-signoff-5; t30-signoff-4 failed on pending rows with no miss under them)
    * - p30-1000-1, t30-1000-2
      - both

@@ -285,7 +285,7 @@ the statistics wrap bench follows release 2.1's header (Testbench at
 833 ps, the run record of those changes). The first whole sign-off of the
 top with them (t30-signoff-4) passed every check and failed only on the
 pending rows that no longer had a miss under them. With the rows taken
-off, t30-signoff-5 gave::
+off, t30-signoff-5 (54ed473) gave::
 
     SIGNOFF PASS alpm_top_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
