@@ -1,7 +1,11 @@
 LEVEL ?= alpm_partition
+# A derivative builds the same module from other design files, in a folder of its own: VARIANT=wide
+# builds the partition of the wide-memory derivative in build/alpm_partition_wide.
+VARIANT ?=
+CONFIG := $(LEVEL)$(if $(VARIANT),_$(VARIANT))
 THREADS ?= 4
 BUILD := build
-BUILD_LEVEL := $(BUILD)/$(LEVEL)
+BUILD_LEVEL := $(BUILD)/$(CONFIG)
 KIT := $(BUILD)/kit
 TOOLS := tools
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -41,15 +45,24 @@ alpm_partition_RTL := rtl/alpm_pkg.sv rtl/alpm_partition.sv rtl/alpm_bucket_memo
 	rtl/alpm_sort_stage.sv rtl/alpm_sort_layer.sv rtl/alpm_sort_exchange.sv \
 	rtl/alpm_readback.sv rtl/sram_256x64.sv rtl/clock_gate.sv
 alpm_partition_STAGES := flow/partition
+alpm_partition_MODELS := tb/fakeram_256x64.sv
 
-# further levels define their own NAME_MEMORIES, NAME_RTL and NAME_STAGES here
+# further levels and derivatives define their own NAME_MEMORIES, NAME_RTL, NAME_STAGES and NAME_MODELS
+# here; a derivative's NAME_BASE_STAGES holds the stage scripts that it shares with its level
 -include $(wildcard flow/*.mk)
 
-MEMORIES = $($(LEVEL)_MEMORIES)
-RTL_FILES = $($(LEVEL)_RTL)
-STAGES = $($(LEVEL)_STAGES)
-SDC_FUNC := constraints/$(LEVEL)_func.sdc
-SDC_SHIFT := constraints/$(LEVEL)_shift.sdc
+MEMORIES = $($(CONFIG)_MEMORIES)
+RTL_FILES = $($(CONFIG)_RTL)
+STAGES = $($(CONFIG)_STAGES)
+BASE_STAGES = $($(CONFIG)_BASE_STAGES)
+MEMORY_MODELS = $(or $($(CONFIG)_MODELS),tb/fakeram_256x64.sv)
+# the sign-off configuration whose extraction the views are timed on
+SIGNOFF_CONFIG = signoff/$(if $(VARIANT),$(CONFIG),$(LEVEL)_1200).toml
+# a stage's script: the level's own, else the shared one of a derivative's level, else the common one
+SHARED_STAGE_FILES = $(if $(BASE_STAGES),$(sort $(wildcard $(BASE_STAGES)/*.tcl)))
+stage_script = $(firstword $(wildcard $(STAGES)/$(1).tcl $(if $(BASE_STAGES),$(BASE_STAGES)/$(1).tcl)) flow/common/$(1).tcl)
+SDC_FUNC := constraints/$(CONFIG)_func.sdc
+SDC_SHIFT := constraints/$(CONFIG)_shift.sdc
 MACRO_LEFS = $(foreach name,$(MEMORIES),$(call memory_view,$(name),2))
 MACRO_LIBS = $(foreach name,$(MEMORIES),$(call memory_view,$(name),3))
 
@@ -71,7 +84,7 @@ export PERIOD LEVEL THREADS PLATFORM TECH_LEF SETRC TRACKS SDC_HELPER CORNERS
 export CELL_LIBS CELL_LEFS MACRO_LIBS MACRO_LEFS RTL_FILES
 export SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
 export SDC_FUNC SDC_SHIFT
-export BUILD_LEVEL STAGES
+export BUILD_LEVEL STAGES BASE_STAGES
 
 .PHONY: kit synth floorplan pdn place spares cts route final gds abstract scan-shift signoff ci ci-level check-flow equivalence early \
 	withdrawn clean-level FORCE
@@ -102,7 +115,7 @@ $(BUILD_LEVEL)/synth.v: $(BUILD_LEVEL)/synth.stamp
 	cat $(BUILD_LEVEL)/reports/synth_count.txt
 
 # layout stages: each reads the checkpoint before it
-PNR_STAGE = PNR_DONT_USE="$(PNR_DONT_USE)" $(PNR_RUN) -log $(BUILD_LEVEL)/$(1).log $(or $(wildcard $(STAGES)/$(1).tcl),flow/common/$(1).tcl) \
+PNR_STAGE = PNR_DONT_USE="$(PNR_DONT_USE)" $(PNR_RUN) -log $(BUILD_LEVEL)/$(1).log $(call stage_script,$(1)) \
 	> /dev/null || { tail -n 30 $(BUILD_LEVEL)/$(1).log; exit 1; }
 
 floorplan: $(BUILD_LEVEL)/floorplan.odb
@@ -110,19 +123,19 @@ pdn: $(BUILD_LEVEL)/pdn.odb
 place: $(BUILD_LEVEL)/place.odb
 
 $(BUILD_LEVEL)/floorplan.stamp: $(BUILD_LEVEL)/synth.v FORCE
-	$(call stamp,$< $(SDC_FUNC) $(STAGES)/floorplan.tcl flow/common/scan_swap.tcl flow/common/views.tcl $(MACRO_LEFS) $(wildcard views/release_1_0/$(LEVEL).lef),$(PNR_DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(SHARED_STAGE_FILES) $(SDC_FUNC) $(call stage_script,floorplan) flow/common/scan_swap.tcl flow/common/views.tcl $(MACRO_LEFS) $(wildcard views/release_1_0/$(LEVEL).lef),$(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/floorplan.odb: $(BUILD_LEVEL)/floorplan.stamp
 	$(call PNR_STAGE,floorplan)
 
 $(BUILD_LEVEL)/pdn.stamp: $(BUILD_LEVEL)/floorplan.odb FORCE
-	$(call stamp,$< $(STAGES)/pdn.tcl flow/common/views.tcl,$(PNR_VERSION))
+	$(call stamp,$< $(SHARED_STAGE_FILES) $(call stage_script,pdn) flow/common/views.tcl,$(PNR_VERSION))
 
 $(BUILD_LEVEL)/pdn.odb: $(BUILD_LEVEL)/pdn.stamp
 	$(call PNR_STAGE,pdn)
 
 $(BUILD_LEVEL)/place.stamp: $(BUILD_LEVEL)/pdn.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(STAGES)/place.tcl $(STAGES)/scan_stitch.tcl flow/common/views.tcl flow/common/picture.tcl,$(PNR_DONT_USE) $(PNR_VERSION))
+	$(call stamp,$< $(SHARED_STAGE_FILES) $(SDC_FUNC) $(call stage_script,place) $(call stage_script,scan_stitch) flow/common/views.tcl flow/common/picture.tcl,$(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/place.odb: $(BUILD_LEVEL)/place.stamp
 	$(call PNR_STAGE,place)
@@ -135,7 +148,7 @@ $(BUILD_LEVEL)/place.odb: $(BUILD_LEVEL)/place.stamp
 spares: $(BUILD_LEVEL)/spares.odb
 
 $(BUILD_LEVEL)/spares.stamp: $(BUILD_LEVEL)/place.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) flow/common/spares.tcl flow/common/spare_sets.tcl $(STAGES)/spare_plan.tcl flow/common/views.tcl,$(PNR_VERSION))
+	$(call stamp,$< $(SHARED_STAGE_FILES) $(SDC_FUNC) flow/common/spares.tcl flow/common/spare_sets.tcl $(call stage_script,spare_plan) flow/common/views.tcl,$(PNR_VERSION))
 
 $(BUILD_LEVEL)/spares.odb: $(BUILD_LEVEL)/spares.stamp
 	$(call PNR_STAGE,spares)
@@ -145,14 +158,14 @@ cts: $(BUILD_LEVEL)/cts.odb
 route: $(BUILD_LEVEL)/route.odb
 
 $(BUILD_LEVEL)/cts.stamp: $(BUILD_LEVEL)/spares.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) $(STAGES)/cts.tcl $(wildcard $(STAGES)/clock_taps.tcl $(STAGES)/budgets.tcl) flow/common/port_buffers.tcl \
+	$(call stamp,$< $(SHARED_STAGE_FILES) $(SDC_FUNC) $(SDC_HELPER) $(call stage_script,cts) $(wildcard $(STAGES)/clock_taps.tcl $(STAGES)/budgets.tcl) flow/common/port_buffers.tcl \
 		flow/common/clock_tree.tcl flow/common/clock_arrival.tcl flow/common/cts_reports.tcl flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/cts.odb: $(BUILD_LEVEL)/cts.stamp
 	$(call PNR_STAGE,cts)
 
 $(BUILD_LEVEL)/route.stamp: $(BUILD_LEVEL)/cts.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) flow/common/route.tcl $(STAGES)/route_settings.tcl \
+	$(call stamp,$< $(SHARED_STAGE_FILES) $(SDC_FUNC) $(SDC_HELPER) flow/common/route.tcl $(STAGES)/route_settings.tcl \
 		$(wildcard $(STAGES)/budgets.tcl $(STAGES)/clock_taps.tcl) $(if $(wildcard $(STAGES)/budgets.tcl),flow/common/clock_arrival.tcl) flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/route.odb: $(BUILD_LEVEL)/route.stamp
@@ -162,9 +175,11 @@ $(BUILD_LEVEL)/route.odb: $(BUILD_LEVEL)/route.stamp
 # taps there) or where a sign-off run showed violations.
 ECO ?= 0
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,route)
+# a configuration without a layout of its own names the one it takes
+FINAL_SOURCE ?= $(BUILD_LEVEL)/$(FINAL_FROM)
 
 $(BUILD_LEVEL)/eco.stamp: $(BUILD_LEVEL)/route.odb FORCE
-	$(call stamp,$< $(SDC_FUNC) $(SDC_HELPER) flow/common/eco.tcl $(STAGES)/route_settings.tcl $(wildcard $(STAGES)/eco_clock.tcl $(STAGES)/clock_taps.tcl $(STAGES)/budgets.tcl) \
+	$(call stamp,$< $(SHARED_STAGE_FILES) $(SDC_FUNC) $(SDC_HELPER) flow/common/eco.tcl $(STAGES)/route_settings.tcl $(wildcard $(STAGES)/eco_clock.tcl $(STAGES)/clock_taps.tcl $(STAGES)/budgets.tcl) \
 		$(if $(wildcard $(STAGES)/clock_taps.tcl),flow/common/clock_arrival.tcl) flow/common/corners.tcl,$(CORNERS) $(PNR_DONT_USE) $(PNR_VERSION))
 
 $(BUILD_LEVEL)/eco.odb: $(BUILD_LEVEL)/eco.stamp
@@ -172,11 +187,12 @@ $(BUILD_LEVEL)/eco.odb: $(BUILD_LEVEL)/eco.stamp
 
 final: $(BUILD_LEVEL)/final.def
 
-$(BUILD_LEVEL)/final.stamp: $(BUILD_LEVEL)/$(FINAL_FROM).odb FORCE
+$(BUILD_LEVEL)/final.stamp: $(FINAL_SOURCE).odb FORCE
 	$(call stamp,$<,$(FINAL_FROM))
 
 $(BUILD_LEVEL)/final.def: $(BUILD_LEVEL)/final.stamp
-	for kind in odb def v; do cp $(BUILD_LEVEL)/$(FINAL_FROM).$$kind $(BUILD_LEVEL)/final.$$kind; done
+	@mkdir -p $(BUILD_LEVEL)/reports
+	for kind in odb def v; do cp $(FINAL_SOURCE).$$kind $(BUILD_LEVEL)/final.$$kind; done
 	sh scripts/check_withdrawn_macro.sh $(BUILD_LEVEL)/final.v $(BUILD_LEVEL)/final.def
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_LEVEL)/final.def PICTURE=$(BUILD_LEVEL)/reports/final.png \
 		openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/final_picture.tcl \
@@ -218,7 +234,7 @@ VIEW_EXTRACTION := $(BUILD_LEVEL)/extraction
 VIEW_SPEF = $(VIEW_EXTRACTION)/parasitics/$(subst slow,SS,$(subst typical,TT,$(subst fast,FF,$(1)))).spef
 
 $(VIEW_EXTRACTION)/parasitics/SS.spef: $(BUILD_LEVEL)/final.def $(BUILD_LEVEL)/final.gds
-	signoff run signoff/$(LEVEL)_1200.toml --only parasitics -j $(THREADS) --out $(VIEW_EXTRACTION) > $(BUILD_LEVEL)/extraction.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(VIEW_EXTRACTION) > $(BUILD_LEVEL)/extraction.log 2>&1 \
 		|| { tail -n 20 $(BUILD_LEVEL)/extraction.log; exit 1; }
 	for corner in SS TT FF; do test -s $(VIEW_EXTRACTION)/parasitics/$$corner.spef || exit 1; done
 
@@ -230,7 +246,7 @@ $(BUILD_LEVEL)/$(LEVEL)_%.lib: $(BUILD_LEVEL)/final.def $(VIEW_EXTRACTION)/paras
 scan-shift: $(BUILD_LEVEL)/reports/scan_shift.txt
 
 $(BUILD_LEVEL)/reports/scan_shift.txt: $(BUILD_LEVEL)/final.def scripts/scan_shift.sh tb/alpm_scan_shift_tb.sv
-	sh scripts/scan_shift.sh $(LEVEL) $(BUILD_LEVEL)/final.v $(BUILD_LEVEL)/scan_shift "$(CELL_MODELS) tb/fakeram_256x64.sv" > $@.log 2>&1 \
+	sh scripts/scan_shift.sh $(LEVEL) $(BUILD_LEVEL)/final.v $(BUILD_LEVEL)/scan_shift "$(CELL_MODELS) $(MEMORY_MODELS)" > $@.log 2>&1 \
 		|| { tail -n 20 $@.log; exit 1; }
 	mv $@.log $@
 	tail -n 5 $@
@@ -246,7 +262,7 @@ PLACED_DEF ?= $(BUILD_LEVEL)/spares.def
 .PHONY: check-floorplan check-slvt top-checks
 
 check-floorplan: $(BUILD_LEVEL)/spares.odb
-	STAGES=$(STAGES) PLACED_DEF=$(PLACED_DEF) $(PNR_RUN) -log $(BUILD_LEVEL)/check_floorplan.log \
+	STAGES=$(STAGES) BASE_STAGES=$(BASE_STAGES) PLACED_DEF=$(PLACED_DEF) $(PNR_RUN) -log $(BUILD_LEVEL)/check_floorplan.log \
 		scripts/check_floorplan.tcl > /dev/null; status=$$?; \
 		grep -E '^(PASS|FAIL|INFO|check_floorplan)|rror' $(BUILD_LEVEL)/check_floorplan.log; exit $$status
 
@@ -266,7 +282,7 @@ equivalence: $(BUILD_LEVEL)/spares.odb
 	$(EQUIV_CHECK) $(LEVEL) $(BUILD_LEVEL) "$(RTL_FILES)" $(BUILD_LEVEL)/spares.v
 
 early: $(BUILD_LEVEL)/spares.odb
-	signoff run signoff/$(LEVEL)_1200.toml --early $(BUILD_LEVEL)/spares.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_LEVEL)/spares.def
 
 withdrawn:
 	sh scripts/check_withdrawn_macro.sh $(wildcard $(BUILD_LEVEL)/*.v $(BUILD_LEVEL)/*.def $(BUILD_LEVEL)/*.gds)

@@ -5,13 +5,22 @@ alpm_top_MEMORIES := fakeram_256x64
 alpm_top_RTL := rtl/alpm_pkg.sv $(filter-out rtl/alpm_pkg.sv $(PARTITION_ONLY),$(sort $(wildcard rtl/*.sv)))
 alpm_top_STAGES := flow/top
 
+# The derivative's top is release 3.0's routed top, with the derivative's partitions in it.
+alpm_top_wide_MEMORIES := $(alpm_top_MEMORIES)
+alpm_top_wide_RTL := $(alpm_top_RTL)
+alpm_top_wide_STAGES := $(alpm_top_STAGES)
+alpm_top_wide_MODELS := tb/fakeram_256x64.sv tb/wide/fakeram7_256x256.sv
+ifeq ($(CONFIG),alpm_top_wide)
+FINAL_SOURCE := $(BUILD)/alpm_top/final
+endif
+
 # The top's clock taps are sized on its routed wires, so its layout comes from the ECO stage.
 ifeq ($(LEVEL),alpm_top)
 ECO ?= 1
 endif
 
 # slow-corner abstract of the placed or routed partition
-PARTITION_VIEWS ?= $(BUILD)/alpm_partition
+PARTITION_VIEWS ?= $(BUILD)/alpm_partition$(if $(VARIANT),_$(VARIANT))
 PARTITION_LEF ?= $(PARTITION_VIEWS)/alpm_partition.lef
 PARTITION_LIB ?= $(PARTITION_VIEWS)/alpm_partition_slow.lib
 
@@ -45,3 +54,8 @@ $(TOP_SCAN_SHIFT): $(BUILD)/alpm_top/final.def $(PARTITION_VIEWS)/final.def scri
 		$(PARTITION_VIEWS)/final.v $(BUILD)/alpm_top/reports/scan_chains.txt > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	mv $@.log $@
 	tail -n 12 $@
+
+# the top's GDS holds the partition's
+ifeq ($(LEVEL),alpm_top)
+$(BUILD_LEVEL)/final.gds: $(PARTITION_VIEWS)/final.gds
+endif

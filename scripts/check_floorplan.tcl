@@ -49,6 +49,17 @@ proc physical_only {master} {
     return [regexp {^(TAPCELL|FILLER|DECAP)} $master]
 }
 
+# a derivative's route settings source its level's, from the flow folder only
+proc settings_source {interp path} {
+    if {![string match flow/* $path] || ![file readable $path]} {
+        error "route settings: $path cannot be read"
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    interp eval $interp $text
+}
+
 proc layer_level {name} {
     set layer [[ord::get_db_tech] findLayer $name]
     if {$layer eq "NULL"} {
@@ -286,13 +297,18 @@ proc check_layers {top} {
     # the flow's own setting, in every stage script of the level, with the level's route settings
     # standing in for the variables that the common scripts name
     set level_settings [interp create -safe]
+    interp alias $level_settings source {} settings_source $level_settings
     if {[file exists $::env(STAGES)/route_settings.tcl]} {
         set channel [open $::env(STAGES)/route_settings.tcl]
         interp eval $level_settings [read $channel]
         close $channel
     }
     set settings {}
-    foreach script [glob -nocomplain $::env(STAGES)/*.tcl flow/common/*.tcl] {
+    set stage_folders $::env(STAGES)
+    if {[info exists ::env(BASE_STAGES)] && $::env(BASE_STAGES) ne ""} {
+        lappend stage_folders $::env(BASE_STAGES)
+    }
+    foreach script [glob -nocomplain {*}[lmap folder $stage_folders {file join $folder *.tcl}] flow/common/*.tcl] {
         set channel [open $script]
         foreach line [split [read $channel] "\n"] {
             if {[regexp {^\s*set_routing_layers\s+(.*)$} $line -> options]} {
