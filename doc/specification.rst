@@ -1533,3 +1533,226 @@ shift clock and the stream budgets do not change.
 
 A late fix on release 3.0 uses release 2.0's spare plan at both levels.
 Its cost on the routed wires is recomputed at 833 ps (Spare cells).
+
+Wide-memory derivative
+----------------------
+
+Release 4.0 adds a derivative of the slice for a chip that takes its
+partitions' memories from the 256-word by 256-bit single-port macro
+``fakeram7_256x256``. Each partition holds its buckets in one such macro in
+place of four ``fakeram_256x64``, so a slice has 8 macros in place of 20.
+The function, ports, outline, abstract, latency and rates are release
+3.0's, and the partition is closed against release 3.0's budgets, so that
+it drops into release 3.0's routed top as it stands. The standard slice
+keeps release 3.0's layouts.
+
+The macro
+~~~~~~~~~
+
+.. list-table:: The 256x256 macro, from its Liberty and LEF
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - size
+     - 33.25 x 84.0 um; 2,752 um² in its Liberty, against 4 x 688 um² for
+       the 256x64
+   * - clock to read data
+     - 218 ps, typical view only, as the 256x64
+   * - setup and hold of address, data and controls
+     - as the 256x64
+   * - energy of a clock edge
+     - as one 256x64
+   * - bit mask
+     - none, so every write replaces a whole row
+   * - signal pins
+     - all on the west edge in R0, on M4: 256 read bits over y 0.05 to
+       36.8 um at a 0.144 um pitch (half the 256x64's), 256 write bits over
+       y 39.7 to 76.5 um, then address, ``we_in``, ``ce_in`` and ``clk`` up
+       to y 83.7 um
+   * - supply
+     - M4 rails across the whole width, VDD and VSS alternating every
+       0.384 um; obstructions on M1 to M4
+   * - supply current
+     - not given; taken as 24 mW at the partition's workload, the 6 mW of
+       a 256x64 for each 64 bits of width
+
+The macro draws about the same power for each unit of area as the 256x64,
+but in one place. The limits of the derivative's partition carry the
+24 mW.
+
+Bucket memory
+~~~~~~~~~~~~~
+
+Bucket ``b`` of a partition is row ``b`` of its macro, and quarter ``q`` of
+the bucket (entries ``2q`` and ``2q+1``) is bits ``64q+63`` to ``64q``. This
+is the standard slice's mapping, with the four macros side by side: row
+``b`` of macro ``q`` there is the same 64 bits. The bucket memory keeps its
+ports and cycle behaviour. Beat ``n`` loads the staged word of quarter
+``n`` through its own clock gate, as before. A write slot writes the four
+staged words as one row at its edge 5, which the standard slice also does,
+since its four macros share one write enable and address. A read captures
+the row in four 64-bit row registers, one a quarter, placed beside the
+macro's read pins. Lane ``n`` reads its entry from the row register of
+quarter ``n/2``.
+
+The benches model the macro by a model of the project's own, written from
+the Liberty and LEF, with the 256x64 model's behaviour: a write replaces the
+row, and the read data is registered, holds while ``ce_in`` is low, and is
+the old row on a write cycle.
+
+The index stays on four 256x64 macros at the top. Its writes are single
+64-bit words, and on a row without a bit mask each would need a
+read-modify-write, which takes a lookup slot from the key port.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The die, pins and supply pins are release 1.0's, so the abstract is
+unchanged and the tops of both slices can take either partition. The macro
+stands against the west edge of the core from its south corner, placed MY,
+so that its pin edge faces the logic. Its read pins then lie over the south
+37 um, the write pins above them, and the address and controls at the north
+end, nearest the partition's pins in the north-east corner.
+
+.. list-table:: Derivative partition outline (floorplan stage, pw-route-1)
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - cells
+     - 1,592.0 um²
+     - synthesized netlist, flip-flops at scan size
+   * - macro
+     - 2,793.0 um²
+     - 33.25 x 84.0 um
+   * - core
+     - 77.328 x 108.0 um
+     - release 1.0's die less a 2.16 um margin on each side
+   * - utilization
+     - 52.5%
+     - cells and macro over the 8,351.4 um² core
+   * - halo
+     - 2.16 um on the pin edge, 1.08 um on the north edge
+     - a full grid step where 512 M4 pins leave the macro
+
+The row registers and the staged words are placed at the pin edge, beside
+the read and write pins, and each M4 pin leaves eastwards on its own track.
+The match lanes stand east of the row registers, the sort network above
+them, and the port registers at the pins. The band above the macro holds
+no logic after placement. The scan chains are stitched by location, as in
+the standard partition.
+
+.. list-table:: Derivative spare clusters
+   :header-rows: 1
+
+   * - cluster
+     - centre (um)
+     - set
+     - serves
+   * - ``lane_0`` to ``lane_3``
+     - x 46 and 66, y 15 and 42
+     - compare
+     - row registers and match lanes
+   * - ``sort_0`` to ``sort_3``
+     - x 46 and 66, y 69 and 96
+     - plain
+     - sort network
+   * - ``select``
+     - (76, 55)
+     - compare
+     - match select and match port registers
+   * - ``band``
+     - (18, 99)
+     - plain
+     - cells that the tree or repair may place above the macro
+   * - ``port``
+     - (74, 104)
+     - plain
+     - lookup and update port registers
+
+The counts are the standard partition's: 250 spares and 48 ties in 11
+clusters, within a reach of 20 um and a radius of 4 um. The standard
+centres at x 31 um would lie inside the macro.
+
+Derivative power plan
+~~~~~~~~~~~~~~~~~~~~~
+
+The M6 straps are the supply pins and stay exactly as release 1.0's: 25
+VDD and 26 VSS straps, 0.288 um wide at a 4.32 um pitch, symmetric under
+MX. An added M6 strap would change the abstract. The capacity for the
+macro's 24 mW is added on M5 alone: over the macro, VDD and VSS straps of
+0.12 um stand every 1.08 um a pair, half the core's pitch, each with vias
+to every M4 rail of its net that it crosses and to the M6 straps above. The
+straps stand about 0.5 um inside both macro edges, clear of the pins. The
+partition's IR drop limit stays 0.5%, with the sum of both levels at most
+2.5%.
+
+What stays equal
+~~~~~~~~~~~~~~~~
+
+.. list-table:: The derivative against release 3.0
+   :header-rows: 1
+
+   * - item
+     - rule
+     - check
+   * - ports and abstract
+     - release 1.0's LEF in size, pins and obstructions
+     - ``make lef-equal``
+   * - clock latency
+     - the view's midpoint within 10 ps of release 3.0's at SS, TT and FF
+     - ``make view-latency``
+   * - port budgets
+     - inputs within 300 ps of the partition's tap, outputs taken within
+       500 ps of the next edge, at SS on the routed top
+     - ``make partition-budgets``
+   * - scan
+     - four chains, stitched by location, the same scan ports
+     - ``make scan-shift``
+   * - spares
+     - 250 spares and 48 ties in 11 clusters
+     - ``make check-spares``
+   * - latency and rates
+     - 9 cycles, one key a cycle
+     - the top's bench
+
+The top's taps are balanced to release 3.0's partition latency, about
+270 ps at SS, within a 30 ps spread, and the routed top uses 17.6, 16.5 and
+15.1 ps of it at SS, TT and FF. The budgets are measured from the
+partition's own tap, so they cannot see a change in its latency, which
+therefore has a limit of its own.
+
+Configurations
+~~~~~~~~~~~~~~
+
+The memory shape is chosen by the design files alone, never by a parameter
+or a testbench. The derivative's two files stand in ``rtl/wide`` and
+replace ``rtl/alpm_bucket_memory.sv`` and ``rtl/sram_256x64.sv`` in its
+file lists, so the standard top's list, which takes every file of ``rtl``,
+does not change.
+
+.. list-table:: Sign-off levels
+   :header-rows: 1
+
+   * - level
+     - design
+     - built by
+   * - ``alpm_partition_1200``
+     - ``alpm_partition`` with four 256x64
+     - ``make LEVEL=alpm_partition``, into ``build/alpm_partition``
+   * - ``alpm_top_1200``
+     - ``alpm_top`` with the standard partitions
+     - ``make LEVEL=alpm_top``
+   * - ``alpm_partition_wide``
+     - ``alpm_partition`` with one 256x256
+     - ``make VARIANT=wide``, into ``build/alpm_partition_wide``
+   * - ``alpm_top_wide``
+     - ``alpm_top`` with the derivative's partitions
+     - release 3.0's routed top, merged with the derivative's partition
+       GDS and timed through its views, into ``build/alpm_top_wide``
+
+The top's netlist is release 3.0's, since the partitions are blocks to it.
+The derivative's top takes a layout of its own only if a report shows a
+fault that is the top's.
