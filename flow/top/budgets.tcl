@@ -13,6 +13,9 @@ set output_budget 500.0
 set late_derate 1.05
 set derate_share [expr {$late_derate - 1.0}]
 set setup_uncertainty 30.0
+# The repair after the tree and at global route works to this setup margin, so the top's path takes
+# at most the output budget less the uncertainty and the margin.
+set repair_margin 20.0
 set budget_period [get_property [get_clocks core_clk] period]
 
 proc clock_pin_arrivals {pin} {
@@ -32,7 +35,7 @@ foreach partition [get_cells -filter "ref_name == alpm_partition" *] {
     set setup [expr {$budget_period + $early - $setup_uncertainty - $late_derate * ($tap + $input_budget)}]
     set_assigned_check -setup -scene slow -from [get_pins $clock_pin] -to [get_pins "$name/lookup_* $name/update_*"] $setup
 
-    set top_path [expr {$output_budget - $setup_uncertainty - 20.0}]
+    set top_path [expr {$output_budget - $setup_uncertainty - $repair_margin}]
     set allowance [expr {$derate_share * ($tap + $top_path)}]
     set delay [expr {($tap + $budget_period - $output_budget - $allowance - $late) / $late_derate}]
     set_assigned_delay -cell -max -scene slow -from [get_pins $clock_pin] -to [get_pins "$name/match_* $name/readback_*"] $delay
