@@ -453,3 +453,67 @@ header, without the design revision, and stopped at the first header. Two
 planted counter faults in a copy of the RTL (``STATS_WRAP_RTL``), a count
 that wraps at 47 bits and one that saturates at 2^48 - 1, fail it at the
 count check after the wrap (``make check-faults FAULT_CASES=stats-wrap``).
+
+Derivative clock latency
+------------------------
+
+The top's taps are balanced to release 3.0's partition latency, so the
+wide-memory derivative's partition must keep it within 10 ps at SS, TT and
+FF (Specification, What stays equal). ``make view-latency`` reads the
+``core_clk`` clock tree paths of each timing view, ``min_clock_tree_path``
+and ``max_clock_tree_path`` (rise), in ``build/alpm_partition_wide`` and in
+release 3.0's ``build/alpm_partition``, and takes each view's midpoint of
+the two. Both views are read at the slew that the routed top gives each of
+the four partition clock pins, because the taps were balanced at that slew.
+The slews come from ``build/alpm_top/final.odb`` with its sign-off run's
+extraction, timed through release 3.0's views without derates (30.9 ps at
+``u_partition_0`` and 21.2 ps at ``u_partition_3`` at SS). Each table is
+interpolated linearly in slew. At each corner the check prints the clock
+pin where the two midpoints lie furthest apart, and it fails where they
+differ by more than 10 ps. A missing view, table or index, or a table entry
+that is not a number, also fails it.
+
+The first row reads release 3.0's views against themselves (``make
+view-latency LATENCY_VIEWS=build/alpm_partition``). ``make check-faults
+FAULT_CASES=view-latency`` runs the next four on copies of release 3.0's
+views in place of the derivative's. The last row is the derivative's views
+of its present layout (routed DEF 424a1699).
+
+.. list-table:: View midpoints against release 3.0's (ps)
+   :header-rows: 1
+
+   * - views read as the derivative's
+     - SS
+     - TT
+     - FF
+     - result
+   * - release 3.0's
+     - +0.0
+     - +0.0
+     - +0.0
+     - PASS
+   * - release 3.0's, every table 5 ps later (clean copy)
+     - +5.0
+     - +5.0
+     - +5.0
+     - PASS
+   * - release 3.0's, every table 15 ps later
+     - +15.0
+     - +15.0
+     - +15.0
+     - FAIL
+   * - 5 ps later, the typical view without its ``max_clock_tree_path``
+     - +5.0
+     - none
+     - not read
+     - FAIL
+   * - 5 ps later, the fast view left out
+     - not read
+     - not read
+     - not read
+     - FAIL
+   * - the derivative's, ``build/alpm_partition_wide``
+     - -7.0
+     - -4.9
+     - -4.2
+     - PASS
