@@ -61,8 +61,10 @@ SIGNOFF_CONFIG = signoff/$(if $(VARIANT),$(CONFIG),$(LEVEL)_1200).toml
 # a stage's script: the level's own, else the shared one of a derivative's level, else the common one
 SHARED_STAGE_FILES = $(if $(BASE_STAGES),$(sort $(wildcard $(BASE_STAGES)/*.tcl)))
 stage_script = $(firstword $(wildcard $(STAGES)/$(1).tcl $(if $(BASE_STAGES),$(BASE_STAGES)/$(1).tcl)) flow/common/$(1).tcl)
-SDC_FUNC := constraints/$(CONFIG)_func.sdc
-SDC_SHIFT := constraints/$(CONFIG)_shift.sdc
+# a configuration without constraints of its own names the ones it takes
+SDC_NAME := $(or $($(CONFIG)_SDC_NAME),$(CONFIG))
+SDC_FUNC := constraints/$(SDC_NAME)_func.sdc
+SDC_SHIFT := constraints/$(SDC_NAME)_shift.sdc
 MACRO_LEFS = $(foreach name,$(MEMORIES),$(call memory_view,$(name),2))
 MACRO_LIBS = $(foreach name,$(MEMORIES),$(call memory_view,$(name),3))
 

@@ -4,12 +4,14 @@ PARTITION_ONLY := $(filter-out rtl/alpm_pkg.sv rtl/sram_256x64.sv rtl/clock_gate
 alpm_top_MEMORIES := fakeram_256x64
 alpm_top_RTL := rtl/alpm_pkg.sv $(filter-out rtl/alpm_pkg.sv $(PARTITION_ONLY),$(sort $(wildcard rtl/*.sv)))
 alpm_top_STAGES := flow/top
+alpm_top_MODELS := tb/fakeram_256x64.sv
 
 # The derivative's top is release 3.0's routed top, with the derivative's partitions in it.
 alpm_top_wide_MEMORIES := $(alpm_top_MEMORIES)
 alpm_top_wide_RTL := $(alpm_top_RTL)
 alpm_top_wide_STAGES := $(alpm_top_STAGES)
 alpm_top_wide_MODELS := tb/fakeram_256x64.sv tb/wide/fakeram7_256x256.sv
+alpm_top_wide_SDC_NAME := alpm_top
 ifeq ($(CONFIG),alpm_top_wide)
 FINAL_SOURCE := $(BUILD)/alpm_top/final
 endif
@@ -45,12 +47,14 @@ CELL_GDS += --blocks $(PARTITION_VIEWS)/final.gds
 endif
 
 # scan shift through the top's nine chains, with the partitions' routed netlist inside
-TOP_SCAN_SHIFT := $(BUILD)/alpm_top/reports/scan_shift_chains.txt
+# (the derivative's top has the standard top's layout and chains, with the derivative's partitions)
+TOP_BUILD_LEVEL := $(BUILD)/alpm_top$(if $(VARIANT),_$(VARIANT))
+TOP_SCAN_SHIFT := $(TOP_BUILD_LEVEL)/reports/scan_shift_chains.txt
 .PHONY: top-scan-shift
 top-scan-shift: $(TOP_SCAN_SHIFT)
 
-$(TOP_SCAN_SHIFT): $(BUILD)/alpm_top/final.def $(PARTITION_VIEWS)/final.def scripts/scan_shift.sh tb/alpm_scan_shift_tb.sv
-	sh scripts/scan_shift.sh alpm_top $(BUILD)/alpm_top/final.v $(BUILD)/alpm_top/scan_shift "$(CELL_MODELS) tb/fakeram_256x64.sv" \
+$(TOP_SCAN_SHIFT): $(TOP_BUILD_LEVEL)/final.def $(PARTITION_VIEWS)/final.def scripts/scan_shift.sh tb/alpm_scan_shift_tb.sv
+	sh scripts/scan_shift.sh alpm_top $(TOP_BUILD_LEVEL)/final.v $(TOP_BUILD_LEVEL)/scan_shift "$(CELL_MODELS) $(alpm_top$(if $(VARIANT),_$(VARIANT))_MODELS)" \
 		$(PARTITION_VIEWS)/final.v $(BUILD)/alpm_top/reports/scan_chains.txt > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	mv $@.log $@
 	tail -n 12 $@

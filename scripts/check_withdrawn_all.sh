@@ -1,14 +1,27 @@
 #!/bin/sh
 
 build=${1:-build}
+variant=${2:-}
 files=""
-for level in alpm_partition alpm_top; do
-    for name in synth.v place.v place.def spares.v spares.def final.v final.def final.gds; do
-        files="$files $build/$level/$name"
+if [ -z "$variant" ]; then
+    for level in alpm_partition alpm_top; do
+        for name in synth.v place.v place.def spares.v spares.def final.v final.def final.gds; do
+            files="$files $build/$level/$name"
+        done
     done
-done
+    partition=$build/alpm_partition
+else
+    # a derivative's partition has every stage of its own, and its top only the final files
+    partition=$build/alpm_partition_$variant
+    for name in synth.v place.v place.def spares.v spares.def final.v final.def final.gds; do
+        files="$files $partition/$name"
+    done
+    for name in final.v final.def final.gds alpm_top.lef; do
+        files="$files $build/alpm_top_$variant/$name"
+    done
+fi
 for view in alpm_partition.lef alpm_partition_slow.lib alpm_partition_typical.lib alpm_partition_fast.lib; do
-    files="$files $build/alpm_partition/$view"
+    files="$files $partition/$view"
 done
 
 # one line a file, then the existing check over all of them for its verdict

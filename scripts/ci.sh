@@ -42,6 +42,14 @@ step top-synthesis make LEVEL=alpm_top synth
 step top-early signoff run signoff/alpm_top_1200.toml --early build/alpm_top/synth.v --out build/signoff/ci_top_early
 step top-placement make LEVEL=alpm_top check-floorplan check-slvt check-spares
 
+# wide-memory derivative: the top's bench with its partitions, its partition's own bench, coverage and
+# mutants, the two bucket memories side by side, and its partition through placement with its checks
+step wide-function signoff run signoff/alpm_top_wide.toml --only design,bench -j 8 --out build/signoff/ci_wide_function
+step wide-partition-function signoff run signoff/alpm_partition_wide.toml --only design,bench,coverage,mutants -j 8 \
+  --out build/signoff/ci_wide_partition_function
+step bucket-compare make bucket-compare
+step wide-partition make LEVEL=alpm_partition VARIANT=wide ci-level
+
 # the statistics counts across their 48-bit wrap, and the proofs that survivors change no port
 step stats-wrap make stats-wrap
 step mutant-proofs make -j 4 mutant-proofs

@@ -68,6 +68,9 @@ switch $scope {
             read_spef -corner $corner $run/parasitics/$name.spef
         }
         set sdc constraints/${design}_$mode.sdc
+        if {$scope eq "partition" && [info exists env(PARTITION_SDC_PREFIX)]} {
+            set sdc $env(PARTITION_SDC_PREFIX)_$mode.sdc
+        }
     }
     default {
         puts "flat_timing: no scope $scope FAIL"
@@ -76,6 +79,21 @@ switch $scope {
 }
 set ::clock_tree_built 1
 read_sdc [input $sdc]
+
+# The partition's macros have a typical view only, which its own constraints derate by 10%. The
+# top's constraints name the index macros alone, so the flat design gives the same derate to the
+# partition's other macros.
+if {$scope eq "flat" && [info exists env(PARTITION_MACROS)]} {
+    foreach macro $env(PARTITION_MACROS) {
+        set cells [get_lib_cells -quiet */$macro]
+        if {![llength $cells]} {
+            puts "flat_timing: no view of the partition's macro $macro FAIL"
+            exit 1
+        }
+        set_timing_derate -early 0.90 -cell_delay $cells
+        set_timing_derate -late 1.10 -cell_delay $cells
+    }
+}
 set_propagated_clock [all_clocks]
 
 # worst slack of each path group in a report
