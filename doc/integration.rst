@@ -363,8 +363,8 @@ Hand-off views
 ``build/handoff/<level>/`` after ``make signoff``. It rebuilds nothing but
 the SDC, takes the netlists and parasitics from the sign-off run of the
 same layout (it compares the routed DEF with the one that the run's report
-names), and refuses a run that did not pass. It then reads the LEF back, times
-the netlist and parasitics under the hand-off SDC and the working
+names), and hands off only a run whose verdict is PASS. It then reads the
+LEF back, times the netlist and parasitics under the hand-off SDC and the working
 constraints, reads the top's timing views back in a wrapper, and writes a
 manifest with the commit and the checksums. The table gives the views of the
 present hand-off, which ``make signoff SIGNOFF_FLAGS=--release`` and
@@ -403,6 +403,52 @@ present hand-off, which ``make signoff SIGNOFF_FLAGS=--release`` and
      - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - ``make handoff``, ``flow/common/handoff_sdc.tcl``
      - handoff-5
+
+A run that is open, with every failure on the pending list, is handed off
+only when ``HANDOFF_ACCEPT=OPEN`` is given. Every check and item that the run
+failed must then be covered by a row of ``signoff/pending`` (``NAME:CHECK``
+or ``NAME:CHECK:ITEM``), and the manifest lists those rows after the
+verdict. A run that failed is refused either way. ``make check-faults
+FAULT_CASES=handoff-verdict,handoff-open`` shows each case on copies of the
+partition's layout and of the sign-off run that handoff-7 collected it
+from, with the report and the pending list changed in the copy.
+
+.. list-table:: Hand-off verdicts on copies of the partition's run of handoff-7
+   :header-rows: 1
+
+   * - report in the copy
+     - ``HANDOFF_ACCEPT``
+     - result
+   * - PASS
+     - not given
+     - handed off, with handoff-7's checksums
+   * - OPEN, ``ir`` item ``drop/VDD`` failed, a pending row
+       ``alpm_partition_1200:ir:drop/VDD``
+     - not given
+     - refused
+   * - the same
+     - ``OPEN``
+     - handed off, and the manifest lists the row
+   * - OPEN, ``drop/VSS`` failed, on no pending row
+     - ``OPEN``
+     - refused
+   * - FAIL
+     - not given, and ``OPEN``
+     - refused
+
+The wide-memory derivative is handed off by ``make handoff-wide``. Its
+partition is collected from ``build/alpm_partition_wide`` and the run
+``build/signoff/alpm_partition_wide`` into
+``build/handoff/alpm_partition_wide``, and its top from
+``build/alpm_top_wide`` and ``build/signoff/alpm_top_wide`` into
+``build/handoff/alpm_top_wide``. The files keep the module's names
+(``alpm_partition.lef``, ``alpm_partition_slow.lib``), and the derivative's
+partition LEF is held to release 1.0's like the standard one. The
+derivative's partition is timed under its own constraints, and its top,
+which is release 3.0's layout, under the top's. ``make handoff`` adds the
+derivative when ``build/signoff/alpm_top_wide`` holds a report or when
+``HANDOFF_WIDE=1`` is given, and ``HANDOFF_WIDE=0`` leaves it out. Neither
+run of the derivative exists yet.
 
 Release 1.1 changed the top alone and was collected under
 ``build/handoff/alpm_top_stats/`` from its release commit (Release notes,
@@ -559,6 +605,12 @@ header. The chip tells a 1.2 GHz part from a 1.0 GHz one itself.
 
 The partitions' port budgets (300 ps in, 500 ps out of each partition) lie
 inside the top and are held by its flow, so the chip sees none of them.
+For the outputs the flow's derate allowance counts the top's path as the
+500 ps budget less the 30 ps setup uncertainty and the 20 ps setup margin
+that the repair works to after the tree and at global route. The ECO stage
+repairs to no margin, so there the top's path may be 20 ps longer than
+counted and the allowance 1.0 ps short (5% of 20 ps), well inside the
+104.4 ps that the outputs keep of their budget on t30-route-6.
 At the ports the top's worst setup path is from ``key_valid`` to the key
 port's index enables, with 40.7 ps left of the 353 ps after the 450 ps
 budget (t30-signoff-5), and the results leave the top with 58.0 ps to

@@ -31,7 +31,7 @@ corner_libs() {
 for mode in func shift; do
     for corner in SS TT FF; do
         for kind in working handoff; do
-            sdc=constraints/${LEVEL}_$mode.sdc
+            sdc=${WORKING_SDC:-constraints/$LEVEL}_$mode.sdc
             [ $kind = handoff ] && sdc=$HANDOFF_DIR/${LEVEL}_$mode.sdc
             cat > "$out/$mode.$corner.$kind.sh" <<JOB
 LEVEL=$LEVEL LIBS="$(corner_libs $corner)" NETLIST=$HANDOFF_DIR/$LEVEL.v SPEF=$HANDOFF_DIR/${LEVEL}_$corner.spef SDC=$sdc \
