@@ -451,6 +451,25 @@ def raise_clock_tree_path(path, pin, delay):
     return f"{pin} clock tree path tables raised {delay:g} ps in a copy of {path.name}"
 
 
+# the pin's timing group of one clock tree path taken out of a view copy
+def drop_clock_tree_path(path, pin, kind):
+    text = path.read_text()
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        raise ValueError(f"no pin {pin} in {path}")
+    found = text.find(f"timing_type : {kind}_clock_tree_path;", start)
+    group = text.rfind("timing()", start, found)
+    if found < 0 or group < 0:
+        raise ValueError(f"no {kind} clock tree path of {pin} in {path}")
+    depth = 0
+    for end in range(text.index("{", group), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            break
+    replace_file(path, text[:group] + text[end + 1:])
+    return f"{pin} {kind} clock tree path taken out of a copy of {path.name}"
+
+
 # every delay of an output pin's arcs in a view copy raised, as a view written from wrong wires would be
 def slow_output_arcs(path, pin, delay):
     text = path.read_text()
@@ -483,6 +502,22 @@ def set_figure(path, name, value):
     else:
         figures[name] = value
         said = f"{name} set to {value:g}"
+    replace_file(path, json.dumps(report, indent=1))
+    return f"{said} in a copy of {path.parent.name}'s report"
+
+
+def set_verdict(path, verdict, failed=None):
+    report = json.loads(path.read_text())
+    report["verdict"] = verdict
+    said = f"verdict {verdict}"
+    if failed:
+        check, item = failed
+        report["checks"][check]["status"] = "fail"
+        found = [entry for entry in report["checks"][check]["items"] if entry["name"] == item]
+        if not found:
+            raise ValueError(f"no item {check}/{item} in {path}")
+        found[0]["status"] = "fail"
+        said += f" with {check} {item} failed"
     replace_file(path, json.dumps(report, indent=1))
     return f"{said} in a copy of {path.parent.name}'s report"
 
@@ -1008,34 +1043,101 @@ class StatsWrap(Check):
         return make(f"BUILD={root}", f"STATS_WRAP_RTL={root}/rtl", "THREADS=2", "stats-wrap"), "."
 
 
-# The derivative's bucket memory is run beside the standard one from a copy of rtl/wide, with a fault
-# of its row write, row registers or staging patched in.
-class BucketCompare(Check):
-    name = "bucket-compare"
-    passes = r"^bucket compare: seed 1, \d+ cycles compared .*"
+# The derivative's views are copies of release 3.0's, every one 5 ps later, read against
+# release 3.0's at the slews of the routed top's partition clock pins.
+class ViewLatency(Check):
+    name = "view-latency"
+    passes = r"^check_view_latency: slow midpoint .* difference \+5\.0 ps .* PASS"
     faults = {
-        "quarter_row": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter 2, .*",
-        "swapped_write": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter [12], .*",
-        "foreign_capture": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter 3, .*",
-        "wrong_beat": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter 1, .*",
-        "beat_low_bits": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter \d, .*",
-        "capture_ignored": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter 0, .*",
+        "late_15": r"^check_view_latency: slow midpoint .* difference \+15\.0 ps .* FAIL",
+        "missing_table": r"^check_view_latency: .*alpm_partition_wide/alpm_partition_typical\.lib gives no max clock tree path FAIL",
+        "missing_view": r"^check_view_latency: input .*alpm_partition_wide/alpm_partition_fast\.lib missing FAIL",
     }
 
     def tree(self, root):
-        shutil.copytree("rtl/wide", root / "rtl/wide")
+        copy_kit(self.build, root)
+        self.link_built(root, "alpm_top/final.odb", *PARTITION_VIEWS)
+        self.link_built(root, *(f"signoff/alpm_top/parasitics/{corner}.spef" for corner in ("SS", "TT", "FF")))
+        for corner in ("slow", "typical", "fast"):
+            view = root / f"alpm_partition_wide/alpm_partition_{corner}.lib"
+            view.parent.mkdir(exist_ok=True)
+            shutil.copyfile(self.build / f"alpm_partition/alpm_partition_{corner}.lib", view)
+            raise_clock_tree_path(view, "core_clk", 5)
 
     def plant(self, root, fault):
-        return apply_patch(root, Path("tb/wide/faults") / f"bucket_{fault}.patch")
+        if fault == "missing_view":
+            (root / "alpm_partition_wide/alpm_partition_fast.lib").unlink()
+            return "the derivative's fast view left out"
+        if fault == "missing_table":
+            return drop_clock_tree_path(root / "alpm_partition_wide/alpm_partition_typical.lib", "core_clk", "max")
+        for corner in ("slow", "typical", "fast"):
+            raise_clock_tree_path(root / f"alpm_partition_wide/alpm_partition_{corner}.lib", "core_clk", 10)
+        return "the clock tree path tables of every corner's copy raised to 15 ps above release 3.0's"
 
     def command(self, root):
-        return make(f"BUCKET_COMPARE_WIDE={root}/rtl/wide", f"BUCKET_COMPARE_BUILD={root}/bench", "THREADS=2",
-                    "bucket-compare"), "."
+        return make(f"BUILD={root}", f"LATENCY_OUT={root}/out", "view-latency"), "."
+
+
+# The partition's release views and sign-off run are handed off from a copy, under copies of its
+# report and of the pending list, with the hand-off SDCs already written.
+class HandoffVerdict(Check):
+    name = "handoff-verdict"
+    slow = True
+    failed = ("ir", "drop/VDD")
+    row = "alpm_partition_1200:ir:drop/VDD"
+    passes = r'^sign-off \S+/report\.json, "verdict": "PASS"'
+    faults = {
+        "open": r"^check_handoff_verdict: alpm_partition_1200 OPEN in \S+, handed off only at PASS, or OPEN with HANDOFF_ACCEPT=OPEN FAIL",
+        "fail": r"^check_handoff_verdict: alpm_partition_1200 FAIL in \S+, handed off only at PASS FAIL",
+    }
+    accept = "PASS"
+
+    def tree(self, root):
+        copy_kit(self.build, root)
+        level = "alpm_partition"
+        self.link_built(root, *(f"{level}/{name}" for name in ("final.def", "final.gds", "handoff_func.sdc", "handoff_shift.sdc")),
+                        *PARTITION_VIEWS)
+        run = f"signoff/{level}"
+        self.link_built(root, *(f"{run}/layout/{name}" for name in ("final.def", "final.v", "final.pg.v")),
+                        *(f"{run}/parasitics/{corner}.spef" for corner in ("SS", "TT", "FF")))
+        shutil.copyfile(self.build / run / "report.json", root / run / "report.json")
+        shutil.copyfile("signoff/pending", root / "pending")
+        append_line(root / "pending", f"{self.row}  planted: the partition's VDD drop")
+
+    def plant(self, root, fault):
+        report = root / "signoff/alpm_partition/report.json"
+        return set_verdict(report, fault.split("_")[0].upper(), self.failed)
+
+    def command(self, root):
+        sdcs = [f"--old-file={root}/alpm_partition/handoff_{mode}.sdc" for mode in ("func", "shift")]
+        return make(f"BUILD={root}", "LEVEL=alpm_partition", f"HANDOFF_PENDING={root}/pending", f"HANDOFF_ACCEPT={self.accept}",
+                    *sdcs, "handoff-level"), "."
+
+
+# The same copy, open on one planted failure that a pending row covers, handed off at HANDOFF_ACCEPT=OPEN.
+class HandoffOpen(HandoffVerdict):
+    name = "handoff-open"
+    passes = r"^pending alpm_partition_1200:ir:drop/VDD  planted: .*"
+    faults = {
+        "fail_accepted": r"^check_handoff_verdict: alpm_partition_1200 FAIL in \S+, handed off only at PASS FAIL",
+        "unlisted": r"^check_handoff_verdict: alpm_partition_1200 ir:drop/VSS failed and is on no row of \S+ FAIL",
+    }
+    accept = "OPEN"
+
+    def tree(self, root):
+        super().tree(root)
+        set_verdict(root / "signoff/alpm_partition/report.json", "OPEN", self.failed)
+
+    def plant(self, root, fault):
+        report = root / "signoff/alpm_partition/report.json"
+        if fault == "unlisted":
+            return set_verdict(report, "OPEN", ("ir", "drop/VSS"))
+        return set_verdict(report, "FAIL")
 
 
 CHECKS = [ScanShift, TopScanShift, FlowLogs, FlatTiming, ClockTree, ClockSlew, PartitionBudgets, IrShare, Figures, Withdrawn, WithdrawnAll,
           Floorplan, TopFloorplan, Slvt, TopSlvt, Notch, Spares, SparesRouted, SparesTop, SparesTopRouted, LefEqual,
-          TopLefEqual, BenchStats, StatsWrap, BucketCompare]
+          TopLefEqual, BenchStats, StatsWrap, ViewLatency, HandoffVerdict, HandoffOpen]
 
 
 def first_line(pattern, output):
