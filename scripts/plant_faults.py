@@ -1043,6 +1043,31 @@ class StatsWrap(Check):
         return make(f"BUILD={root}", f"STATS_WRAP_RTL={root}/rtl", "THREADS=2", "stats-wrap"), "."
 
 
+# The derivative's bucket memory is run beside the standard one from a copy of rtl/wide, with a fault
+# of its row write, row registers or staging patched in.
+class BucketCompare(Check):
+    name = "bucket-compare"
+    passes = r"^bucket compare: seed 1, \d+ cycles compared .*"
+    faults = {
+        "quarter_row": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter 2, .*",
+        "swapped_write": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter [12], .*",
+        "foreign_capture": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter 3, .*",
+        "wrong_beat": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter 1, .*",
+        "beat_low_bits": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter \d, .*",
+        "capture_ignored": r"^BUCKET COMPARE FAIL at cycle \d+ .*: row \d+ quarter 0, .*",
+    }
+
+    def tree(self, root):
+        shutil.copytree("rtl/wide", root / "rtl/wide")
+
+    def plant(self, root, fault):
+        return apply_patch(root, Path("tb/wide/faults") / f"bucket_{fault}.patch")
+
+    def command(self, root):
+        return make(f"BUCKET_COMPARE_WIDE={root}/rtl/wide", f"BUCKET_COMPARE_BUILD={root}/bench", "THREADS=2",
+                    "bucket-compare"), "."
+
+
 # The derivative's views are copies of release 3.0's, every one 5 ps later, read against
 # release 3.0's at the slews of the routed top's partition clock pins.
 class ViewLatency(Check):
@@ -1137,7 +1162,7 @@ class HandoffOpen(HandoffVerdict):
 
 CHECKS = [ScanShift, TopScanShift, FlowLogs, FlatTiming, ClockTree, ClockSlew, PartitionBudgets, IrShare, Figures, Withdrawn, WithdrawnAll,
           Floorplan, TopFloorplan, Slvt, TopSlvt, Notch, Spares, SparesRouted, SparesTop, SparesTopRouted, LefEqual,
-          TopLefEqual, BenchStats, StatsWrap, ViewLatency, HandoffVerdict, HandoffOpen]
+          TopLefEqual, BenchStats, StatsWrap, BucketCompare, ViewLatency, HandoffVerdict, HandoffOpen]
 
 
 def first_line(pattern, output):
