@@ -3,7 +3,7 @@ LATENCY_VIEWS ?= $(BUILD)/alpm_partition_wide
 LATENCY_REFERENCE ?= $(BUILD)/alpm_partition
 LATENCY_TOP ?= $(BUILD)/alpm_top
 LATENCY_RUN ?= $(BUILD)/signoff/alpm_top
-LATENCY_OUT ?= $(BUILD)/signoff/project
+LATENCY_OUT ?= $(CHECKS_SLICE)
 
 .PHONY: view-latency
 
