@@ -448,7 +448,13 @@ derivative's partition is timed under its own constraints, and its top,
 which is release 3.0's layout, under the top's. ``make handoff`` adds the
 derivative when ``build/signoff/alpm_top_wide`` holds a report or when
 ``HANDOFF_WIDE=1`` is given, and ``HANDOFF_WIDE=0`` leaves it out. Neither
-run of the derivative exists yet.
+run of the derivative exists yet, so ``make handoff-wide`` was tried on
+copies, with the derivative's extraction run (routed DEF 424a1699) and a
+copy of the standard top's run standing in for the two runs. Both levels
+were collected under their configuration's folders with the module's file
+names, both LEFs equal to release 1.0's, the hand-off SDCs within 1.1 ps of
+the working constraints at the partition and 1.2 ps at the top, and the
+top's views read back within the wrapper check's limits.
 
 Release 1.1 changed the top alone and was collected under
 ``build/handoff/alpm_top_stats/`` from its release commit (Release notes,
