@@ -651,3 +651,121 @@ against the requirements.
      - The plan marks the bucket read and the pivot compares as
        estimates.
      - none until the memories have a slow-corner view
+
+Review of release 4.0 (wide-memory derivative)
+----------------------------------------------
+
+Release 4.0's plan for the wide-memory derivative was reviewed twice: once
+as a plan, which found the first four faults below, and again from the
+requirements, the Specification's Wide-memory derivative section, the
+partition, spare and 3.0 timing sections, and the macro's Liberty and LEF
+alone. The second review worked a bucket through the row mapping, the pin
+pitch against the M4 tracks, the spare reach from every corner of the
+placeable area, the supply current through the grid, the latency rule
+against the top's tap spread and the read path at 833 ps. The cases that
+held were the macro's facts against its views, the pins on M4 tracks (the
+0.144 um pitch is three tracks), the row mapping (bucket 165, lane 5), the
+read path (about 520 ps of slack), the spare reach (19.7 um at the worst
+free point), the utilization, the M6 symmetry and the index's stay on the
+256x64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 34 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - An M6 strap added over the macro for its 24 mW would change the
+       partition's supply pins, so its LEF would differ from release 1.0's
+       and the grid stage's MX symmetry check would fail.
+     - high
+     - The M6 straps stay release 1.0's (25 VDD, 26 VSS). The capacity is
+       added on M5 alone, 0.12 um straps every 1.08 um a pair over the
+       macro.
+     - ``make lef-equal`` on the derivative's LEF, the grid stage's symmetry
+       check, and the IR drop of pw-signoff-2 (0.24% VDD, 0.25% VSS)
+   * - The partition budgets are measured from the partition's own tap, so
+       a derivative whose tree were 15 ps later would pass them while the
+       top's taps, balanced to release 3.0's latency, stood 15 ps apart.
+     - high
+     - The view's midpoint must lie within 10 ps of release 3.0's at SS,
+       TT and FF, by a check of the project's own.
+     - ``make view-latency`` (-7.0, -4.9 and -4.2 ps on pw-route-1) and its
+       fault case, a view 15 ps later, which fails
+   * - The standard spare centres at x 31 um lie inside the macro, which
+       would swallow four clusters (with the macro on the east side,
+       ``lane_1``, ``lane_3``, ``sort_1`` and ``sort_3``).
+     - high
+     - New centres from the derivative's data flow, with the same counts
+       (Specification, Wide-memory derivative).
+     - ``make check-spares`` on the placed and routed derivative (9,132
+       logic cells within 20 um, worst 18.4 um)
+   * - A memory shape chosen by a parameter or a testbench would change
+       release 3.0's synthesis inputs, and wide files in ``rtl`` would
+       join the standard top's file list, so release 3.0 would no longer
+       rebuild as signed off.
+     - high
+     - The shape is chosen by the file lists alone, and the derivative's
+       files stand in ``rtl/wide``. Release 3.0 is rebuilt from the same
+       checkout and its DEFs compared byte for byte.
+     - the release run's DEF hashes against 5bd0725's
+   * - The derivative is not among the requirements, which fix each
+       partition at four 256x64 macros and the slice at 20.
+     - high
+     - The standard slice remains the design of the requirements, with its
+       20 macros, and keeps release 3.0's layouts. The derivative is the
+       same design built from another memory's files for a chip that takes
+       that shape, with limits of its own, and the README and release
+       notes give its macro count apart.
+     - reading; README targets table
+   * - Neither level's IR analysis counts the drop along an M6 strap
+       between the top's feeds: the partition's analysis takes each whole
+       M6 strap as a source, and the top sees the partition as a block.
+       Fed only at the macro's edges, a strap over the macro would drop
+       11 mV (1.7%).
+     - medium
+     - The top's M7 pairs cross every M6 pin every 10.8 um (Power plan), so
+       no point of a strap is more than 5.4 um from a feed. At 27.4 mW
+       over 19 VDD straps the run between feeds adds about 1.2 mV (0.17%),
+       which would bring the partition's share to about 0.42% against
+       0.5%. The standard partition carries the same current density.
+     - estimate by hand; not analysed by either level's run
+   * - The derivative's file lists would drop ``rtl/sram_256x64.sv``, which
+       the top's index still needs, so the derivative's top could not be
+       elaborated.
+     - medium
+     - Only the partition's list drops it. The derivative's top keeps it
+       and adds ``rtl/wide``. The standard top takes the files directly in
+       ``rtl``, not its subfolders.
+     - the bench and gate-level runs of alpm_top_wide
+   * - The top's chains run through every partition instance, and
+       ``SDFH`` drives only ``QN``, so a restitched partition with other
+       chain lengths would change the top's chains and their inversion.
+     - medium
+     - The derivative has release 3.0's 2,706 scan flip-flops, so its four
+       chains keep the lengths 677, 677, 677 and 675.
+     - ``make scan-shift`` on the derivative's partition and ``make
+       top-scan-shift`` on alpm_top_wide
+   * - The 10 ps latency rule and the view's 10 ps match to its own tree
+       add up to 20 ps, more than the 12.4 ps left of the top's 30 ps
+       spread at SS.
+     - low
+     - The spread is judged directly on alpm_top_wide, through the
+       derivative's views, and the views are held to the derivative's
+       routed tree within 10 ps as before.
+     - ``make clock-tree`` on both derivative levels
+   * - A write slot with only some quarters restaged was not defined.
+     - low
+     - Both slices write all four staged words, so a quarter without a new
+       beat is written with its old staged word. The Specification says
+       so, and every write slot must be sent all four beats.
+     - ``make bucket-compare`` (quarters staged in part before a write)
+   * - The halo row counted 512 pins where the macro has 523 signal pins,
+       nothing showed the band above the macro empty, and the table of what
+       stays equal left out the update rate.
+     - low
+     - Corrected in the Specification; the empty band is that of the
+       placed pw-route-1.
+     - reading

@@ -1591,7 +1591,10 @@ is the standard slice's mapping, with the four macros side by side: row
 ports and cycle behaviour. Beat ``n`` loads the staged word of quarter
 ``n`` through its own clock gate, as before. A write slot writes the four
 staged words as one row at its edge 5, which the standard slice also does,
-since its four macros share one write enable and address. A read captures
+since its four macros share one write enable and address. A quarter whose
+beat was not sent for the slot is written with whatever its staged word
+still holds from an earlier slot, in both slices alike, so every write
+slot must be sent all four beats (Partition). A read captures
 the row in four 64-bit row registers, one a quarter, placed beside the
 macro's read pins. Lane ``n`` reads its entry from the row register of
 quarter ``n/2``.
@@ -1635,14 +1638,17 @@ end, nearest the partition's pins in the north-east corner.
      - cells and macro over the 8,351.4 um² core
    * - halo
      - 2.16 um on the pin edge, 1.08 um on the north edge
-     - a full grid step where 512 M4 pins leave the macro
+     - a full grid step where the macro's 523 signal pins leave it on M4
 
 The row registers and the staged words are placed at the pin edge, beside
 the read and write pins, and each M4 pin leaves eastwards on its own track.
 The match lanes stand east of the row registers, the sort network above
-them, and the port registers at the pins. The band above the macro holds
-no logic after placement. The scan chains are stitched by location, as in
-the standard partition.
+them, and the port registers at the pins. The placer leaves the band above
+the macro empty of logic (pw-route-1), since nothing there is wired to it.
+The scan chains are stitched by location, as in the standard partition. The
+scan flip-flops are release 3.0's 2,706, so the four chains keep their
+lengths (677, 677, 677 and 675) and their inversion at ``scan_out``, which
+the top's chains, built through every partition instance, depend on.
 
 .. list-table:: Derivative spare clusters
    :header-rows: 1
@@ -1715,8 +1721,9 @@ What stays equal
      - 250 spares and 48 ties in 11 clusters
      - ``make check-spares``
    * - latency and rates
-     - 9 cycles, one key a cycle
-     - the top's bench
+     - 9 cycles, one key a cycle, and at least 0.9 lookups a cycle while
+       inserts arrive every 64 cycles
+     - the top's bench on ``alpm_top_wide``
 
 The top's taps are balanced to release 3.0's partition latency, about
 270 ps at SS, within a 30 ps spread, and the routed top uses 17.6, 16.5 and
@@ -1729,9 +1736,10 @@ Configurations
 
 The memory shape is chosen by the design files alone, never by a parameter
 or a testbench. The derivative's two files stand in ``rtl/wide`` and
-replace ``rtl/alpm_bucket_memory.sv`` and ``rtl/sram_256x64.sv`` in its
-file lists, so the standard top's list, which takes every file of ``rtl``,
-does not change.
+replace ``rtl/alpm_bucket_memory.sv`` in the derivative's file lists, and
+``rtl/sram_256x64.sv`` in its partition's, while the derivative's top keeps
+the latter for the index. The standard top's list takes the files directly
+in ``rtl``, not those of its subfolders, so it does not change.
 
 .. list-table:: Sign-off levels
    :header-rows: 1
