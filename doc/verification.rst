@@ -34,6 +34,11 @@ routed netlist.
      - ``alpm_top``
      - both statistics counts across the 48-bit wrap
      - ``make stats-wrap``, in Verilator
+   * - ``alpm_bucket_memory_compare_tb``
+     - ``alpm_bucket_memory``
+     - the wide-memory derivative's bucket memory against the standard one,
+       cycle by cycle (below)
+     - ``make bucket-compare``, in Verilator
    * - ``alpm_scan_shift_tb``
      - routed netlist
      - a shift through every scan chain
@@ -517,3 +522,133 @@ of its present layout (routed DEF 424a1699).
      - -4.9
      - -4.2
      - PASS
+
+Derivative bucket memory
+------------------------
+
+The wide-memory derivative's bucket memory must give the same row registers
+as the standard one at every edge (Specification, Wide-memory derivative,
+Bucket memory). The testbench ``alpm_bucket_memory_compare_tb`` drives both
+from the same inputs and compares their ``row`` outputs, quarter by quarter,
+at every falling edge from the end of the first reset. The standard memory
+runs on ``tb/fakeram_256x64.sv`` and the derivative's on
+``tb/wide/fakeram7_256x256.sv``, a model written from the macro's Liberty
+and LEF with their pin names and widths and the 256x64 model's behaviour. It
+is also the macro model of the derivative's netlist simulations. Both
+modules are named ``alpm_bucket_memory``, so ``make bucket-compare``
+compiles the derivative's from a copy renamed ``alpm_bucket_memory_wide``,
+taken from ``rtl/wide`` or from the folder that ``BUCKET_COMPARE_WIDE``
+names. Both designs start from zeros in Verilator, so a row that was never
+written reads as zeros in both.
+
+After four cycles of reset the testbench runs these sequences:
+
+* every row written from four staged words that carry its number and
+  quarter, then read back with a read and a capture at each edge
+* one row written again while the others hold data, then read with its
+  neighbours and four random rows
+* a row written after only some quarters were staged, with four beats from
+  4 to 7 among the staged ones, which must load no quarter
+* a write and a read of the same row at adjacent edges, in both orders, so
+  that a capture takes the old row from the write's own read
+* reads with ``capture`` low, after which the row registers must still hold
+  the row captured before them
+
+Then, until the cycle count is reached, one pick in four runs one of the
+last four sequences on a random row and the others run 20 random cycles. A
+random cycle asserts ``reset`` with a probability of 0.3%, ``test_enable``
+1%, ``access`` 60%, ``write`` 35%, ``stage_valid`` 50% and ``capture``
+65%, with a random beat from 0 to 7 and random staged data. At one cycle in
+four the address is the row held or one of the three above it, so that
+rows are used again soon. The run fails at the first difference, with the
+cycle, the row held and the quarter, and it also fails when a row was never
+written or never captured.
+
+.. list-table:: ``make bucket-compare`` at commit f84b382, a million cycles a seed
+   :header-rows: 1
+
+   * - seed
+     - cycles compared
+     - writes
+     - reads
+     - captures
+     - reset cycles
+     - test-enable cycles
+     - result
+   * - 1
+     - 1,000,013
+     - 190,268
+     - 376,664
+     - 596,086
+     - 2,550
+     - 8,530
+     - PASS
+   * - 2
+     - 999,999
+     - 189,885
+     - 375,875
+     - 595,691
+     - 2,552
+     - 8,393
+     - PASS
+   * - 3
+     - 1,000,005
+     - 190,315
+     - 375,167
+     - 595,277
+     - 2,529
+     - 8,532
+     - PASS
+   * - 4
+     - 1,000,014
+     - 189,517
+     - 375,266
+     - 594,230
+     - 2,585
+     - 8,603
+     - PASS
+   * - 5
+     - 999,998
+     - 190,199
+     - 375,003
+     - 595,493
+     - 2,564
+     - 8,427
+     - PASS
+
+Every seed wrote and captured all 256 rows. Each seed ran in 0.9 s, and
+the target took 20 s with the compilation on two threads.
+
+``make check-faults FAULT_CASES=bucket-compare`` patches each fault below
+into a copy of ``rtl/wide`` (the patches are in ``tb/wide/faults``) and runs
+``make bucket-compare`` on it. Each fault fails all five seeds, and the
+copy without a fault passes.
+
+.. list-table:: Planted faults of the derivative's bucket memory (seed 1)
+   :header-rows: 1
+
+   * - fault in a copy of the derivative's bucket memory
+     - first difference
+   * - quarter 2 written one row up, through a second macro that takes
+       quarter 2 with its own address
+     - cycle 1,286, row 0, quarter 2 (row 255's word)
+   * - quarters 1 and 2 swapped in the row write
+     - cycle 1,286, row 0, quarter 1 (quarter 2's word)
+   * - quarter 3's row register loaded from quarter 0's read bits
+     - cycle 1,286, row 0, quarter 3
+   * - quarter 1's staged word loaded by beat 5 in place of beat 1
+     - cycle 1,286, row 0, quarter 1
+   * - the beat's top bit ignored, so beats 4 to 7 load quarters 0 to 3
+     - cycle 1,569, row 16, quarter 0
+   * - quarter 0's row register loaded at every edge, whatever ``capture``
+     - cycle 1,547, row 255, quarter 0
+
+The first four are found at the first read-back of the filled rows, the
+fifth by the partial staging and the sixth by the reads with ``capture``
+low. In a copy of the testbench without the directed sequences, the random
+cycles alone found every fault within 114 cycles on each of the five seeds.
+With the wrong-beat fault left unplanted (``FAULT_INERT=bucket-compare:wrong_beat``)
+the harness reports that case as passing on its fault and fails. A copy
+of the testbench that filled half the rows and ran no random cycles failed
+its row count, with 129 of 256 rows written. The testbench was not run in the simulator or on a netlist, and the macro model
+was not compared with the Liberty's timing.
