@@ -647,8 +647,9 @@ The first four are found at the first read-back of the filled rows, the
 fifth by the partial staging and the sixth by the reads with ``capture``
 low. In a copy of the testbench without the directed sequences, the random
 cycles alone found every fault within 114 cycles on each of the five seeds.
-With the wrong-beat fault left unplanted (``FAULT_INERT=bucket-compare:wrong_beat``)
-the harness reports that case as passing on its fault and fails. A copy
-of the testbench that filled half the rows and ran no random cycles failed
-its row count, with 129 of 256 rows written. The testbench was not run in the simulator or on a netlist, and the macro model
-was not compared with the Liberty's timing.
+With the wrong-beat fault left unplanted
+(``FAULT_INERT=bucket-compare:wrong_beat``) the harness reports that case as
+passing on its fault and fails. A copy of the testbench that filled half the
+rows and ran no random cycles failed its row count, with 129 of 256 rows
+written. The testbench was not run in the simulator or on a netlist, and the
+macro model was not compared with the Liberty's timing.
