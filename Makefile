@@ -302,3 +302,13 @@ path-classes:
 	DATABASE=$(CLASS_DB) SPEF=$(CLASS_SPEF) $(PNR_RUN) -log $(CLASS_LOG) scripts/path_classes.tcl > /dev/null \
 		|| { tail -n 20 $(CLASS_LOG); exit 1; }
 	grep '^path_classes:' $(CLASS_LOG)
+
+# global-route congestion of a routed level, over a band of x (um) and as a heat map
+CONGESTION_BAND ?= 35.41 41.0
+.PHONY: congestion-map
+
+congestion-map: $(BUILD_LEVEL)/route.odb
+	DATABASE=$< BAND="$(CONGESTION_BAND)" PICTURE=$(BUILD_LEVEL)/reports/congestion.ppm $(PNR_RUN) \
+		-log $(BUILD_LEVEL)/congestion_map.log scripts/congestion_map.tcl > /dev/null || { tail -n 20 $(BUILD_LEVEL)/congestion_map.log; exit 1; }
+	convert $(BUILD_LEVEL)/reports/congestion.ppm $(BUILD_LEVEL)/reports/congestion.png
+	sed -n '/^congestion_map: band/,$$p' $(BUILD_LEVEL)/congestion_map.log | grep -v '^generated-by' | tee $(BUILD_LEVEL)/reports/congestion.txt
