@@ -7,7 +7,7 @@ TOP_ECO ?= 1
 SIGNOFF_CLEAN ?= 0
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
-SIGNOFF_MEMORY := fakeram_256x64 $(if $(VARIANT),$(alpm_partition_$(VARIANT)_MEMORIES))
+SIGNOFF_MEMORY = fakeram_256x64 $(if $(VARIANT),$(alpm_partition_$(VARIANT)_MEMORIES))
 
 # Each check judges one slice: the standard one, or with VARIANT the derivative's levels, whose
 # builds and runs are named after the configuration.
@@ -153,7 +153,7 @@ clock-tree:
 	status=0; \
 	for level in alpm_partition alpm_top; do \
 		sdc=$$([ $$level = alpm_partition ] && echo $(PARTITION_ABSTRACT_SDC) || echo constraints/alpm_top_func.sdc); \
-		LEVEL=$$level RUN=$(SIGNOFF_OUT)/$$level$(SLICE) DATABASE=$(BUILD)/$$level$(SLICE)/final.odb CLOCK_SDC=$$sdc \
+		LEVEL=$$level RUN=$(SIGNOFF_OUT)/$${level}$(SLICE) DATABASE=$(BUILD)/$${level}$(SLICE)/final.odb CLOCK_SDC=$$sdc \
 		PARTITION_VIEWS=$(PARTITION_BUILD) $(CHECK_ENV) \
 		$(PNR_RUN) scripts/check_clock_tree.tcl > $(CHECKS_SLICE)/clock_tree_$$level.log 2>&1 || status=1; \
 		grep '^check_clock_tree:' $(CHECKS_SLICE)/clock_tree_$$level.log || { tail -n 20 $(CHECKS_SLICE)/clock_tree_$$level.log; status=1; }; \
@@ -166,7 +166,7 @@ clock-slew:
 	status=0; \
 	for level in alpm_partition alpm_top; do \
 		for corner in slow typical fast; do \
-			LEVEL=$$level CORNER=$$corner RUN=$(SIGNOFF_OUT)/$$level$(SLICE) DATABASE=$(BUILD)/$$level$(SLICE)/final.odb \
+			LEVEL=$$level CORNER=$$corner RUN=$(SIGNOFF_OUT)/$${level}$(SLICE) DATABASE=$(BUILD)/$${level}$(SLICE)/final.odb \
 			PARTITION_VIEWS=$(PARTITION_BUILD) $(CHECK_ENV) \
 			$(PNR_RUN) scripts/check_clock_slew.tcl > $(CHECKS_SLICE)/clock_slew_$${level}_$$corner.log 2>&1 || status=1; \
 			grep '^check_clock_slew:' $(CHECKS_SLICE)/clock_slew_$${level}_$$corner.log \
