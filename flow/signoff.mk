@@ -55,6 +55,7 @@ signoff-levels:
 .PHONY: signoff-runs-standard $(foreach variant,$(SIGNOFF_VARIANTS),signoff-runs-$(variant))
 
 signoff-runs:
+	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory -j $(words standard $(SIGNOFF_VARIANTS)) signoff-runs-standard \
 		$(foreach variant,$(SIGNOFF_VARIANTS),signoff-runs-$(variant))
 

@@ -26,8 +26,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The 256x256 macro draws 24 mW in one place (Specification, Wide-memory derivative), four times a
 # 256x64's, through the same pattern of M4 rails across its whole width. The M6 straps are the supply
 # pins and stay as release 1.0's, so the added capacity is on M5 alone: straps over the macro at half
-# the core's pitch, each with vias to every M4 rail of its net that it crosses. The straps stand
-# about 0.5 um inside both edges, clear of the M4 pins on the east (pin) edge.
+# the core's pitch, midway between the core's straps, each with vias to every M4 rail of its net that
+# it crosses. The grid would fill the macro to its edge, and a 31st pair's VDD strap stood 0.05 um
+# inside the pin edge, where its M4 via enclosures came 34 nm from the pin wires (M4.S.2, seen only
+# at the top, whose check reaches inside the partition's macro). Thirty pairs end 0.59 um inside.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -36,7 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -macro -cells [dict keys $macro_masters] -halo {1.08 1.08 1.08 1.08} \
     -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.74
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.74 -number_of_straps 30
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
