@@ -1688,10 +1688,12 @@ Derivative power plan
 The M6 straps are the supply pins and stay exactly as release 1.0's: 25
 VDD and 26 VSS straps, 0.288 um wide at a 4.32 um pitch, symmetric under
 MX. An added M6 strap would change the abstract. The capacity for the
-macro's 24 mW is added on M5 alone: over the macro, VDD and VSS straps of
-0.12 um stand every 1.08 um a pair, half the core's pitch, each with vias
-to every M4 rail of its net that it crosses and to the M6 straps above. The
-straps stand about 0.5 um inside both macro edges, clear of the pins. The
+macro's 24 mW is added on M5 alone: over the macro, thirty VDD and VSS
+pairs of 0.12 um straps stand every 1.08 um, midway between the core's
+straps, each with vias to every M4 rail of its net that it crosses and to
+the M6 straps above. The last strap stands 0.59 um inside the pin edge. A
+strap nearer than that puts its M4 via enclosures within the 40 nm M4
+spacing of the pin wires, at the ends of the macro's supply rails. The
 partition's IR drop limit stays 0.5%, with the sum of both levels at most
 2.5%.
 
