@@ -23,18 +23,18 @@ alpm_partition_1200,setup_slack_ns,0.042606
 alpm_partition_1200,synth_cells,8632
 alpm_partition_1200,timed_endpoints,11572
 alpm_partition_1200,wire_length_um,80374.1
-alpm_partition_wide,cell_area_um2,1848.19
+alpm_partition_wide,cell_area_um2,1848.15
 alpm_partition_wide,core_area_um2,8351.42
 alpm_partition_wide,die_area_um2,9170.7
 alpm_partition_wide,excepted_endpoints,0
 alpm_partition_wide,exceptions,4
-alpm_partition_wide,hold_slack_ns,0.013354
+alpm_partition_wide,hold_slack_ns,0.012618
 alpm_partition_wide,period_ns,0.833
-alpm_partition_wide,power_mw,30.0142
-alpm_partition_wide,setup_slack_ns,0.043942
+alpm_partition_wide,power_mw,30.0163
+alpm_partition_wide,setup_slack_ns,0.043919
 alpm_partition_wide,synth_cells,8631
 alpm_partition_wide,timed_endpoints,11512
-alpm_partition_wide,wire_length_um,71896.9
+alpm_partition_wide,wire_length_um,71816.8
 alpm_top,bench_latency_cycles,9
 alpm_top,bench_lookup_rate_permille,1000
 alpm_top,bench_split_count,18
