@@ -92,3 +92,22 @@ alpm_top_1200,setup_slack_ns,0.040651
 alpm_top_1200,synth_cells,18200
 alpm_top_1200,timed_endpoints,26100
 alpm_top_1200,wire_length_um,207713
+alpm_top_wide,bench_latency_cycles,9
+alpm_top_wide,bench_lookup_rate_permille,1000
+alpm_top_wide,bench_split_count,18
+alpm_top_wide,bench_update_rate_permille,940
+alpm_top_wide,bench_workload_updates_end_ns,33694
+alpm_top_wide,bench_workload_updates_start_ns,32102
+alpm_top_wide,cell_area_um2,4135.69
+alpm_top_wide,core_area_um2,63437.2
+alpm_top_wide,die_area_um2,63437.2
+alpm_top_wide,excepted_endpoints,660
+alpm_top_wide,exceptions,14
+alpm_top_wide,hold_slack_ns,0.007887
+alpm_top_wide,max_delays_ns,1.833
+alpm_top_wide,period_ns,0.833
+alpm_top_wide,power_mw,162.411
+alpm_top_wide,setup_slack_ns,0.040651
+alpm_top_wide,synth_cells,18200
+alpm_top_wide,timed_endpoints,26100
+alpm_top_wide,wire_length_um,207713
