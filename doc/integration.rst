@@ -623,3 +623,46 @@ budget (t30-signoff-5), and the results leave the top with 58.0 ps to
 spare at SS (``make path-classes`` on t30-route-6 with sign-off's
 extraction). Release 3.0 is signed off at 833 ps and as the 1.0 GHz
 part (Release notes, Release 3.0).
+
+Release 4.0, wide-memory derivative
+-----------------------------------
+
+The derivative is release 3.0's slice with each partition's four 256x64
+bucket macros replaced by one 256x256 macro, for a chip that takes its
+partitions' memories from that shape. A slice then holds 8 macros: the
+index's four 256x64 at the top and one 256x256 in each partition. The top's
+layout, netlist, pins, bumps and scan chains are release 3.0's, and a chip
+that takes the derivative changes the partitions' GDS, netlists, SPEF and
+timing views, and through them the top's views.
+
+What the chip sees:
+
+- Both abstracts are release 1.0's in size, pins and obstructions, so the
+  derivative's partition drops into either top, and the derivative's top
+  into the chip, with no change to the floorplan or bump map.
+- At 833 ps the derivative's top draws 162.4 mW on its workload, with each
+  partition at the 30.0 mW of its own testbench, against 203.3 mW for
+  release 3.0 (tw-signoff-2, pw-signoff-3). The macros' power is the
+  assumed figure of the specification: 24 mW for each 256x256 and 6 mW for
+  each index macro, with each macro's Liberty energy on top.
+- The static drop is 0.249% inside a partition (VSS; 0.358% in release
+  3.0) and 1.41% at the top, 1.66% together against 2.5% (``make
+  ir-share``).
+- The partition's clock tree is 6.7, 4.7 and 4.1 ps shorter than release
+  3.0's at SS, TT and FF, at the midpoint of its view, and the top's taps
+  spread 17.9, 12.5 and 10.8 ps (limit 30). The mean register arrival
+  behind the partition's clock pin is 248.3 ps at SS (256.1 ps in release
+  3.0).
+- The top's ports keep release 3.0's timing: setup +40.7 ps at the key
+  port and hold +7.9 ps (tw-signoff-2). Inside the top, the inputs of each
+  partition arrive at most 230.1 ps after its clock and its outputs are
+  taken at most 394.2 ps before the next edge, against the 300 and 500 ps
+  budgets (223.2 and 395.6 ps with release 3.0's partitions).
+- Each partition's four scan chains keep their lengths (677, 677, 677 and
+  675), so the top's chains are those of release 3.0.
+
+``make handoff`` collects the derivative beside release 3.0, under
+``build/handoff/alpm_partition_wide`` and ``build/handoff/alpm_top_wide``,
+with the module's file names (``alpm_partition.lef``,
+``alpm_partition_slow.lib`` and so on), once the derivative's top has a
+sign-off run.

@@ -1,6 +1,78 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+Release 4.0 adds a derivative of the slice for a chip that takes its
+partitions' memories from the 256x256 macro: each partition holds its 256
+buckets in one ``fakeram7_256x256``, one row a bucket, in place of four
+``fakeram_256x64``, so a slice holds 8 macros in place of 20. The function,
+ports, outline, abstracts, latency and rates are release 3.0's, and the
+standard slice keeps release 3.0's layouts, which main rebuilds byte for
+byte (Specification, Wide-memory derivative).
+
+The derivative's partition has a layout of its own, closed at 833 ps
+against release 3.0's partition budgets and clock latency. Its top is
+release 3.0's routed top, judged with the derivative's partition views,
+GDS and sign-off report, with no new layout.
+
+.. list-table:: The derivative against release 3.0, at 833 ps
+   :header-rows: 1
+
+   * - figure
+     - derivative
+     - release 3.0
+   * - macros a slice
+     - 8 (4 x 256x256, 4 x 256x64)
+     - 20 (20 x 256x64)
+   * - partition setup SS, hold FF
+     - +43.9, +12.6 ps (pw-signoff-3)
+     - +42.6, +12.0 ps
+   * - top setup SS, hold FF
+     - +40.7, +7.9 ps (tw-signoff-2)
+     - +40.7, +7.9 ps
+   * - partition power on its testbench
+     - 30.0 mW
+     - 40.2 mW
+   * - top power on the workload
+     - 162.4 mW
+     - 203.3 mW
+   * - IR drop, partition, top, both
+     - 0.249%, 1.41%, 1.66%
+     - 0.358%, 1.42%, 1.78%
+   * - partition wire
+     - 71,817 um
+     - 80,374 um
+   * - partition SLVT, LVT (routed)
+     - 1.1%, 6.6%
+     - 1.0%, 6.4%
+   * - partition mutants, control; coverage
+     - 90%, 95%; 100% and 100%
+     - 90%, 100%; 100% and 100%
+   * - partition clock view midpoint, SS
+     - 232.4 ps
+     - 239.1 ps
+
+Power and IR drop rest on the assumed macro power (24 mW for a 256x256, 6
+mW for a 256x64) and the macros' typical-only timing views, and are
+estimates. The power figures differ mostly by the macros' Liberty energy,
+which the 256x256 gives as that of one 256x64 for each clock edge.
+
+Every mask of the partition changes, and the top's masks take the new
+partition's. Both abstracts are release 1.0's, so the chip's floorplan,
+bumps and pins do not change.
+
+Known limits of the derivative, beyond release 3.0's:
+
+- The index stays on four 256x64 macros, since its writes are single
+  64-bit words and a row without a bit mask would need a read-modify-write
+  that takes a lookup slot.
+- A write slot must be sent all four beats, as in release 3.0: a quarter
+  without a new beat is written with its old staged word.
+- Neither level's IR analysis counts the drop along an M6 strap between the
+  top's feeds, about 0.17% by hand (Design review, Review of release 4.0).
+
 Release 3.0
 -----------
 
@@ -362,6 +434,11 @@ metal-only stage::
     git checkout 5bd0725     # release 3.0
     make signoff SIGNOFF_FLAGS=--release
     make handoff
+
+Release 4.0 is rebuilt from its release commit, whose ``make signoff
+SIGNOFF_FLAGS=--release`` builds and signs off release 3.0's partition and
+top byte for byte and the derivative's two levels beside them, and whose
+``make handoff`` collects both slices.
 
 Release 1.1
 -----------

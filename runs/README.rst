@@ -729,3 +729,47 @@ so. The commit is given where the run record names it.
      - both levels' views
      - 8d1e05f (layout inputs of 5bd0725)
      - ``release_3_0.rst``
+   * - pw-route-1
+     - alpm_partition (derivative)
+     - routed, from the derivative's first floorplan: one 256x256 macro against the west edge, MY
+     - +35.3 (router)
+     - 0
+     - +14.3 (router)
+     - 0
+     - 0
+     - 1,848.2 um² of cells, 2,793 um² macro
+     - 875d037
+     - ``release_4_0.rst``: first route; SIGNOFF PASS at alpm_partition_wide (pw-signoff-2)
+   * - tw-signoff-1
+     - alpm_top (derivative)
+     - release 3.0's routed top with pw-route-1's partitions
+     - +40.7 (sign-off)
+     - 0
+     - +7.9
+     - as t30-route-6
+     - 20 (M4.S.2 at the partitions' macro pin edge)
+     - 162.4 mW
+     - ec782d3
+     - ``release_4_0.rst``: SIGNOFF FAIL on drc and the record; the last M5 strap over the macro moved
+   * - pw-route-2, pw-signoff-3
+     - alpm_partition (derivative)
+     - routed again from the grid with thirty M5 pairs over the macro
+     - +43.9 (sign-off)
+     - 0
+     - +12.6
+     - 0 (no gcell over capacity)
+     - 0 (sign-off drc passed)
+     - 1,848.1 um² of cells; 30.0 mW; IR drop 0.249%; view latency -6.7 ps at SS
+     - d55240f
+     - ``release_4_0.rst``: SIGNOFF PASS
+   * - tw-signoff-2
+     - alpm_top (derivative)
+     - release 3.0's routed top with pw-route-2's partitions
+     - +40.7 (sign-off)
+     - 0
+     - +7.9
+     - as t30-route-6
+     - 0 (sign-off drc passed)
+     - 162.4 mW; IR drop 1.41%, 1.66% with the partition's; flat within 4.8 ps; taps 17.9, 12.5, 10.8 ps
+     - d55240f
+     - ``release_4_0.rst``: SIGNOFF PASS; every check of the derivative passed

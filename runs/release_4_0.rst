@@ -1,0 +1,185 @@
+Release 4.0, the wide-memory derivative
+=======================================
+
+Release 4.0 builds the partition from one 256x256 macro in place of four
+256x64 and drops it into release 3.0's routed top (Specification,
+Wide-memory derivative). The runs below were made on the working build at
+eight threads a layout run, from commit 875d037 (the derivative's flow) to
+d55240f (the last M5 strap moved off the pin edge). Figures marked sign-off
+come from the sign-off command's own extraction and timer. The picture is
+of pw-route-2, the layout of pw-signoff-3.
+
+.. image:: release_4_0_partition.png
+   :width: 320
+
+Partition floorplan and first route
+-----------------------------------
+
+The first floorplan (pw-route-1) put the macro against the west edge from
+the south corner, placed MY, with a 2.16 um halo on the pin edge and 1.08 um
+on the north edge. The first floorplan run failed legalization: the halo's
+blockage covered the left end caps of the rows beside the pin edge, since
+the taps were placed with the 1.08 um halo. The taps now take the pin
+edge's halo in x.
+
+Placement put the row registers at the read pins and the staged words at
+the write pins with no region or fence, the match lanes east of the row
+registers and the sort network above them, and left the band above the
+macro empty. Centroids of the placed groups (um)::
+
+    row registers    256 flops   x 41.3 [37.7, 50.8]   y 23.8 [11.9, 41.0]
+    staged words     256 flops   x 39.4 [37.7, 42.4]   y 61.3 [41.6, 82.3]
+    lane lengths      48 flops   x 62.1                y 32.0
+    sort stages     1601 cells   x 60.3                y 71.1
+    port registers               x 65 to 75            y 100 to 105
+
+The spare clusters were placed from these groups (Specification,
+Wide-memory derivative). ``make check-spares`` on the placed layout gives
+9,132 logic cells within 20 um of a centre, the farthest 18.35 um away, and
+the counts of the standard partition: 250 spares and 48 ties.
+
+The route closed on the first pass: the router's own timing read +35.3 ps
+setup and +14.3 ps hold, with no DRC. The clock tree needed no change: the
+macro joins the register tree as the four 256x64 did, and the view's
+midpoint lies 7.0 ps below release 3.0's at SS (``make view-latency``).
+
+Congestion at the pin edge
+--------------------------
+
+``make congestion-map`` reads the global route's capacity and usage per
+gcell from the routed database. Over the band x 35.41 to 41.0 um, the halo
+and the first 3.4 um of logic beside the pin edge, the busiest gcell of
+each layer uses at most 58% of M4 beside the read pins and 58 to 67% beside
+the write pins, where every pin leaves on its own M4 track, and no gcell of
+the block is over its capacity on any layer (pw-route-2)::
+
+    y_um                     M2           M3           M4           M5           M6
+     13.68- 18.24      87%/ 24%     50%/ 20%     58%/ 27%     50%/ 24%     78%/ 32%
+     18.24- 22.80      93%/ 40%     50%/ 22%     58%/ 29%     50%/ 23%     56%/ 28%
+     ...
+     54.72- 59.28     100%/ 39%     75%/ 37%     58%/ 27%     58%/ 34%     78%/ 26%
+     59.28- 63.84      93%/ 39%     75%/ 36%     58%/ 26%     67%/ 35%     67%/ 27%
+    congestion_map: M4 highest gcell 100%, 0 gcells over capacity
+    congestion_map: M5 highest gcell 75%, 0 gcells over capacity
+    congestion_map: M6 highest gcell 89%, 0 gcells over capacity
+
+Each pair is the highest gcell and the mean over the band. The router
+counts blocked tracks as used, so the macro and the M6 straps read as full
+in the heat map.
+
+.. image:: release_4_0_congestion.png
+   :width: 286
+
+The M5 strap at the pin edge
+----------------------------
+
+The derivative's top was first judged with pw-route-1's partition
+(tw-signoff-1). Its DRC failed on 20 markers of M4.S.2, all at partition
+x 35.35 to 35.39 um, 20 to 60 nm inside the macro's pin edge::
+
+    fail rule/M4.S.2: 20 of 'Min. horizontal spacing between M4 : 40nm' at (125.67, 42.92) in alpm_top, ...
+
+The macro grid's straps fill the macro to its edge, and the 31st pair's
+strap stood at x 35.30 um. Its vias to the macro's M4 supply rails reached
+x 35.36 um, 34 nm from the pin wires, which end at 35.386 um. The
+partition's own DRC run leaves the macro's outline out and passed, and only
+the top's run, where the macro lies one level down, read inside it. The
+grid now stops at thirty pairs, the last strap 0.59 um inside the edge
+(d55240f), and pw-route-2 was routed again from the grid stage.
+
+Power grid and IR drop
+----------------------
+
+The macro's 27.4 mW (3.4 mW from its Liberty and the 24 mW assumed in
+the specification) enters at one node. The partition drops 0.238% on VDD and
+0.249% on VSS (pw-signoff-3, limit 0.5%), against 0.245% and 0.358% for
+release 3.0's partition. The worst regions, from ``scripts/ir_map.py`` on
+the run's voltage files::
+
+    ir_map: build/signoff/alpm_partition_wide/ir/VDD.voltage.csv, 1393 bins of 2 um, worst 1.67 mV (0.238%)
+    ir_map: x   18.0-  20.0 y   44.0-  46.0 um  1.67 mV
+    ir_map: x   34.0-  36.0 y   86.0-  88.0 um  1.03 mV
+    ir_map: x   36.0-  38.0 y   86.0-  88.0 um  0.73 mV
+    ir_map: x   74.0-  76.0 y   94.0-  96.0 um  0.53 mV
+
+The worst is the macro's own node, and the next the north-east corner of
+the macro's halo. Neither level's analysis counts the drop along an M6
+strap between the top's feeds, which is about 0.17% by hand (Design review,
+Review of release 4.0).
+
+.. image:: release_4_0_ir.png
+   :width: 240
+
+Partition sign-off
+------------------
+
+pw-signoff-2 passed on pw-route-1 and pw-signoff-3 on pw-route-2, both with
+every check. The worst paths of pw-signoff-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack (ps)
+     - path
+   * - setup, SS
+     - +43.9
+     - ``u_sort.g_stage[2].entries_q[249]`` to ``u_sort.g_stage[3].entries_q[263]``
+   * - hold, FF
+     - +12.6
+     - ``lookup_row_q[6]`` to the macro's ``addr_in[6]``
+   * - hold, SS
+     - +21.8
+     - ``scan_in[2]`` to a sort stage's scan input
+   * - bucket read, SS
+     - +478.2
+     - the macro's read data into ``row_word`` (estimate: typical-only view)
+   * - bucket write, SS
+     - +426.1
+     - ``staged_word`` into the macro's write data
+
+.. list-table:: The derivative's partition against release 3.0's
+   :header-rows: 1
+
+   * - figure
+     - pw-signoff-3
+     - p30-release-2
+   * - macros
+     - 1 (2,793 um²)
+     - 4 (2,809 um²)
+   * - logic cells, placed cells
+     - 8,598, 11,091
+     - 8,599
+   * - cell area
+     - 1,848.1 um²
+     - 1,852.5 um²
+   * - wire
+     - 71,817 um
+     - 80,374 um
+   * - setup SS, hold FF
+     - +43.9, +12.6 ps
+     - +42.6, +12.0 ps
+   * - power on the workload
+     - 30.0 mW, 27.4 of it the macro (3.4 by its Liberty and the 24 mW
+       assumed)
+     - 40.2 mW, 37.5 of it the macros (13.5 and 24)
+   * - IR drop
+     - 0.249%
+     - 0.358%
+   * - SLVT, LVT routed
+     - 1.1%, 6.6%
+     - 1.0%, 6.4%
+   * - mutants, control
+     - 90% (27 of 30), 95% (19 of 20)
+     - 90%, 100%
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+   * - clock latency, view midpoint at SS, TT, FF
+     - 232.4, 164.0, 124.2 ps
+     - 239.1, 168.7, 128.3 ps
+
+Both totals hold the assumed 24 mW of macro current. The wide macro's
+Liberty gives the energy of one 256x64 for each clock edge, so its own part
+is 3.4 mW against 13.5 mW for four, and the derivative reads 10 mW below
+release 3.0. Power and IR drop through the macros are estimates.
