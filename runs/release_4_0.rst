@@ -47,7 +47,9 @@ Congestion at the pin edge
 --------------------------
 
 ``make congestion-map`` reads the global route's capacity and usage per
-gcell from the routed database. Over the band x 35.41 to 41.0 um, the halo
+gcell, which the router keeps in the routed database. The route stage ran
+global and detailed routing in one run, so the map was read after it, on
+the global route that the detailed router followed. Over the band x 35.41 to 41.0 um, the halo
 and the first 3.4 um of logic beside the pin edge, the busiest gcell of
 each layer uses at most 58% of M4 beside the read pins and 58 to 67% beside
 the write pins, where every pin leaves on its own M4 track, and no gcell of
@@ -183,3 +185,52 @@ Both totals hold the assumed 24 mW of macro current. The wide macro's
 Liberty gives the energy of one 256x64 for each clock edge, so its own part
 is 3.4 mW against 13.5 mW for four, and the derivative reads 10 mW below
 release 3.0. Power and IR drop through the macros are estimates.
+
+The derivative's top
+--------------------
+
+The derivative's top is release 3.0's routed top (t30-route-6), copied into
+``build/alpm_top_wide``, its GDS merged with the derivative's partition GDS
+and its views timed again through the derivative's partition views. Its
+LEF is byte for byte release 3.0's. tw-signoff-2 passed every check, the
+levels check on pw-signoff-3's report among them, with the worst paths of
+release 3.0's top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack (ps)
+     - path
+   * - setup, SS
+     - +40.7
+     - ``key_valid`` to the key port's index enables
+   * - hold, FF
+     - +7.9
+     - as t30-signoff-5
+   * - flat setup, SS
+     - +32.4
+     - the flat top with the derivative's four partitions
+   * - flat hold, FF
+     - +7.9
+     -
+
+The project's checks of the derivative all passed on tw-signoff-2 and
+pw-signoff-3 (``make VARIANT=wide signoff-checks-variant``, 12 minutes):
+
+- flat timing within 4.8 ps of each level alone, over the register classes
+  and the 168 bus comparisons;
+- the taps spread 17.9, 12.5 and 10.8 ps at SS, TT and FF (release 3.0's
+  partitions: 17.6, 16.5 and 15.1 ps), and the partition's view matches its
+  tree within 0.1 ps;
+- the partition budgets: inputs at most 230.1 ps after the tap
+  (``u_partition_0/lookup_suffix[13]``) and outputs taken at most 394.2 ps
+  before the next edge (``u_partition_2/match_hit``), against 300 and
+  500 ps;
+- the view's midpoint 6.7, 4.7 and 4.1 ps below release 3.0's;
+- clock pins at most 44.8 ps of slew in the partition and 52.6 ps at the
+  top at SS;
+- IR drop 0.249% and 1.41%, 1.66% together;
+- scan shift through the partition's four chains and the top's nine, the
+  notch empty, the withdrawn macro in none of 16 files, both LEFs equal to
+  release 1.0's, and the spares on the placed and routed partition.
