@@ -773,3 +773,36 @@ so. The commit is given where the run record names it.
      - 162.4 mW; IR drop 1.41%, 1.66% with the partition's; flat within 4.8 ps; taps 17.9, 12.5, 10.8 ps
      - d55240f
      - ``release_4_0.rst``: SIGNOFF PASS; every check of the derivative passed
+   * - pw-release-1, tw-release-1, p30-release-3, t30-release-3
+     - both slices
+     - clean ``make signoff SIGNOFF_FLAGS=--release`` of 64ab093 (1 hour 28 minutes)
+     - +43.9, +40.7, +42.6, +40.7 (sign-off)
+     - 0
+     - +12.6, +7.9, +12.0, +7.9
+     - as pw-route-2 and t30-route-6; release 3.0's DEFs byte for byte (215533ff, 715bbd1f)
+     - 0 (sign-off drc passed)
+     - PASS at all four levels (release bars); every project check of both slices passed
+     - 64ab093
+     - ``release_4_0.rst``
+   * - p30-1000-2, t30-1000-3
+     - alpm_partition, alpm_top
+     - the release build's standard layouts as the 1.0 GHz part
+     - +209.6, +207.7 (sign-off)
+     - 0
+     - +12.0, +7.9
+     - as p30-release-3 and t30-release-3
+     - 0 (sign-off drc passed)
+     - PASS, PASS
+     - 64ab093
+     - ``release_4_0.rst``
+   * - handoff-8
+     - both slices
+     - ``make handoff`` after the release run of 64ab093 (10 minutes 31 seconds)
+     - as the sign-off runs
+     - 0
+     - as the sign-off runs
+     - n/a
+     - all four LEFs equal to release 1.0's
+     - four levels' views, each manifest PASS
+     - 64ab093
+     - ``release_4_0.rst``

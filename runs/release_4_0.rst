@@ -234,3 +234,41 @@ pw-signoff-3 (``make VARIANT=wide signoff-checks-variant``, 12 minutes):
 - scan shift through the partition's four chains and the top's nine, the
   notch empty, the withdrawn macro in none of 16 files, both LEFs equal to
   release 1.0's, and the spares on the placed and routed partition.
+
+Release run
+-----------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 64ab093,
+with an empty ``build``, took 1 hour 28 minutes and exited 0. It rebuilt
+release 3.0's partition and top byte for byte and the derivative's
+partition as on the working build::
+
+    215533ff  build/alpm_partition/final.def         (release 3.0's first layout)
+    715bbd1f  build/alpm_top/final.def               (release 3.0's top, t30-route-6)
+    3802171f  build/alpm_partition_wide/final.def    (pw-route-2)
+
+The four runs, with the release bars, the two slices side by side::
+
+    SIGNOFF PASS alpm_partition_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpm_partition_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS alpm_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS alpm_top_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every project check of both slices passed. The derivative's, from the
+release run's log::
+
+    flat_timing: setup func slow worst slack 32.4 ps over every path group PASS
+    flat_timing: hold func fast worst slack 7.9 ps over every path group PASS
+    check_view_latency: slow midpoint 232.4 ps against release 3.0's 239.1 ps, difference -6.7 ps ... PASS
+    check_clock_tree: alpm_top slow tap spread 17.8 ps (limit 30) PASS
+    check_clock_tree: alpm_top slow u_partition_0 inputs arrive 230.3 ps after its registers' clock ... PASS
+    check_clock_tree: alpm_top slow u_partition_2 outputs taken 393.9 ps before the next edge ... PASS
+    check_ir_share: drop/VSS partition and top 1.660% (limit 2.5%) PASS
+    check_lef_equal: equal; alpm_partition, size 81.648 BY 112.32, 200 pins with 249 shapes, 12 obstruction shapes PASS
+    check_lef_equal: equal; alpm_top, size 262.224 BY 241.92, 227 pins with 569 shapes, 32 obstruction shapes PASS
+
+The taps and budgets differ from tw-signoff-2 by at most 0.3 ps, since
+the release run timed the same layouts through views written again.
+``make handoff`` then collected all four levels from the release run in
+10 minutes 31 seconds (handoff-8). Each manifest names 64ab093 and PASS,
+and each LEF is equal to release 1.0's.
