@@ -67,30 +67,29 @@ collect() {
 step model python3 model/test_model.py
 step cases sh -c 'python3 model/make_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# specification checks of the RTL and its testbench, both slices side by side, with the four-state
-# check, the derivative's two bucket memories compared, and the derivative's partition through
-# placement with its checks (the one step here that builds the kit)
-background function signoff run signoff/alpm_top_1200.toml --only lock,design,bench,coverage,mutants -j 4 \
+# Specification checks of the RTL and its testbench, both slices side by side, with the four-state
+# check, the derivative's two bucket memories compared, the derivative's partition through placement
+# with its checks (the one step here that builds the kit), the statistics wrap and the proofs that
+# survivors change no port. The top's mutants take longest, so that run gets most of the cores.
+background function signoff run signoff/alpm_top_1200.toml --only lock,design,bench,coverage,mutants -j 8 \
   --out build/signoff/ci_function
-background partition-function signoff run signoff/alpm_partition_1200.toml --only design,bench,coverage,mutants -j 3 \
+background partition-function signoff run signoff/alpm_partition_1200.toml --only design,bench,coverage,mutants -j 2 \
   --out build/signoff/ci_partition_function
-background wide-function signoff run signoff/alpm_top_wide.toml --only design,bench -j 3 --out build/signoff/ci_wide_function
-background wide-partition-function signoff run signoff/alpm_partition_wide.toml --only design,bench,coverage,mutants -j 3 \
+background wide-function signoff run signoff/alpm_top_wide.toml --only design,bench -j 2 --out build/signoff/ci_wide_function
+background wide-partition-function signoff run signoff/alpm_partition_wide.toml --only design,bench,coverage,mutants -j 2 \
   --out build/signoff/ci_wide_partition_function
 background xcheck sh tools/xcheck.sh
 background bucket-compare make bucket-compare
 background wide-partition make LEVEL=alpm_partition VARIANT=wide ci-level
+background stats-wrap make stats-wrap
+background mutant-proofs make mutant-proofs
 collect
 
 # The standard partition goes through placement and its spares, its checks, equivalence and the
 # early sign-off, then its abstract, and the top's netlist is held to its constraints with the
 # partition read through that abstract, then its placement with spares against the floorplan, SLVT
-# and spare plans. The statistics wrap and the proofs that survivors change no port run beside the
-# partition.
-background partition make LEVEL=alpm_partition ci-level
-background stats-wrap make stats-wrap
-background mutant-proofs make -j 3 mutant-proofs
-collect
+# and spare plans.
+step partition make LEVEL=alpm_partition ci-level
 step partition-views make LEVEL=alpm_partition abstract
 step top-synthesis make LEVEL=alpm_top synth
 step top-early signoff run signoff/alpm_top_1200.toml --early build/alpm_top/synth.v --out build/signoff/ci_top_early
