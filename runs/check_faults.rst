@@ -621,3 +621,36 @@ The new cases of the closure:
 Each clean copy passed. The flat timing and partition budget cases were
 run again alone after their changes, and every other planted fault was
 caught, as in release 3.0's first run.
+
+Release 4.0's checks
+--------------------
+
+The four new cases were run on the release build of 64ab093 after its
+release run and hand-off (``make check-faults
+FAULT_CASES=bucket-compare,view-latency,handoff-verdict,handoff-open``,
+3 minutes 37 seconds): 13 faults caught, 0 runs wrong, and every clean copy
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - faults
+     - how each fails
+   * - ``bucket-compare``
+     - 6: a quarter written one row up, two quarters swapped in the row
+       write, a row register loaded from another quarter, a quarter staged
+       on the wrong beat, beats 4 to 7 loading quarters, a row register
+       loaded without capture
+     - the first differing row and quarter, at cycle 1,286 to 1,569
+   * - ``view-latency``
+     - 3: every corner's clock tree path 15 ps late, a missing table, a
+       missing view
+     - +15.0 ps against the 10 ps limit, or the input named
+   * - ``handoff-verdict``
+     - 2: an OPEN and a FAIL report
+     - refused without ``HANDOFF_ACCEPT=OPEN``
+   * - ``handoff-open``
+     - 2: a FAIL report, and an OPEN one whose failure is on no pending row
+     - refused with ``HANDOFF_ACCEPT=OPEN``; the clean OPEN copy is handed
+       off with its pending row in the manifest
