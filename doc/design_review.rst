@@ -700,7 +700,7 @@ free point), the utilization, the M6 symmetry and the index's stay on the
      - high
      - New centres from the derivative's data flow, with the same counts
        (Specification, Wide-memory derivative).
-     - ``make check-spares`` on the placed and routed derivative (9,132
+     - ``make check-spares`` on the placed and routed derivative (pw-route-1: 9,132
        logic cells within 20 um, worst 18.4 um)
    * - A memory shape chosen by a parameter or a testbench would change
        release 3.0's synthesis inputs, and wide files in ``rtl`` would

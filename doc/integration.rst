@@ -647,17 +647,18 @@ What the chip sees:
   each index macro, with each macro's Liberty energy on top.
 - The static drop is 0.249% inside a partition (VSS; 0.358% in release
   3.0) and 1.41% at the top, 1.66% together against 2.5% (``make
-  ir-share``).
+  ir-share`` on pw-release-1 and tw-release-1 of 64ab093).
 - The partition's clock tree is 6.7, 4.7 and 4.1 ps shorter than release
   3.0's at SS, TT and FF, at the midpoint of its view, and the top's taps
-  spread 17.9, 12.5 and 10.8 ps (limit 30). The mean register arrival
-  behind the partition's clock pin is 248.3 ps at SS (256.1 ps in release
-  3.0).
+  spread 17.8, 12.5 and 11.1 ps (limit 30), both from the release run of
+  64ab093. The mean register arrival behind the partition's clock pin is
+  248.3 ps at SS (pw-signoff-3; 256.1 ps in p30-release-2).
 - The top's ports keep release 3.0's timing: setup +40.7 ps at the key
   port and hold +7.9 ps (tw-signoff-2). Inside the top, the inputs of each
-  partition arrive at most 230.1 ps after its clock and its outputs are
-  taken at most 394.2 ps before the next edge, against the 300 and 500 ps
-  budgets (223.2 and 395.6 ps with release 3.0's partitions).
+  partition arrive at most 230.3 ps after its clock and its outputs are
+  taken at most 393.9 ps before the next edge, against the 300 and 500 ps
+  budgets (release run of 64ab093; 223.2 and 395.6 ps with release 3.0's
+  partitions, t30-route-6).
 - Each partition's four scan chains keep their lengths (677, 677, 677 and
   675), so the top's chains are those of release 3.0.
 

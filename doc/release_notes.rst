@@ -17,7 +17,7 @@ against release 3.0's partition budgets and clock latency. Its top is
 release 3.0's routed top, judged with the derivative's partition views,
 GDS and sign-off report, with no new layout.
 
-.. list-table:: The derivative against release 3.0, at 833 ps
+.. list-table:: The derivative against release 3.0, at 833 ps (derivative: pw-signoff-3 and tw-signoff-2 at d55240f, the same layouts as pw-release-1 and tw-release-1 of 64ab093; release 3.0: p30-release-2 and t30-release-2 of 5bd0725)
    :header-rows: 1
 
    * - figure

@@ -1729,7 +1729,7 @@ What stays equal
 
 The top's taps are balanced to release 3.0's partition latency, about
 270 ps at SS, within a 30 ps spread, and the routed top uses 17.6, 16.5 and
-15.1 ps of it at SS, TT and FF. The budgets are measured from the
+15.1 ps of it at SS, TT and FF (t30-route-6). The budgets are measured from the
 partition's own tap, so they cannot see a change in its latency, which
 therefore has a limit of its own.
 
