@@ -60,9 +60,9 @@ and restart at a packet boundary, because the slice takes the first beat
 after a management reset as the start of a new packet.
 
 After a management reset alone, the table and lookups are untouched, but the
-responses of commands in flight are lost. A CORE_RESET response is lost too
-when a management reset follows a core reset before the response is taken,
-so the response stream alone cannot show that the table is empty. The epoch
+responses of commands in flight are lost. A CORE_RESET response can be lost
+too (Interface, Resets), so the response stream alone cannot show that the
+table is empty. The epoch
 command is there for this case. The control plane keeps a nonzero value in
 the epoch register and, after each management reset, sends an epoch command.
 A returned value of 0 means that the core was reset and the table is empty.
@@ -92,7 +92,7 @@ Clocks and resets
      - shift mode
      - pin
    * - ``core_clk``
-     - 1.0 GHz
+     - 1.2 GHz (1.0 GHz in the 1.0 GHz part)
      - 100 MHz
      - the notch's inner corner
    * - ``mgmt_clk``

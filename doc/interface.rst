@@ -25,7 +25,7 @@ Top-level ports
      - in
      - 1
      -
-     - lookup clock, 1.0 GHz
+     - lookup clock, 1.2 GHz (833 ps), or 1.0 GHz in the 1.0 GHz part
    * - ``core_rst_n``
      - in
      - 1
@@ -114,7 +114,9 @@ one result leaves per cycle. The latency bound of the specification is 10.
 
 ``key_ready`` is low while the core is in reset, during the index clear that
 follows a core reset (256 cycles), and for one cycle for each slot that the
-update sequencer takes. It does not depend on ``key_valid``.
+update sequencer takes. It does not depend on ``key_valid``. The key link has
+no stability rule: ``key_valid`` may fall and the key may change at any edge
+without a transfer.
 
 The index address is ``idx = key_dst[31:22] ^ key_vrf[9:0]``. The index word
 at ``idx`` holds two pivots. A key matches a valid pivot when the pivot's VRF
@@ -368,11 +370,11 @@ The design counts two events of the core domain from the last core reset
        edge after the one that launches it)
 
 Each count is 48 bits wide, runs free and is never cleared by a read. It
-wraps from ``2^48 - 1`` to 0, which takes 78 hours at one event a cycle, so
-the control plane takes differences modulo ``2^48`` and must read the counts
-at least once in that time. A core reset sets both counts to 0, so a
-difference across a CORE_RESET response (or an epoch that reads back as 0)
-is void. A management reset leaves the counts as they are.
+wraps from ``2^48 - 1`` to 0, which takes 65 hours at one event a cycle at
+1.2 GHz (78 hours at 1.0 GHz), so the control plane takes differences modulo
+``2^48`` and must read the counts at least once every 65 hours. A core reset
+sets both counts to 0, so a difference across a CORE_RESET response (or an
+epoch that reads back as 0) is void. A management reset leaves the counts as they are.
 
 A STATS response samples both counts at one ``core_clk`` edge, its sampling
 edge, so the two counts in one response belong to the same instant. Each
@@ -616,7 +618,10 @@ removed from the index word and the bucket returns to the free list.
    * - delete
      - read, [read, write copy], write home or index
    * - DUPLICATE, NOT_FOUND, WORD_FULL, TABLE_FULL, NO_SPLIT
-     - read, and a second read where a covered pivot's bucket was checked
+     - read; a second read only for NOT_FOUND of a route that covers the
+       other pivot, and for WORD_FULL when the covered pivot's bucket has no
+       free lane. DUPLICATE, WORD_FULL for want of a pivot slot, TABLE_FULL
+       and NO_SPLIT take one read
 
 The old bucket's write is left out of a split that moves no entry. The index
 slot of a split directly follows the old bucket's slot.
@@ -691,6 +696,13 @@ offered until the beat is taken, and then closes a cut response with a CUT
 beat. A configuration packet that a core reset cuts is dropped up to its
 last beat. The configuration source is reset with ``mgmt_rst_n``, so after a
 management reset the first beat taken starts a new packet.
+
+The CORE_RESET response is written to the response FIFO at the edge at which
+the index clear ends. A management reset drops it when that reset, or the
+FIFO reset handshake that follows it, is still under way at that edge, and
+also when the management reset comes after that edge but before the response
+is taken. A management reset that has ended, with its handshake, before the
+clear ends leaves the response to be sent.
 
 Partition interface
 -------------------
@@ -791,4 +803,16 @@ row at t+1. Row beats load the staged row, beat n into macro n's word, and
 must arrive before the write is given. A read also sorts the row's E entries
 and the new entry by length and returns the E + 1 records on
 ``readback_*``, rank 0 (longest) first, one a cycle, starting a fixed number
-of cycles after the read. Invalid entries sort last.
+of cycles after the read. Invalid entries sort last. The entry sorted is that
+of the last new-entry beat given no later than the edge after the read. A
+read given fewer than E + 1 edges after the previous read restarts the record
+stream at rank 0, and the previous read's stream ends with the records already
+sent.
+
+``match_lane`` and ``match_length`` are 0 whenever ``match_hit`` is 0, and
+bits 63:36 of ``readback_data`` are always 0.
+
+An operation given at the edge at which ``core_rst_n`` is first sampled low
+is taken: a write still writes its row, but a lookup or a read gives no
+result. Operations given while the partition is in reset are ignored, and
+neither the staged row nor the new entry is kept over a reset.

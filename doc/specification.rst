@@ -284,8 +284,12 @@ cones.
 Split commit order
 ~~~~~~~~~~~~~~~~~~
 
-A split writes the new bucket, then the old bucket, then the index word, in
-three consecutive slots. Let the new-bucket slot have its edge 0 at edge
+A split writes the new bucket, then the old bucket, then the index word. The
+old bucket's slot follows the new bucket's seven cycles later, because the
+old bucket's beats must keep the spacing of Partition, and the index slot
+directly follows the old bucket's slot (or the new bucket's, when the old
+bucket is not written). At the ports ``key_ready`` is low for one cycle, high
+for six and low for two. Let the new-bucket slot have its edge 0 at edge
 ``n``. A key whose edge 0 is at edge ``k`` reads the index at ``k + 1`` and
 its bucket at ``k + 5``.
 
@@ -299,23 +303,24 @@ its bucket at ``k + 5``.
      - n
      - n + 5
    * - old bucket ``a``
-     - n + 1
-     - n + 6
+     - n + 7
+     - n + 12
    * - index word
-     - n + 2
-     - n + 3
+     - n + 8
+     - n + 9
 
-A key with ``k <= n - 1`` reads the index by edge ``n`` and its bucket by
-edge ``n + 4``, so it sees the old word with the old contents of ``a``. A key
-with ``k >= n + 3`` reads the index from edge ``n + 4`` on and its bucket
-from edge ``n + 8`` on, so it sees the new word with both new buckets. No key
-can sit between the slots. Had one key been allowed between the old bucket's
-slot and the index slot, it would have read the old word at ``n + 3`` and
-the rewritten ``a`` at ``n + 7``, and missed the entries that had moved to
-``b``. Delaying the index write until the old bucket's write edge instead
-would cost three more slots for every split (seven in all), which the rate
-target cannot afford. The write of ``b`` before ``a`` is harmless to keys
-ahead of the commit, because the old word does not point to ``b``.
+A key with ``k <= n + 6`` reads the index by edge ``n + 7`` and its bucket
+by edge ``n + 11``, so it sees the old word with the old contents of ``a``.
+The keys accepted between the new bucket's slot and the old bucket's slot
+are among them, and the old word does not point to ``b``, so the write of
+``b`` first is harmless to them. A key with ``k >= n + 9`` reads the index
+from edge ``n + 10`` on and its bucket from edge ``n + 14`` on, so it sees
+the new word with both new buckets. No key can sit between the old bucket's
+slot and the index slot. Had one been allowed there, it would have read the
+old word at ``n + 9`` and the rewritten ``a`` at ``n + 13``, and missed the
+entries that had moved to ``b``. Delaying the index write until the old
+bucket's write edge instead would cost three more slots for every split
+(seven in all), which the rate target cannot afford.
 
 A split never gives the new route a lane that the same commit frees. When
 the route covers the new pivot but does not fall under it, one lane of the
@@ -409,8 +414,9 @@ are synthesis estimates, and the function is built in full at every size.
 Clocks and resets
 -----------------
 
-``core_clk`` (1.0 ns) clocks the lookup pipeline, the sequencer and the core
-sides of the FIFOs. ``mgmt_clk`` (2.5 ns) is asynchronous to it and clocks
+``core_clk`` (833 ps, or 1.0 ns in the 1.0 GHz part) clocks the lookup
+pipeline, the sequencer and the core sides of the FIFOs. ``mgmt_clk``
+(2.5 ns) is asynchronous to it and clocks
 only the configuration framer, the response port and the management sides
 of the two FIFOs and of their reset handshake. In shift mode both clocks run
 at 10 ns. Data crosses only through the two FIFOs (configuration 8 words,
