@@ -80,6 +80,7 @@
     "plusargs": [
       "+test=cases +period_ns=0.833",
       "+test=workload +period_ns=0.833",
+      "+test=update_streams +period_ns=0.833",
       "+test=random +seed=1 +period_ns=0.833",
       "+test=random +seed=2 +period_ns=0.833",
       "+test=directed +period_ns=0.833",

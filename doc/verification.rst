@@ -16,9 +16,10 @@ routed netlist.
    * - ``alpm_tb``
      - ``alpm_top``
      - every result and response against its own model of the table, in the runs
-       ``cases``, ``workload``, ``random`` (seeds 1 and 2), ``directed``,
-       ``resets``, ``reset_sweep``, ``backpressure``, ``partitions``,
-       ``stats`` and ``full_seen``
+       ``cases``, ``workload``, ``update_streams``, ``random`` (seeds 1 and
+       2), ``directed``, ``resets``, ``reset_sweep``, ``backpressure``,
+       ``partitions``, ``stats`` and ``full_seen``, and the sustained rate
+       with its late bounds (below)
      - the sign-off command's bench check, in Verilator
    * - ``alpm_partition_tb``
      - ``alpm_partition``
@@ -48,6 +49,246 @@ routed netlist.
      - the ports' reset rules with each reset placed at every phase of both
        clocks (below)
      - ``make reset-phase``, in the simulator and in Verilator
+
+Sustained rate
+--------------
+
+The rate target is one lookup a cycle, and at least 0.9 a cycle while one
+command arrives every 64 cycles of ``core_clk``, splits included. Every
+command counts as one arrival (Interface, Update commands). The runs
+``workload`` and ``update_streams`` of ``alpm_tb`` measure it with a key
+offered in every cycle and ``rsp_tready`` held high. Their commands follow a
+schedule in which each command has a due cycle, 64 edges of ``core_clk``
+after the one before. A command is put on the configuration port at the first
+``mgmt_clk`` edge after its due cycle, whether or not the responses before it
+have come, and is held there until it is taken. The rate of a schedule is the
+number of keys accepted from its first due cycle until its last response,
+divided by the cycles in that time.
+
+A slice that serves commands more slowly than they arrive builds a queue that
+grows with every command, while the keys still flow between its slots, so the
+rate alone does not show it. Every command of a schedule is therefore held to
+two bounds, and a command taken or answered later fails the run.
+
+.. list-table:: Late bounds
+   :header-rows: 1
+
+   * - event
+     - latest, after the due cycle
+     - at 833 ps
+     - at 1.0 ns
+   * - the command's beat taken
+     - the second ``mgmt_clk`` edge
+     - 2 edges
+     - 2 edges
+   * - the response's header beat taken
+     - 68 ``core_clk`` cycles and 7 ``mgmt_clk`` cycles
+     - 89.0 cycles
+     - 85.5 cycles
+
+The first ``mgmt_clk`` edge after the due cycle puts the beat on the port and
+the second takes it, because ``cfg_tready`` is low only while a last beat
+waits for room in the command FIFO (Interface, Configuration packets), and a
+slice that finishes each command before the next one is due holds no more
+than two. The response bound adds up the longest time of each step from the
+due cycle to the take of the header. The crossings are counted as in
+Specification, Clocks and resets, where a synchronizer's output is seen two
+edges after it changes and acted on at the next edge. The sequencer's share
+is the 64 cycles between arrivals. A command that takes longer delays every
+command behind it, and a stream of such commands is answered later and later
+without limit.
+
+.. list-table:: Response bound
+   :header-rows: 1
+
+   * - step
+     - ``core_clk`` cycles
+     - ``mgmt_clk`` cycles
+   * - the beat put on the port and taken
+     -
+     - 2
+   * - the beat written into the command FIFO
+     -
+     - 1
+   * - the write pointer seen and the command loaded from the FIFO
+     - 3
+     -
+   * - the command accepted by the sequencer
+     - 1
+     -
+   * - the sequencer's work, up to the edge that writes the header into the
+       response FIFO
+     - 64
+     -
+   * - the write pointer seen and the header loaded into the response port
+     -
+     - 3
+   * - the header taken
+     -
+     - 1
+   * - total
+     - 68
+     - 7
+
+In a schedule, as in every other run, each result and response is checked
+against the testbench's model. Each command's status is checked as well, and
+so is the number of cycles with ``key_ready`` low over the schedule, which
+must equal the sum of its commands' slots (Interface, Update commands, Slots
+taken). Each schedule prints its commands, the cycles from its first due
+cycle to its last response, the latest take and the latest response against
+their due cycles with the bounds, the number taken late and answered late,
+and the keys accepted over the cycles.
+
+``workload`` fills 18 words of one VRF, each with a full bucket in one of
+three shapes: an insert that joins four moved routes under the
+new /19 pivot, a /11 that covers the new pivot, so that its split commits
+without it (SPLIT_PENDING), and an insert whose split moves a /11's copy with
+the routes. After 2,048 cycles of lookups alone, which give
+``lookup_rate_permille``, and one STATS command, its schedule holds the 18
+inserts, each of which splits its bucket, with each of the six inserts left
+pending sent again as the next command. That is 24 commands and 84 slots. The
+run prints ``latency_cycles``, ``lookup_rate_permille``,
+``update_rate_permille`` (the schedule's rate) and ``split_count``, and fails
+on a latency over 10 cycles, a rate below 1,000 permille alone or 900 with
+updates, or fewer than 16 splits. A STATS command after the schedule must
+return the counts seen at the ports. Up to commit e655c85 the run sent a
+STATS command ahead of each first insert without counting it, and took the
+rate as 64 cycles a command less the slots, as if every command were served
+within its own 64 cycles. At e655c85 (Verilator 5.046, 833 ps) that gave 940
+permille for 23 commands due over 1,472 cycles, while 1,825 keys were
+accepted in the 1,912 cycles up to the last response. The STATS command now
+goes ahead of the schedule.
+
+``update_streams`` fills 48 words (``+stream_words`` sets another number).
+Word ``t`` belongs to VRF ``t mod 5`` and lies in index word ``i = (600 + 7t)
+mod 1024``. With ``base = (i XOR VRF) << 22``, its /10 bucket is filled by the
+eight /24 routes ``base | g << 16 | m << 8`` for ``g`` of 1 and 2 and ``m``
+from 0 to 3. Four schedules follow, each with one command for every word in
+turn.
+
+.. list-table:: Schedules of ``update_streams``
+   :header-rows: 1
+
+   * - schedule
+     - command for word ``t``
+     - outcome
+     - slots
+   * - splits
+     - insert ``base | 1 << 16 | 9 << 8``/24
+     - INSERTED, with a /19 pivot and a new bucket that holds four moved
+       routes and the new one
+     - read, new bucket, old bucket, index
+   * - copies
+     - insert ``base``/12
+     - INSERTED in the /10 bucket, with a copy in the /19 bucket
+     - read, read, write copy, write home
+   * - covering deletes
+     - delete ``base``/12
+     - DELETED, with its copy
+     - read, read, write copy, write home
+   * - inserts without a home
+     - insert ``base``/12, once the four routes with ``g`` of 2 are deleted
+       outside the schedules, which empties the /10 bucket and removes its
+       pivot
+     - INSERTED, with a new /10 pivot and bucket, and a copy in the /19
+       bucket
+     - read, read, write copy, new bucket, index
+
+The splits schedule also fails unless every insert splits. Each schedule
+fails on a rate below 900 permille.
+
+Results at e655c85
+~~~~~~~~~~~~~~~~~~
+
+Both runs fail on the RTL of commit e655c85, and every failure is a late
+response. The figures come from Verilator 5.046 with the testbench of this
+section, built as ``make bench-faults`` builds it. Every command was taken at
+the second edge, and the inserts without a home were answered in time. From
+48 to 100 words the latest response grows by 14.0 cycles a split and by 10.0
+cycles a copy or covering delete, so e655c85's sequencer serves these in 78
+and 74 cycles when they wait back to back.
+
+.. list-table:: ``workload`` and ``update_streams`` at e655c85
+   :header-rows: 1
+
+   * - schedule
+     - commands
+     - rate at 833 ps (permille)
+     - latest response at 833 ps (cycles)
+     - answered late at 833 ps
+     - rate at 1.0 ns (permille)
+     - latest response at 1.0 ns (cycles)
+     - answered late at 1.0 ns
+   * - ``workload``
+     - 24
+     - 950
+     - 203.1
+     - 23
+     - 949
+     - 202.1
+     - 24
+   * - splits
+     - 48
+     - 949
+     - 753.6
+     - 48
+     - 949
+     - 750.6
+     - 48
+   * - copies
+     - 48
+     - 946
+     - 565.0
+     - 48
+     - 946
+     - 560.1
+     - 48
+   * - covering deletes
+     - 48
+     - 946
+     - 562.4
+     - 48
+     - 946
+     - 560.6
+     - 48
+   * - inserts without a home
+     - 48
+     - 922
+     - 75.0
+     - 0
+     - 922
+     - 72.1
+     - 0
+
+With ``+stream_words=100`` at 833 ps the queue fills the command FIFO. The
+splits schedule then has 45 commands taken late, the last 209 ``mgmt_clk``
+edges after its due cycle, and its last response comes 1,481.1 cycles after
+its due cycle. The copies and the covering deletes each have 27 taken late,
+up to 90 edges, and answered up to 1,084.1 cycles late. The other ten runs of
+``alpm_tb`` pass with this testbench at e655c85 at 833 ps and at 1.0 ns.
+
+Three copies check the checks at 833 ps. In the first the schedule's spacing
+and the sequencer's share of the response bound are both 80 cycles, which
+e655c85's sequencer meets, and both runs pass, with the latest responses at
+96.8 cycles in ``workload`` and 96.0 in ``update_streams`` against a bound of
+105.0. The other two are built from that copy.
+
+.. list-table:: Planted faults of the late checks (833 ps, 80-cycle spacing)
+   :header-rows: 1
+
+   * - fault
+     - ``workload``
+     - ``update_streams``
+   * - the sequencer waits 16 cycles before each response (a copy of
+       ``alpm_sequencer``)
+     - 23 of 24 answered late, up to 221.2 cycles
+     - 48 answered late in each of splits, copies and covering deletes, and
+       none in the inserts without a home (93.0 cycles)
+   * - the take bound set to one edge, the splits schedule expecting
+       SPLIT_PENDING in 3 slots and 49 splits, and a rate goal of 950
+     - every command taken late
+     - every command taken late, 48 wrong statuses, the slot count, the
+       split count, and the rate of the inserts without a home (937)
 
 Reset phase bench
 -----------------
