@@ -80,6 +80,7 @@
     "plusargs": [
       "+test=cases",
       "+test=workload",
+      "+test=update_streams",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=directed",

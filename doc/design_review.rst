@@ -769,3 +769,91 @@ free point), the utilization, the M6 symmetry and the index's stay on the
      - Corrected in the Specification; the empty band is that of the
        placed pw-route-1.
      - reading
+
+Review of the sequencer's command timing
+----------------------------------------
+
+The sequencer once ran every step of a command in series and took the next
+command only after the last beat of the previous response. A splitting
+insert then took 78 cycles and an insert that writes a copy into the other
+pivot's bucket 74, so commands arriving every 64 cycles, as the rate target
+has them, built a backlog without bound. The plan of Specification, Command
+timing was reviewed from the requirements, the Specification and Interface
+sections it touches and the RTL of the partition, the update bus, the key
+port and the readback merge. The review worked the row writes against the
+staged row at six, eight and ten entries, the split's commit against keys in
+every cycle around it, the copy and home writes, responses held back by
+``rsp_tready``, STATS sampling, resets of either domain during an
+overlapped command, the bitmap's take and give, a resend after
+SPLIT_PENDING as the next command and each command kind's service time. The
+cases that held were the row timing at M of 3, 4 and 5 (a beat driven in
+cycle ``t`` reaches the staged row at edge ``t + 3``, so beats up to two
+cycles after the slot arrive in time and the next row may start three cycles
+after it), the split order with keys at every edge from ``n`` to
+``n + 7``, the copy and home writes with three keys between them, the
+response after the last slot, STATS and EPOCH headers, a core reset in the
+middle of a write, the bitmap, the resend and the readback restart rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 34 22
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Commands every 64 cycles, each a split or each an insert that writes
+       a copy, are served in 78 and 74 cycles, so the configuration FIFO
+       fills after about 37 splits and the responses fall ever further
+       behind their commands.
+     - high
+     - Specification, Command timing: trailing beats with no gap between
+       rows, the second read a cycle ahead of the decision, the split's
+       pass in two steps and one load, and the next command taken while
+       the response goes out.
+     - the ``update_streams`` and ``workload`` runs of ``alpm_tb``, which
+       fail on a command taken late or answered late
+   * - The management link offers a command only once the whole response
+       to the one before has been taken, so the next command could not be
+       taken while a response went out, and an insert that writes a copy
+       or a split with eight records would still take 65 cycles. Dropping
+       that wait alone would let a management reset meet two commands with
+       only one response marked to drop.
+     - high
+     - The link counts a command in flight only until its response's
+       first beat is taken, then offers the next. A management reset drops
+       the rest of the response going out and the whole response of the
+       command in flight (Interface, Resets).
+     - the ``resets`` and ``reset_sweep`` runs and the reset phase bench
+   * - The plan's service estimates left out the response beats, and the
+       figure for the covering kinds held only if the second read's slot
+       came in the decision cycle, while ``slot_valid`` must stay a
+       register for the key port's output budget.
+     - medium
+     - The second read's slot is taken when the home's last record is
+       captured, a cycle ahead of the decision, from the lane buffer's
+       valid bits. The service of each kind is measured and given with the
+       response beats.
+     - the ``update_streams`` run's figures
+   * - At ten entries (M = 5) an old bucket slot four cycles after the new
+       bucket's would put two beats on the bus in one cycle and load the
+       next row's first word before the new bucket's write.
+     - low
+     - The slot is taken with beat ``M - 3`` and rows follow each other,
+       so the spacing is M cycles. The 64-cycle figure is claimed for eight
+       entries or fewer.
+     - reading; the RTL derives the slot's beat from M
+   * - A read slot could follow an insert's write slot by two cycles, so
+       its new-entry beat would meet that row's last beat on the update
+       bus.
+     - low
+     - The next command is decoded only once the previous command's last
+       beat has gone, so its first slot and new-entry beat come after it.
+     - reading of the RTL; every run of ``alpm_tb``
+   * - The Partition rule ("no later than the slot's own cycle", "four
+       cycles after"), the split's slot table and the header's timing for
+       commands that write nothing no longer matched the design.
+     - low
+     - Rewritten in Specification, Partition, Command timing and Split
+       commit order.
+     - reading

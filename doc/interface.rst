@@ -678,8 +678,9 @@ has begun.
        commands accepted before the reset and not answered are void
    * - ``mgmt_rst_n`` alone
      - 40 ns
-     - table and lookups are untouched; both FIFOs are emptied; a command in
-       flight at the core finishes and its response is dropped whole
+     - table and lookups are untouched; both FIFOs are emptied; the commands
+       in flight at the core finish and their responses are dropped whole
+       (at most two: one whose response is going out and the next)
    * - both
      - 40 ns each
      - as a core reset, with the response stream also reset

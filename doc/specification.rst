@@ -159,13 +159,14 @@ is cleared after each result in the same way.
 Row data for a write reaches the partition over the update bus. The top
 registers each beat once for each pair of partitions, and the partition
 registers it again, so a beat driven by the sequencer in cycle ``t`` is in
-the partition's staged row after edge ``t + 3``. Beat ``n`` loads the staged
-word of macro ``n`` through its own clock gate. A write slot writes the
-staged row at its edge 5. All beats for a write slot must therefore be
-driven no later than the slot's own cycle, and the same partition's beats
-must not be driven again until four cycles after the slot. The new-entry
-beat is sent to all four partitions and loads the entry that the sort
-network ranks with the bucket.
+the partition's staged row after edge ``t + 3``, counting edge ``t`` as the
+one that opens cycle ``t``. Beat ``n`` loads the staged word of macro ``n``
+through its own clock gate. A write slot in cycle ``s`` writes the staged row
+at its edge 5, which is edge ``s + 6``. The beats for that slot can therefore
+be driven up to cycle ``s + 2``, and the same partition's beats for another
+row from cycle ``s + 3`` on, since a beat that reaches the staged row at the
+write edge itself is not written. The new-entry beat is sent to all four
+partitions and loads the entry that the sort network ranks with the bucket.
 
 Sort network
 ------------
@@ -228,6 +229,80 @@ buffers, chooses the split, plans the commit and then writes. Only slots
 hold ``key_ready`` low, so the time that the sequencer spends between slots
 costs no lookups.
 
+Command timing
+~~~~~~~~~~~~~~
+
+Commands that wait back to back must each be served within 64 cycles, so
+that one command every 64 cycles builds no backlog. The sequencer therefore
+overlaps the end of one command with the start of the next, but the slots of
+two commands never interleave.
+
+A read's records are complete in the lane buffers one edge after the last
+rank arrives, and the sequencer decides in the next cycle. When the route
+covers the other pivot and the home's records show that the other pivot's
+bucket must be read, that read slot is taken in the cycle in which the last
+record is captured, a cycle ahead of the decision.
+
+A split's pass over the E + 1 records takes two cycles. The first gives each
+record its lane in the new bucket and its slot in the response, from the
+chosen candidate's member and cover masks taken in sort order. The second
+loads the new bucket, clears the moved lanes of the old bucket and writes the
+response records, all at once, and drives the new bucket's first beat.
+
+A row is written with its M beats in consecutive cycles, and its write slot
+is taken with beat ``M - 3``, so that the last two beats follow the slot
+(Partition). A second row follows with no gap, even in the same partition,
+so a split's old bucket slot comes M cycles after its new bucket slot. The
+index slot of a commit is taken with the last row's beat ``M - 2``, directly
+after that row's slot. The first beat of the other pivot's bucket goes out in
+the cycle that decides its row.
+
+The response header is loaded in the cycle after the command's last slot, or
+after its decision when the command writes nothing, and the other beats
+follow one a cycle. The management link offers the next command once the
+header has been taken, and the sequencer takes it into its command register
+while the rest of the response goes out. It decodes the command, and takes
+its first slot, only in the cycle in which the last beat of the previous
+response is taken, or later, so a response held back by ``rsp_tready`` still
+holds back the commands behind it (Interface, Ordering). The first slot never
+comes before the cycle after the previous command's last row beat, so its
+new-entry beat never meets a row beat on the update bus.
+
+.. list-table:: Service of commands waiting back to back, eight entries
+   :header-rows: 1
+
+   * - command
+     - slots
+     - cycles from its first slot to the next command's first slot
+   * - insert into a free lane, or sent again after SPLIT_PENDING
+     - read, write
+     - 33
+   * - delete that empties its home
+     - read, index
+     - 32
+   * - insert with no home
+     - read, new bucket, index
+     - 15
+   * - insert with no home whose copy goes into the other pivot's bucket
+     - read, read, write copy, new bucket, index
+     - 45
+   * - insert or delete that writes a copy and the home
+     - read, read, write copy, write home
+     - 62
+   * - insert with split
+     - read, new bucket, old bucket, index
+     - 60 or 61, the more with more response beats, so 62 at most with
+       eight records
+
+These are the cycles of the run ``seq-service-1`` (Verilator, 833 ps), in
+which the schedules of ``update_streams`` and ``workload`` were sent 24 cycles
+apart so that each command waited for the one before. Every other kind takes
+fewer cycles, since it has no more reads and writes than one of these.
+
+Nine or ten entries lengthen each read by up to three cycles, the split
+search by ``E - 8`` cycles and each row by one beat, so the 64-cycle figure
+holds for eight entries or fewer.
+
 Statistics counters
 ~~~~~~~~~~~~~~~~~~~
 
@@ -253,9 +328,8 @@ is therefore the sampling edge of Interface, Statistics. The two count beats
 are taken from the snapshots while the counters run on. Because the
 snapshots feed only the response beats, the counters' carry chains and the
 wires from the key port and the result select to the sequencer each have a
-whole cycle. The sequencer's state codes are those of release 1.0, and STATS
-is carried by the status register, which kept release 1.1's ECO to few
-cones.
+whole cycle. STATS is carried by the status register rather than by a state
+of its own.
 
 .. list-table:: Statistics registers
    :header-rows: 1
@@ -285,15 +359,15 @@ Split commit order
 ~~~~~~~~~~~~~~~~~~
 
 A split writes the new bucket, then the old bucket, then the index word. The
-old bucket's slot follows the new bucket's seven cycles later, because the
-old bucket's beats must keep the spacing of Partition, and the index slot
-directly follows the old bucket's slot (or the new bucket's, when the old
-bucket is not written). At the ports ``key_ready`` is low for one cycle, high
-for six and low for two. Let the new-bucket slot have its edge 0 at edge
-``n``. A key whose edge 0 is at edge ``k`` reads the index at ``k + 1`` and
-its bucket at ``k + 5``.
+old bucket's slot follows the new bucket's M cycles later, four at eight
+entries, because the old bucket's beats follow the new bucket's on the update
+bus (Command timing). The index slot directly follows the old bucket's slot,
+or the new bucket's when the old bucket is not written. At the ports
+``key_ready`` is low for one cycle, high for three and low for two. Let the
+new-bucket slot have its edge 0 at edge ``n``. A key whose edge 0 is at edge
+``k`` reads the index at ``k + 1`` and its bucket at ``k + 5``.
 
-.. list-table:: Split commit on edge numbers
+.. list-table:: Split commit on edge numbers, eight entries
    :header-rows: 1
 
    * - slot
@@ -303,22 +377,24 @@ its bucket at ``k + 5``.
      - n
      - n + 5
    * - old bucket ``a``
-     - n + 7
-     - n + 12
-   * - index word
-     - n + 8
+     - n + 4
      - n + 9
+   * - index word
+     - n + 5
+     - n + 6
 
-A key with ``k <= n + 6`` reads the index by edge ``n + 7`` and its bucket
-by edge ``n + 11``, so it sees the old word with the old contents of ``a``.
+A key with ``k <= n + 3`` reads the index by edge ``n + 4`` and its bucket
+by edge ``n + 8``, so it sees the old word with the old contents of ``a``.
 The keys accepted between the new bucket's slot and the old bucket's slot
 are among them, and the old word does not point to ``b``, so the write of
-``b`` first is harmless to them. A key with ``k >= n + 9`` reads the index
-from edge ``n + 10`` on and its bucket from edge ``n + 14`` on, so it sees
+``b`` first is harmless to them. A key with ``k >= n + 6`` reads the index
+from edge ``n + 7`` on and its bucket from edge ``n + 11`` on, so it sees
 the new word with both new buckets. No key can sit between the old bucket's
 slot and the index slot. Had one been allowed there, it would have read the
-old word at ``n + 9`` and the rewritten ``a`` at ``n + 13``, and missed the
-entries that had moved to ``b``. Delaying the index write until the old
+old word at ``n + 6`` and the rewritten ``a`` at ``n + 10``, and missed the
+entries that had moved to ``b``. Without an old bucket write the index slot
+has its edge 0 at ``n + 1``, and a key with ``k >= n + 2`` reads ``b`` from
+edge ``n + 7`` on, after its write. Delaying the index write until the old
 bucket's write edge instead would cost three more slots for every split
 (seven in all), which the rate target cannot afford.
 

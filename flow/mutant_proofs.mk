@@ -37,32 +37,12 @@ handshake_spec_SHOW := u_cfg_fifo.write_binary u_cfg_fifo.write_gray u_rsp_fifo.
 	u_mgmt_handshake.u_request_sync.first_stage u_mgmt_handshake.u_request_sync.second_stage
 handshake_spec_HARNESS := link_spec
 
-# mutant 106: no record write of the sequencer falls outside the eight record slots
-record_slots_TOP := alpm_sequencer
-record_slots_EXPOSE := record_write record_slot
-record_slots_HARNESS := record_slots
-
-# mutant 106: bit 3 of cover_slot is cleared in a split pass, against the sequencer with its
-# bitmap, split select and lane buffers cut, assuming what record_slots claims
-cover_slot_TOP := alpm_sequencer
-cover_slot_PATCH := tests/mutants/cover_slot.patch
-cover_slot_CUT := alpm_bitmap$$* alpm_split_select$$* alpm_lane_buffer$$*
-cover_slot_EXPOSE := record_write record_slot
-cover_slot_HARNESS := cover_slot
-
 # bad inputs, each of which must fail: mutant 16 of the seed 2 draw in the key path proof, and
 # mutant 9, which the proof shows changing res_index inside a core reset
 lower_pivot_limit_TOP := alpm_top
 lower_pivot_limit_PATCH := tests/mutants/lower_pivot_limit.patch
 lower_pivot_limit_CUT := $(KEY_PATH_CUT)
 lower_pivot_limit_HARNESS := top_proof
-
-# bit 0 of cover_slot cleared in a split pass, which moves copy records within the eight slots
-cover_slot_low_TOP := alpm_sequencer
-cover_slot_low_PATCH := tests/mutants/cover_slot_low.patch
-cover_slot_low_CUT := $(cover_slot_CUT)
-cover_slot_low_EXPOSE := record_write record_slot
-cover_slot_low_HARNESS := cover_slot
 
 # the core side active in reset, which lets it take a command from the FIFO
 core_active_TOP := alpm_mgmt_link
@@ -77,9 +57,31 @@ compare_valid_CUT := alpm_mgmt_link$$* alpm_sequencer$$* alpm_partition$$alpm_to
 	alpm_partition$$alpm_top.u_partition_1 alpm_partition$$alpm_top.u_partition_3 alpm_stats_counter$$*
 compare_valid_HARNESS := top_proof
 
-MUTANT_PROOFS := key_stage_slot sequencer_reset link_reset cover_slot
-MUTANT_PROOFS_BAD := lower_pivot_limit compare_valid cover_slot_low core_active
-MUTANT_PROOFS_OPEN := record_slots handshake_clear handshake_spec
+MUTANT_PROOFS := key_stage_slot sequencer_reset link_reset
+MUTANT_PROOFS_BAD := lower_pivot_limit compare_valid core_active
+MUTANT_PROOFS_OPEN := handshake_clear handshake_spec
+
+# Mutant 106 and its bad input patch the sequencer's one-record-a-cycle split pass, which the
+# sequencer has up to commit 6b25043. They run at that commit and are left out of the lists above.
+# mutant 106: no record write of the sequencer falls outside the eight record slots
+record_slots_TOP := alpm_sequencer
+record_slots_EXPOSE := record_write record_slot
+record_slots_HARNESS := record_slots
+
+# mutant 106: bit 3 of cover_slot is cleared in a split pass, against the sequencer with its
+# bitmap, split select and lane buffers cut, assuming what record_slots claims
+cover_slot_TOP := alpm_sequencer
+cover_slot_PATCH := tests/mutants/cover_slot.patch
+cover_slot_CUT := alpm_bitmap$$* alpm_split_select$$* alpm_lane_buffer$$*
+cover_slot_EXPOSE := record_write record_slot
+cover_slot_HARNESS := cover_slot
+
+# bit 0 of cover_slot cleared in a split pass, which moves copy records within the eight slots
+cover_slot_low_TOP := alpm_sequencer
+cover_slot_low_PATCH := tests/mutants/cover_slot_low.patch
+cover_slot_low_CUT := $(cover_slot_CUT)
+cover_slot_low_EXPOSE := record_write record_slot
+cover_slot_low_HARNESS := cover_slot
 
 .PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-open
 

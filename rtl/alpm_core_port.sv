@@ -29,12 +29,16 @@ module alpm_core_port (
   logic command_take;
   logic in_flight;
   logic response_take;
+  logic response_first;
   logic response_end;
+  logic response_open;
   logic discard;
+  logic drop_next;
 
   // command register
-  // one command is offered at a time and the next waits for the last beat of
-  // the response, which tells a reset which response to drop
+  // A command is offered once the first beat of the previous command's response has been taken,
+  // so it can start while the rest of that response goes out. A reset then has at most two
+  // responses to drop: the rest of the one going out and the whole of the next.
   assign cmd_valid = command_loaded && active && !in_flight;
   assign command_take = cmd_valid && cmd_ready;
   assign cmd_fifo_pop = active && !cmd_fifo_empty && (!command_loaded || command_take);
@@ -67,25 +71,38 @@ module alpm_core_port (
   // of any response that a reset met
   assign rsp_ready = !active || discard || !rsp_fifo_full;
   assign response_take = rsp_valid && rsp_ready;
+  assign response_first = response_take && !response_open;
   assign response_end = response_take && rsp_last;
-  assign rsp_fifo_push = response_take && active && !discard;
+  assign rsp_fifo_push = response_take && active && !discard && !(response_first && drop_next);
   assign rsp_fifo_data = {rsp_last, rsp_data};
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       in_flight <= 1'b0;
+      response_open <= 1'b0;
       discard <= 1'b0;
+      drop_next <= 1'b0;
     end else begin
       if (command_take) begin
         in_flight <= 1'b1;
-      end else if (response_end) begin
+      end else if (response_first) begin
         in_flight <= 1'b0;
+      end
+
+      if (response_take) begin
+        response_open <= !rsp_last;
       end
 
       if (response_end) begin
         discard <= 1'b0;
-      end else if (!active && (in_flight || response_take)) begin
+      end else if ((!active && (response_open || response_take)) || (response_first && drop_next)) begin
         discard <= 1'b1;
+      end
+
+      if (response_first) begin
+        drop_next <= 1'b0;
+      end else if (!active && in_flight) begin
+        drop_next <= 1'b1;
       end
     end
   end

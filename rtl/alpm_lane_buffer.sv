@@ -11,10 +11,13 @@ module alpm_lane_buffer
   input  logic                          clear_others,
   input  logic [3:0]                    lane,
   input  logic [WIDTH-1:0]              data,
+  input  logic [LANES-1:0]              load,
+  input  logic [LANES-1:0][WIDTH-1:0]   load_data,
   output logic [LANES-1:0][WIDTH-1:0]   lanes
 );
 
-  // one gated group per lane; a clear loads zero into every lane but the written one
+  // one gated group per lane; a clear loads zero into every lane but the written one, and a load
+  // fills the lanes it selects all at once
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic             selected;
     logic             lane_enable;
@@ -22,7 +25,7 @@ module alpm_lane_buffer
     logic [WIDTH-1:0] value;
 
     assign selected = write && lane == 4'(l);
-    assign lane_enable = selected || clear_others;
+    assign lane_enable = selected || clear_others || load[l];
 
     clock_gate u_gate (
       .clk(clk),
@@ -33,7 +36,13 @@ module alpm_lane_buffer
     );
 
     always_ff @(posedge lane_clk) begin
-      value <= selected ? data : '0;
+      if (selected) begin
+        value <= data;
+      end else if (load[l]) begin
+        value <= load_data[l];
+      end else begin
+        value <= '0;
+      end
     end
 
     assign lanes[l] = value;

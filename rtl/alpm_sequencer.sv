@@ -45,19 +45,22 @@ module alpm_sequencer
   localparam int ROUTE = ENTRIES;
   localparam logic [3:0] NEW_LANE = 4'd15;
 
+  // A row's write slot is taken with its third beat from the end, and the last two beats follow it:
+  // a beat reaches the staged row three edges after it is driven, and the slot writes six edges after
+  // its own, so the next row's beats can start three cycles after the slot with no gap.
+  localparam int SLOT_BEAT = MACROS > 3 ? MACROS - 3 : 0;
+
   typedef enum logic [4:0] {
     CLEARING,
     RESET_REPLY,
     IDLE,
     DECODE,
-    READ_KEY,
     WAIT_WORD,
     PIVOTS,
     ROUTE_ENTRY,
     WAIT_HOME,
     DECIDE,
     RESEND,
-    READ_OTHER,
     WAIT_OTHER,
     DECIDE_OTHER,
     EVALUATE,
@@ -68,8 +71,7 @@ module alpm_sequencer
     WRITE_HOME,
     WRITE_INDEX,
     FREE,
-    REPLY,
-    SEND
+    REPLY
   } state_t;
 
   state_t state;
@@ -97,6 +99,7 @@ module alpm_sequencer
   logic        command_clk;
   logic [63:0] command;
   logic        command_link_bad;
+  logic        command_waiting;
 
   assign accept = cmd_valid && cmd_ready;
 
@@ -227,7 +230,6 @@ module alpm_sequencer
   logic        capture_home;
   logic        capture_other;
   logic        capture_done;
-  logic        capture_settled;
   logic        match_found;
   logic [3:0]  match_lane;
   logic [ENTRIES:0][3:0] rank_lane;
@@ -247,10 +249,12 @@ module alpm_sequencer
   logic [8:0]                 readback_extension;
   logic [ENTRIES-1:0][40:0]   home_lanes;
   logic                       other_write;
-  logic                       other_clear;
   logic [3:0]                 other_lane;
   logic [31:0]                other_data;
   logic [ENTRIES-1:0][31:0]   other_lanes;
+  logic                       pass_load;
+  logic [ENTRIES-1:0]         moved_lanes;
+  logic [ENTRIES-1:0][31:0]   new_lanes;
 
   // extension bits matter only for captured entries, so they are taken from the readback register alone
   assign readback_extension = home_extension | (readback_entry_q[24:16] >> (home_length - 6'd10));
@@ -265,6 +269,8 @@ module alpm_sequencer
     .clear_others(home_clear),
     .lane(home_lane),
     .data({readback_extension, home_data}),
+    .load(pass_load ? moved_lanes : '0),
+    .load_data('0),
     .lanes(home_lanes)
   );
 
@@ -275,9 +281,11 @@ module alpm_sequencer
     .reset(core_reset),
     .scan_en(scan_en),
     .write(other_write),
-    .clear_others(other_clear),
+    .clear_others(1'b0),
     .lane(other_lane),
     .data(other_data),
+    .load({ENTRIES{pass_load}}),
+    .load_data(new_lanes),
     .lanes(other_lanes)
   );
 
@@ -312,7 +320,8 @@ module alpm_sequencer
     end
   end
 
-  // free-bucket bitmap
+  // free-bucket bitmap, taken from at the index slot
+  logic       index_slot;
   logic       take_valid;
   logic       give_valid;
   logic       free_ready;
@@ -398,10 +407,6 @@ module alpm_sequencer
   logic               split_route_cover;
   logic               split_route_in;
   logic [3:0]         split_members;
-  logic [3:0]         member_pointer;
-  logic [3:0]         cover_pointer;
-  logic [3:0]         member_slot;
-  logic [3:0]         cover_slot;
   logic [3:0]         split_shift;
   logic [9:0]         split_code;
   logic [8:0]         split_extension;
@@ -418,43 +423,150 @@ module alpm_sequencer
     split_code = ({split_extension, 1'b0} & keep) | (10'd1 << (5'd19 - best_length));
   end
 
-  // pass over the records in sort order
-  logic        pass_valid;
-  logic [3:0]  pass_id;
-  logic [3:0]  pass_lane;
-  logic [30:3] pass_entry;
-  logic        pass_member;
-  logic        pass_cover;
-  logic        pass_active;
-  logic [21:0] pass_suffix;
-
-  logic step_member;
-  logic step_cover;
+  // records in sort order, marked from the chosen candidate's masks as the masks are taken
+  logic [ENTRIES:0][ENTRIES:0] rank_record;
+  logic [ENTRIES:0]            rank_member_next;
+  logic [ENTRIES:0]            rank_moved_next;
+  logic [ENTRIES:0]            rank_cover_next;
+  logic [ENTRIES:0]            rank_member;
+  logic [ENTRIES:0]            rank_moved;
+  logic [ENTRIES:0]            rank_cover;
 
   always_comb begin
-    step_member = split_member[ROUTE];
-    step_cover = 1'b0;
-    for (int l = 0; l < ENTRIES; l++) begin
-      if (step_id == 4'(l)) begin
-        step_member = split_member[l];
-        step_cover = split_cover[l];
+    for (int k = 0; k <= ENTRIES; k++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        rank_record[k][j] = rank_lane[k] == 4'(j);
+      end
+      rank_record[k][ROUTE] = rank_lane[k] == NEW_LANE;
+      rank_member_next[k] = |(rank_record[k] & member_mask);
+      rank_moved_next[k] = |(rank_record[k][ENTRIES-1:0] & member_mask[ENTRIES-1:0]);
+      rank_cover_next[k] = |(rank_record[k][ENTRIES-1:0] & cover_mask);
+    end
+  end
+
+  // pass over the records in two steps: each rank's lane in the new bucket and slot in the
+  // response, then the same for each record
+  logic [3:0]            first_moved;
+  logic [3:0]            first_cover;
+  logic [ENTRIES:0][3:0] rank_new_lane;
+  logic [ENTRIES:0][3:0] rank_place;
+  logic [ENTRIES:0][3:0] rank_new_lane_next;
+  logic [ENTRIES:0][3:0] rank_place_next;
+  logic [ENTRIES:0][3:0] lane_next;
+  logic [ENTRIES:0][3:0] slot_next;
+
+  always_comb begin
+    for (int k = 0; k <= ENTRIES; k++) begin
+      logic [ENTRIES:0] earlier;
+      earlier = (ENTRIES + 1)'((1 << k) - 1);
+      if (rank_member[k]) begin
+        rank_new_lane_next[k] = 4'($countones(rank_member & earlier));
+        rank_place_next[k] = rank_moved[k] ? first_moved + 4'($countones(rank_moved & earlier)) : 4'd0;
+      end else begin
+        rank_new_lane_next[k] = split_members + 4'($countones(rank_cover & earlier));
+        rank_place_next[k] = first_cover + 4'($countones(rank_cover & earlier));
+      end
+    end
+    lane_next = '0;
+    slot_next = '0;
+    for (int k = 0; k <= ENTRIES; k++) begin
+      for (int j = 0; j <= ENTRIES; j++) begin
+        lane_next[j] = lane_next[j] | ({4{rank_record[k][j]}} & rank_new_lane[k]);
+        slot_next[j] = slot_next[j] | ({4{rank_record[k][j]}} & rank_place[k]);
       end
     end
   end
 
-  assign pass_active = state == PASS && pass_valid;
-  assign pass_suffix = pass_entry[24:3] << split_shift;
+  logic [ENTRIES:0][3:0] record_lane;
+  logic [ENTRIES:0][3:0] record_place;
+  logic [3:0]            cover_count;
+  logic [3:0]            copy_lane;
+
+  assign copy_lane = split_members + cover_count;
 
   // records of the response
   logic                      record_write;
   logic [3:0]                record_slot;
   logic [31:0]               record_data;
   logic [ENTRIES-1:0][31:0]  records;
+  logic [ENTRIES-1:0][31:0]  pass_records;
   logic [3:0]                record_count;
   logic [INDEX-1:0]          route_index;
-  logic [INDEX-1:0]          pass_new_index;
 
-  assign pass_new_index = {new_bucket, LANES'(pass_member ? member_pointer : cover_pointer)};
+  // New bucket, moved lanes and records of the pass, loaded together. Each lane and each record slot
+  // has one source, so the sources are merged with an OR of their fields.
+  always_comb begin
+    for (int l = 0; l < ENTRIES; l++) begin
+      logic             occupied;
+      logic [5:0]       length;
+      logic [21:0]      suffix;
+      logic             moved_here;
+      logic             cover_here;
+      logic             route_here;
+      logic             copy_here;
+      logic [LANES-1:0] source;
+      logic [LANES-1:0] target;
+      occupied = 1'b0;
+      length = '0;
+      suffix = '0;
+      moved_here = 1'b0;
+      cover_here = 1'b0;
+      source = '0;
+      target = '0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        logic lane_here;
+        logic place_here;
+        lane_here = record_lane[j] == 4'(l);
+        place_here = record_place[j] == 4'(l);
+        if (lane_here && (split_member[j] || split_cover[j])) begin
+          occupied = 1'b1;
+          length = length | home_lanes[j][30:25];
+        end
+        if (lane_here && split_member[j]) begin
+          suffix = suffix | home_lanes[j][24:3];
+        end
+        if (place_here && (split_member[j] || split_cover[j])) begin
+          moved_here = moved_here | split_member[j];
+          cover_here = cover_here | split_cover[j];
+          source = source | LANES'(j);
+          target = target | record_lane[j][LANES-1:0];
+        end
+      end
+      route_here = split_member[ROUTE] && record_lane[ROUTE] == 4'(l);
+      if (route_here) begin
+        occupied = 1'b1;
+        length = length | route_entry[30:25];
+        suffix = suffix | route_entry[24:3];
+      end
+      copy_here = split_route_cover && copy_lane == 4'(l);
+
+      // lane l of the new bucket; a cover's copy keeps only its length
+      new_lanes[l] = '0;
+      if (copy_here) begin
+        new_lanes[l] = copy_entry;
+      end else if (occupied) begin
+        new_lanes[l] = {1'b1, length, suffix << split_shift, 3'b000};
+      end
+
+      // record slot l of the response
+      pass_records[l] = '0;
+      if (moved_here) begin
+        pass_records[l] = make_record(RECORD_MOVED, 14'({home_bucket, source}), 14'({new_bucket, target}));
+      end
+      if (cover_here) begin
+        pass_records[l] = make_record(RECORD_COPY, 14'({home_bucket, source}), 14'({new_bucket, target}));
+      end
+    end
+    if (split_member[ROUTE]) begin
+      pass_records[0] = make_record(RECORD_ROUTE, 14'({new_bucket, record_lane[ROUTE][LANES-1:0]}), 14'd0);
+    end
+    if (split_route_cover) begin
+      pass_records[0] = make_record(RECORD_COPY, 14'h3fff, 14'({new_bucket, copy_lane[LANES-1:0]}));
+    end
+    for (int j = 0; j < ENTRIES; j++) begin
+      moved_lanes[j] = split_member[j];
+    end
+  end
 
   alpm_lane_buffer #(
     .WIDTH(32)
@@ -466,6 +578,8 @@ module alpm_sequencer
     .clear_others(1'b0),
     .lane(record_slot),
     .data(record_data),
+    .load({ENTRIES{pass_load}}),
+    .load_data(pass_records),
     .lanes(records)
   );
 
@@ -489,6 +603,26 @@ module alpm_sequencer
 
   assign resend = pending_hit;
 
+  // The other pivot's bucket is read as soon as the first read shows that it is needed: with no home
+  // in the decision cycle, else in the cycle in which the home's last record is captured, a cycle
+  // ahead of the decision.
+  logic read_other;
+  logic home_has_free;
+
+  always_comb begin
+    home_has_free = 1'b0;
+    for (int l = 0; l < ENTRIES; l++) begin
+      home_has_free = home_has_free || !home_lanes[l][31];
+    end
+    read_other = 1'b0;
+    if (state == DECIDE && !home_found && copy_needed) begin
+      read_other = !command_insert || (free_slot && free_ready && free_found);
+    end
+    if (state == WAIT_HOME && capture_done && copy_needed) begin
+      read_other = command_insert ? !match_found && home_has_free && !resend : 1'b1;
+    end
+  end
+
   // a copy whose route is not in the table names no route index
   logic [13:0] copy_owner;
 
@@ -505,13 +639,13 @@ module alpm_sequencer
     home_lane = readback_lane_q;
     home_data = readback_entry_q;
     other_write = 1'b0;
-    other_clear = 1'b0;
     other_lane = readback_lane_q;
     other_data = readback_entry_q;
     record_write = 1'b0;
     record_slot = '0;
     record_data = '0;
-    take_valid = state == WRITE_INDEX && take_go;
+    pass_load = state == PASS_END;
+    take_valid = index_slot && take_go;
     give_valid = state == FREE;
 
     if (capture_lane && capture_home) begin
@@ -572,73 +706,62 @@ module alpm_sequencer
           record_data = make_record(RECORD_COPY, copy_owner, 14'({other_bucket, other_free_lane[LANES-1:0]}));
         end
       end
-      CLASSIFY: begin
-        if (step == 5'd0) begin
-          other_clear = 1'b1;
-        end
-      end
-      PASS: begin
-        if (pass_active && pass_member) begin
-          other_write = 1'b1;
-          other_lane = member_pointer;
-          other_data = {1'b1, pass_entry[30:25], pass_suffix, 3'b000};
-          record_write = 1'b1;
-          if (pass_id == 4'(ROUTE)) begin
-            record_slot = 4'd0;
-            record_data = make_record(RECORD_ROUTE, 14'(pass_new_index), 14'd0);
-          end else begin
-            home_write = 1'b1;
-            home_lane = pass_lane;
-            home_data = '0;
-            record_slot = member_slot;
-            record_data = make_record(RECORD_MOVED, 14'({home_bucket, pass_lane[LANES-1:0]}), 14'(pass_new_index));
-          end
-        end else if (pass_active && pass_cover) begin
-          other_write = 1'b1;
-          other_lane = cover_pointer;
-          other_data = {1'b1, pass_entry[30:25], 25'd0};
-          record_write = 1'b1;
-          record_slot = cover_slot;
-          record_data = make_record(RECORD_COPY, 14'({home_bucket, pass_lane[LANES-1:0]}), 14'(pass_new_index));
-        end
-      end
-      PASS_END: begin
-        if (split_route_cover) begin
-          other_write = 1'b1;
-          other_lane = cover_pointer;
-          other_data = copy_entry;
-          record_write = 1'b1;
-          record_slot = 4'd0;
-          record_data = make_record(RECORD_COPY, 14'h3fff, 14'({new_bucket, cover_pointer[LANES-1:0]}));
-        end
-      end
       default: begin
       end
     endcase
   end
 
-  // row beats of the bucket being written
-  logic [2:0]  beat;
-  logic [2:0]  hold;
-  logic [63:0] row_beat;
-  logic [9:0]  write_target;
+  // row beats of the bucket being written, with the index slot and the reply placed among them
+  logic [2:0]               beat;
+  logic [63:0]              row_beat;
+  logic [ENTRIES-1:0][31:0] write_lanes;
+  logic [9:0]               write_target;
+  logic                     write_state;
+  logic                     other_row_start;
+  logic                     beat_drive;
+  logic                     last_row;
+  logic                     reply_now;
 
-  assign write_target = state == WRITE_OTHER ? other_target : home_target;
+  // The first beat of the new bucket or of the other pivot's bucket goes out in the cycle that
+  // decides the row, from the lanes that the same edge loads.
+  assign other_row_start = state == DECIDE_OTHER && (command_insert ? !match_found && other_free_found : match_found);
+  assign write_state = state == WRITE_OTHER || state == WRITE_HOME;
+  assign beat_drive = write_state || other_row_start || state == PASS_END;
+  assign last_row = state == WRITE_HOME || (state == WRITE_OTHER && !write_home_go);
+  assign index_slot = state == WRITE_INDEX || (write_state && last_row && index_go && beat == 3'(SLOT_BEAT + 1));
+  assign reply_now = state == REPLY || state == RESET_REPLY ||
+                     (write_state && last_row && beat == 3'(SLOT_BEAT + 1) + 3'(index_go));
+
+  always_comb begin
+    write_target = home_target;
+    write_lanes = '0;
+    for (int l = 0; l < ENTRIES; l++) begin
+      write_lanes[l] = home_lanes[l][31:0];
+    end
+    if (state == PASS_END) begin
+      write_target = new_bucket;
+      write_lanes = new_lanes;
+    end else if (state == DECIDE_OTHER) begin
+      write_target = other_bucket;
+      write_lanes = other_lanes;
+      for (int l = 0; l < ENTRIES; l++) begin
+        if (other_lane == 4'(l)) begin
+          write_lanes[l] = other_data;
+        end
+      end
+    end else if (state == WRITE_OTHER) begin
+      write_target = other_target;
+      write_lanes = other_lanes;
+    end
+  end
 
   always_comb begin
     row_beat = '0;
     for (int b = 0; b < MACROS; b++) begin
       if (beat == 3'(b)) begin
-        if (state == WRITE_OTHER) begin
-          row_beat[31:0] = other_lanes[2 * b];
-          if (2 * b + 1 < ENTRIES) begin
-            row_beat[63:32] = other_lanes[2 * b + 1];
-          end
-        end else begin
-          row_beat[31:0] = home_lanes[2 * b][31:0];
-          if (2 * b + 1 < ENTRIES) begin
-            row_beat[63:32] = home_lanes[2 * b + 1][31:0];
-          end
+        row_beat[31:0] = write_lanes[2 * b];
+        if (2 * b + 1 < ENTRIES) begin
+          row_beat[63:32] = write_lanes[2 * b + 1];
         end
       end
     end
@@ -662,7 +785,7 @@ module alpm_sequencer
 
   clock_gate u_epoch_gate (
     .clk(core_clk),
-    .enable(state == REPLY && epoch_reply),
+    .enable(reply_now && epoch_reply),
     .reset(core_reset),
     .test_enable(scan_en),
     .gated_clk(epoch_clk)
@@ -683,7 +806,7 @@ module alpm_sequencer
   logic [63:0]           reply_next;
 
   assign stats_reply = status == STATUS_STATS;
-  assign stats_send = state == SEND && stats_reply;
+  assign stats_send = rsp_valid && stats_reply;
   assign stats_count = response_beat == 3'd1 ? lookup_count : hit_count;
 
   // full answers since the last stats header or core reset
@@ -709,7 +832,7 @@ module alpm_sequencer
     reply_tag = status == STATUS_CORE_RESET ? 8'd0 : command_tag;
     reply_next = {status, reply_tag, 1'b0, response_beats, new_flag, new_flag ? new_bucket : 10'd0,
                   stats_reply && full_seen, stats_reply ? REVISION : 4'd0, 16'd0, epoch_reply ? epoch_value : 16'd0};
-    if (state == SEND) begin
+    if (rsp_valid) begin
       reply_next = '0;
       for (int b = 0; b < (ENTRIES + 1) / 2; b++) begin
         if (response_beat == 3'(b + 1)) begin
@@ -726,7 +849,11 @@ module alpm_sequencer
 
   assign response_next = stats_send ? {(64 - COUNT_BITS)'(0), stats_count} : reply_next;
 
-  assign response_load = state == RESET_REPLY || state == REPLY || (state == SEND && rsp_ready && !rsp_last);
+  // the response goes out beside the command's last beats and the next command's start
+  logic sender_free;
+
+  assign response_load = reply_now || (rsp_valid && rsp_ready && !rsp_last);
+  assign sender_free = !rsp_valid || (rsp_ready && rsp_last);
 
   clock_gate u_response_gate (
     .clk(core_clk),
@@ -756,7 +883,7 @@ module alpm_sequencer
   );
 
   always_ff @(posedge pending_clk) begin
-    pending_copy <= {new_bucket, cover_pointer[LANES-1:0]};
+    pending_copy <= {new_bucket, copy_lane[LANES-1:0]};
   end
 
   // sequencer
@@ -771,8 +898,6 @@ module alpm_sequencer
       readback_entry_q <= readback_data[31:0];
     end
     readback_valid_q <= readback_valid;
-
-    capture_settled <= capture_done;
 
     if (capture) begin
       if (capture_home) begin
@@ -789,12 +914,58 @@ module alpm_sequencer
       end
     end
 
-    if (hold != 3'd0) begin
-      hold <= hold - 3'd1;
-    end
-
     if (record_write) begin
       record_count <= record_count + 4'd1;
+    end
+
+    // response beats, one a cycle while the stream takes them
+    if (reply_now) begin
+      rsp_valid <= 1'b1;
+      rsp_last <= record_count == 4'd0;
+      response_beat <= 3'd1;
+      cmd_ready <= 1'b1;
+    end else if (rsp_valid && rsp_ready) begin
+      if (rsp_last) begin
+        rsp_valid <= 1'b0;
+      end else begin
+        rsp_last <= response_beat == response_beats;
+        response_beat <= response_beat + 3'd1;
+      end
+    end
+
+    // next command, taken once the reply has used the command register
+    if (accept) begin
+      cmd_ready <= 1'b0;
+      command_waiting <= 1'b1;
+      pending_hit <= pending_valid && cmd_data[63:60] == CMD_INSERT && cmd_data[49:0] == command[49:0];
+    end
+
+    // row beats, with the write slot among them and the index slot after it
+    if (beat_drive) begin
+      update_valid <= 4'(1) << write_target[9:8];
+      update_op <= UPDATE_ROW;
+      update_beat <= beat;
+      update_data <= row_beat;
+      beat <= beat == 3'(MACROS - 1) ? 3'd0 : beat + 3'd1;
+      if (beat == 3'(SLOT_BEAT)) begin
+        slot_valid <= 1'b1;
+        slot_op <= SLOT_WRITE_BUCKET;
+        slot_bucket <= write_target;
+      end
+    end
+    if (index_slot) begin
+      slot_valid <= 1'b1;
+      slot_op <= SLOT_WRITE_INDEX;
+      slot_index_addr <= index_address;
+    end
+
+    // second read
+    if (read_other) begin
+      slot_valid <= 1'b1;
+      slot_op <= SLOT_READ_BUCKET;
+      slot_bucket <= other_bucket;
+      capture_other <= 1'b1;
+      capture_done <= 1'b0;
     end
 
     case (state)
@@ -808,57 +979,51 @@ module alpm_sequencer
       end
 
       RESET_REPLY: begin
-        rsp_valid <= 1'b1;
-        rsp_last <= 1'b1;
-        state <= SEND;
+        state <= IDLE;
       end
 
       IDLE: begin
-        if (accept) begin
-          cmd_ready <= 1'b0;
-          pending_hit <= pending_valid && cmd_data[63:60] == CMD_INSERT && cmd_data[49:0] == command[49:0];
+        if (accept || command_waiting) begin
           state <= DECODE;
         end
       end
 
+      // A command starts only once the previous response is written whole, so that a held-back
+      // response stream holds back the commands behind it.
       DECODE: begin
-        status <= STATUS_MALFORMED;
-        record_count <= '0;
-        new_flag <= 1'b0;
-        write_home_go <= 1'b0;
-        index_go <= 1'b0;
-        free_go <= 1'b0;
-        take_go <= 1'b0;
-        pending_valid <= 1'b0;
-        if (command_bad) begin
-          state <= REPLY;
-        end else if (command_epoch) begin
-          status <= STATUS_EPOCH;
-          state <= REPLY;
-        end else if (command_stats) begin
-          status <= STATUS_STATS;
-          record_count <= 4'd4;
-          stats_sample <= 1'b1;
-          state <= REPLY;
-        end else begin
-          state <= READ_KEY;
-        end
-      end
-
-      READ_KEY: begin
-        if (hold <= 3'd1) begin
-          update_valid <= 4'hf;
-          update_op <= UPDATE_NEW_ENTRY;
-          update_beat <= 3'd0;
-          update_data <= {32'd0, copy_entry};
-          slot_valid <= 1'b1;
-          slot_op <= SLOT_READ_KEY;
-          capture_home <= 1'b1;
-          capture_other <= 1'b0;
-          capture_done <= 1'b0;
-          capture_settled <= 1'b0;
-          match_found <= 1'b0;
-          state <= WAIT_WORD;
+        if (sender_free) begin
+          command_waiting <= 1'b0;
+          status <= STATUS_MALFORMED;
+          record_count <= '0;
+          new_flag <= 1'b0;
+          write_home_go <= 1'b0;
+          index_go <= 1'b0;
+          free_go <= 1'b0;
+          take_go <= 1'b0;
+          pending_valid <= 1'b0;
+          if (command_bad) begin
+            state <= REPLY;
+          end else if (command_epoch) begin
+            status <= STATUS_EPOCH;
+            state <= REPLY;
+          end else if (command_stats) begin
+            status <= STATUS_STATS;
+            record_count <= 4'd4;
+            stats_sample <= 1'b1;
+            state <= REPLY;
+          end else begin
+            update_valid <= 4'hf;
+            update_op <= UPDATE_NEW_ENTRY;
+            update_beat <= 3'd0;
+            update_data <= {32'd0, copy_entry};
+            slot_valid <= 1'b1;
+            slot_op <= SLOT_READ_KEY;
+            capture_home <= 1'b1;
+            capture_other <= 1'b0;
+            capture_done <= 1'b0;
+            match_found <= 1'b0;
+            state <= WAIT_WORD;
+          end
         end
       end
 
@@ -890,16 +1055,17 @@ module alpm_sequencer
       end
 
       WAIT_HOME: begin
-        if (capture_settled) begin
+        if (capture_done) begin
           state <= DECIDE;
         end
       end
 
       DECIDE: begin
+        match_found <= 1'b0;
         if (!home_found) begin
           if (!command_insert) begin
             status <= STATUS_NOT_FOUND;
-            state <= copy_needed ? READ_OTHER : REPLY;
+            state <= copy_needed ? WAIT_OTHER : REPLY;
           end else if (!free_slot) begin
             status <= STATUS_WORD_FULL;
             state <= REPLY;
@@ -917,7 +1083,7 @@ module alpm_sequencer
               take_go <= 1'b1;
               index_go <= 1'b1;
               index_word_next <= new_pivot_word;
-              state <= copy_needed ? READ_OTHER : WRITE_HOME;
+              state <= copy_needed ? WAIT_OTHER : WRITE_HOME;
             end
           end
         end else if (command_insert) begin
@@ -932,7 +1098,7 @@ module alpm_sequencer
             if (resend) begin
               state <= RESEND;
             end else if (copy_needed) begin
-              state <= READ_OTHER;
+              state <= WAIT_OTHER;
             end else begin
               state <= WRITE_HOME;
             end
@@ -945,7 +1111,7 @@ module alpm_sequencer
           end
         end else if (!match_found) begin
           status <= STATUS_NOT_FOUND;
-          state <= copy_needed ? READ_OTHER : REPLY;
+          state <= copy_needed ? WAIT_OTHER : REPLY;
         end else begin
           status <= STATUS_DELETED;
           route_index <= {home_bucket, match_lane[LANES-1:0]};
@@ -955,7 +1121,7 @@ module alpm_sequencer
           free_go <= home_empty;
           index_word_next <= home_high ? {32'd0, word_read[31:0]} : {word_read[63:32], 32'd0};
           if (copy_needed) begin
-            state <= READ_OTHER;
+            state <= WAIT_OTHER;
           end else if (home_empty) begin
             state <= WRITE_INDEX;
           end else begin
@@ -968,19 +1134,8 @@ module alpm_sequencer
         state <= WRITE_HOME;
       end
 
-      READ_OTHER: begin
-        slot_valid <= 1'b1;
-        slot_op <= SLOT_READ_BUCKET;
-        slot_bucket <= other_bucket;
-        capture_other <= 1'b1;
-        capture_done <= 1'b0;
-        capture_settled <= 1'b0;
-        match_found <= 1'b0;
-        state <= WAIT_OTHER;
-      end
-
       WAIT_OTHER: begin
-        if (capture_settled) begin
+        if (capture_done) begin
           state <= DECIDE_OTHER;
         end
       end
@@ -1036,8 +1191,11 @@ module alpm_sequencer
           split_route_cover <= route_cover;
           split_route_in <= best_route_in;
           split_members <= best_members;
-          member_pointer <= '0;
-          cover_pointer <= best_members;
+          rank_member <= rank_member_next;
+          rank_moved <= rank_moved_next;
+          rank_cover <= rank_cover_next;
+          first_moved <= 4'(best_route_in || route_cover);
+          first_cover <= 4'(best_route_in || route_cover) + best_members - 4'(best_route_in);
           split_shift <= 4'(6'(best_length) - home_length);
           index_word_next <= new_pivot_word;
           step <= '0;
@@ -1047,40 +1205,23 @@ module alpm_sequencer
 
       PASS: begin
         step <= step + 5'd1;
-        if (step == 5'd0) begin
-          member_slot <= 4'(split_route_in || split_route_cover);
-          cover_slot <= 4'(split_route_in || split_route_cover) + split_members - 4'(split_route_in);
-        end
-        pass_valid <= step <= 5'(ENTRIES);
-        pass_id <= step_id;
-        pass_lane <= step_id == 4'(ROUTE) ? NEW_LANE : step_id;
-        pass_entry <= route_entry[30:3];
-        for (int l = 0; l < ENTRIES; l++) begin
-          if (step_id == 4'(l)) begin
-            pass_entry <= home_lanes[l][30:3];
-          end
-        end
-        pass_member <= step_member;
-        pass_cover <= step_cover;
-        if (pass_active && pass_member) begin
-          member_pointer <= member_pointer + 4'd1;
-          if (pass_id == 4'(ROUTE)) begin
-            route_index <= pass_new_index;
-          end else begin
-            member_slot <= member_slot + 4'd1;
-          end
-        end else if (pass_active && pass_cover) begin
-          cover_pointer <= cover_pointer + 4'd1;
-          cover_slot <= cover_slot + 4'd1;
-        end
-        if (step == 5'(ENTRIES + 1)) begin
-          pass_valid <= 1'b0;
+        rank_new_lane <= rank_new_lane_next;
+        rank_place <= rank_place_next;
+        cover_count <= 4'($countones(rank_cover));
+        if (step == 5'd1) begin
+          record_lane <= lane_next;
+          record_place <= slot_next;
+          step <= '0;
           state <= PASS_END;
         end
       end
 
       PASS_END: begin
         status <= split_route_in ? STATUS_INSERTED : STATUS_SPLIT_PENDING;
+        record_count <= split_members + cover_count + 4'(split_route_cover);
+        if (split_member[ROUTE]) begin
+          route_index <= {new_bucket, record_lane[ROUTE][LANES-1:0]};
+        end
         new_flag <= 1'b1;
         other_target <= new_bucket;
         write_home_go <= split_members != 4'(split_route_in);
@@ -1094,62 +1235,36 @@ module alpm_sequencer
       end
 
       WRITE_OTHER, WRITE_HOME: begin
-        if (beat != 3'd0 || hold <= 3'd1) begin
-          update_valid <= 4'(1) << write_target[9:8];
-          update_op <= UPDATE_ROW;
-          update_beat <= beat;
-          update_data <= row_beat;
-          beat <= beat + 3'd1;
-          if (beat == 3'(MACROS - 1)) begin
-            slot_valid <= 1'b1;
-            slot_op <= SLOT_WRITE_BUCKET;
-            slot_bucket <= write_target;
-            hold <= 3'd4;
-            beat <= 3'd0;
-            if (state == WRITE_OTHER && write_home_go) begin
-              state <= WRITE_HOME;
-            end else if (index_go) begin
-              state <= WRITE_INDEX;
-            end else begin
-              state <= REPLY;
-            end
+        if (beat == 3'(MACROS - 1)) begin
+          if (!last_row) begin
+            state <= WRITE_HOME;
+          end else if (free_go) begin
+            state <= FREE;
+          end else if (accept || command_waiting) begin
+            state <= DECODE;
+          end else begin
+            state <= IDLE;
           end
         end
       end
 
       WRITE_INDEX: begin
-        slot_valid <= 1'b1;
-        slot_op <= SLOT_WRITE_INDEX;
-        slot_index_addr <= index_address;
-        state <= free_go ? FREE : REPLY;
-      end
-
-      FREE: begin
         state <= REPLY;
       end
 
       REPLY: begin
-        rsp_valid <= 1'b1;
-        rsp_last <= record_count == 4'd0;
-        response_beat <= 3'd1;
-        state <= SEND;
+        state <= free_go ? FREE : IDLE;
       end
 
-      SEND: begin
-        if (rsp_ready) begin
-          if (rsp_last) begin
-            rsp_valid <= 1'b0;
-            cmd_ready <= 1'b1;
-            state <= IDLE;
-          end else begin
-            rsp_last <= response_beat == response_beats;
-            response_beat <= response_beat + 3'd1;
-          end
+      FREE: begin
+        if (accept || command_waiting) begin
+          state <= DECODE;
+        end else begin
+          state <= IDLE;
         end
       end
 
       default: begin
-        cmd_ready <= 1'b1;
         state <= IDLE;
       end
     endcase
@@ -1169,14 +1284,12 @@ module alpm_sequencer
       capture_home <= 1'b0;
       capture_other <= 1'b0;
       capture_done <= 1'b0;
-      capture_settled <= 1'b0;
       pending_valid <= 1'b0;
-      hold <= 3'd0;
+      command_waiting <= 1'b0;
       beat <= 3'd0;
       status <= STATUS_CORE_RESET;
       record_count <= '0;
       new_flag <= 1'b0;
-      pass_valid <= 1'b0;
     end
   end
 
