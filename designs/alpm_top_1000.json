@@ -30,6 +30,7 @@
     "rtl/alpm_sort_layer.sv",
     "rtl/alpm_sort_network.sv",
     "rtl/alpm_sort_stage.sv",
+    "rtl/alpm_split_pass.sv",
     "rtl/alpm_split_select.sv",
     "rtl/alpm_stats_counter.sv",
     "rtl/alpm_top.sv",

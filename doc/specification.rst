@@ -45,7 +45,7 @@ wrappers (``clock_gate``, ``sync_bit``, ``sync_reset``).
    * - top
      - update sequencer
      - ``alpm_sequencer``, ``alpm_command_decode``, ``alpm_split_select``,
-       ``alpm_lane_buffer``, ``alpm_bitmap``
+       ``alpm_split_pass``, ``alpm_lane_buffer``, ``alpm_bitmap``
    * - top
      - management link
      - ``alpm_mgmt_link``, ``alpm_cfg_framer``, ``alpm_async_fifo``,

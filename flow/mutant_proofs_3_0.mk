@@ -3,7 +3,7 @@
 
 # the clock gates' latches, which a harness leaves out of its equal start
 GATE_LATCHES := *.u_cell.enable
-SEQUENCER_CUT := alpm_bitmap$$* alpm_split_select$$* alpm_lane_buffer$$*
+SEQUENCER_CUT := alpm_bitmap$$* alpm_split_select$$* alpm_split_pass$$* alpm_lane_buffer$$*
 
 # the ninth FULL_SEEN mutation: a full answer wins over the clear at the same edge
 full_seen_win_TOP := alpm_sequencer
@@ -59,7 +59,7 @@ sort_input_early_HARNESS := sort_input_early
 # best are left out of the equal registers, and the harness proves how far they may differ.
 split_valid_TOP := alpm_sequencer
 split_valid_PATCH := tests/mutants/split_valid.patch
-split_valid_CUT := alpm_bitmap$$* alpm_lane_buffer$$*
+split_valid_CUT := alpm_bitmap$$* alpm_split_pass$$* alpm_lane_buffer$$*
 split_valid_LOOSE := $(GATE_LATCHES) u_split_select.valid_[456] u_split_select.best_*
 split_valid_SHOW := state step slot_index_addr u_split_select.valid_2 u_split_select.valid_3 \
 	u_split_select.candidate_2 u_split_select.candidate_3 u_split_select.score_4 u_split_select.group_best_5 \

@@ -8,8 +8,8 @@ module split_valid_state_proof #(
 
   // the sequencer's state codes
   localparam logic [4:0] CLEARING = 5'd0;
-  localparam logic [4:0] EVALUATE = 5'd14;
-  localparam logic [4:0] CLASSIFY = 5'd15;
+  localparam logic [4:0] EVALUATE = 5'd12;
+  localparam logic [4:0] CLASSIFY = 5'd13;
 
   logic started;
   logic same_kept;
