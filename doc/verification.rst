@@ -469,6 +469,77 @@ periods or with resets longer than the minimum, and a fall in the same time
 step as a clock edge is left out, since the RTL cannot define which comes
 first.
 
+Commands in flight at a management reset
+----------------------------------------
+
+The management link offers the next command once the header of a response
+has been taken, so a management reset can meet two commands at the core,
+the one whose response is going out and the next one, which the sequencer
+has already taken. Both must finish, and both responses must be dropped
+whole (Interface, Resets). The ``resets`` run of ``alpm_tb`` meets this case
+twice, each time with a 40 ns management reset alone.
+
+While ``rsp_tready`` is low, the response FIFO's 16 words and the beat
+offered at the port hold 17 beats. The run holds ``rsp_tready`` low and sends
+EPOCH commands, whose responses have one beat, then an insert of a new /16,
+whose response has two, and a delete of a /12 that covers the /19 pivot of
+its word and has a copy in that pivot's bucket. The delete takes read, read,
+write copy and write home, which makes it one of the longest commands. The
+reset falls 200 ps before a ``mgmt_clk`` edge, where it is released soonest.
+
+.. list-table:: Two commands in flight at a management reset
+   :header-rows: 1
+
+   * - EPOCH commands ahead
+     - state at the reset
+     - slots before the reset
+   * - 16
+     - the insert's header has been taken and its record beat waits, and the
+       delete waits in the sequencer's command register
+     - 3
+   * - 15
+     - the insert's response is in the response FIFO, and the delete has
+       taken its slots and its header waits
+     - 7
+
+Before the reset the run counts the cycles with ``key_ready`` low, which
+must equal the slots in the table. After it ``rsp_tready`` is high, and a
+response beat in the next 200 cycles fails the run. Both commands must have
+run, since the reset emptied the command FIFO behind them. The model takes
+the delete as its lost response would have given it, and an insert of the
+/16 must then return DUPLICATE and an insert of the /12 INSERTED with its
+copy. The next EPOCH command must return the value of the last one ahead of
+the insert, and the keys that follow are checked against the model.
+
+In the first case the delete starts when the reset frees the insert's record
+beat, and its header comes 60 cycles later. The core side of the link stays
+stopped for 68 cycles at 833 ps and for 56 at 1.0 ns. At 833 ps the header
+therefore falls inside the stop, where the FIFO reset drops it. At 1.0 ns it
+comes 4 cycles after the core side has reopened, and only the core port's
+own drop of the command in flight keeps it off the stream. These cycles come
+from a copy of the testbench that prints the core port's state, on the RTL
+of commit 26be845.
+
+.. list-table:: The twelve runs of ``alpm_tb`` with this case (Verilator 5.046)
+   :header-rows: 1
+
+   * - RTL
+     - 833 ps
+     - 1.0 ns
+   * - 26be845
+     - all pass
+     - all pass
+   * - 26be845 with a core port that never marks the command in flight to
+       drop
+     - all pass
+     - ``resets`` fails in the first case, where the delete's DELETED
+       response comes after the reset with no command outstanding
+   * - 26be845 with the core port of cacde3c, which offers a command only
+       after the whole previous response
+     - ``resets`` fails in the first case, where the delete is lost and the
+       /12 is still present
+     - ``resets`` fails in the same way
+
 Testbench faults at 833 ps
 --------------------------
 
