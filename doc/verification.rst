@@ -151,13 +151,7 @@ run prints ``latency_cycles``, ``lookup_rate_permille``,
 ``update_rate_permille`` (the schedule's rate) and ``split_count``, and fails
 on a latency over 10 cycles, a rate below 1,000 permille alone or 900 with
 updates, or fewer than 16 splits. A STATS command after the schedule must
-return the counts seen at the ports. Up to commit e655c85 the run sent a
-STATS command ahead of each first insert without counting it, and took the
-rate as 64 cycles a command less the slots, as if every command were served
-within its own 64 cycles. At e655c85 (Verilator 5.046, 833 ps) that gave 940
-permille for 23 commands due over 1,472 cycles, while 1,825 keys were
-accepted in the 1,912 cycles up to the last response. The STATS command now
-goes ahead of the schedule.
+return the counts seen at the ports.
 
 ``update_streams`` fills 48 words (``+stream_words`` sets another number).
 Word ``t`` belongs to VRF ``t mod 5`` and lies in index word ``i = (600 + 7t)
@@ -197,98 +191,53 @@ turn.
 The splits schedule also fails unless every insert splits. Each schedule
 fails on a rate below 900 permille.
 
-Results at e655c85
-~~~~~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-Both runs fail on the RTL of commit e655c85, and every failure is a late
-response. The figures come from Verilator 5.046 with the testbench of this
-section, built as ``make bench-faults`` builds it. Every command was taken at
-the second edge, and the inserts without a home were answered in time. From
-48 to 100 words the latest response grows by 14.0 cycles a split and by 10.0
-cycles a copy or covering delete, so e655c85's sequencer serves these in 78
-and 74 cycles when they wait back to back.
+Both runs pass on the RTL of commit 4dbb94d (Verilator 5.046), with every
+command taken at the second ``mgmt_clk`` edge. The backlog that they showed
+on the sequencer before its rework, and the planted faults that check their
+late checks, are in the run record Sequencer command timing.
 
-.. list-table:: ``workload`` and ``update_streams`` at e655c85
+.. list-table:: ``workload`` and ``update_streams`` at 4dbb94d
    :header-rows: 1
 
    * - schedule
      - commands
      - rate at 833 ps (permille)
-     - latest response at 833 ps (cycles)
-     - answered late at 833 ps
+     - latest response at 833 ps (cycles, bound 89.0)
      - rate at 1.0 ns (permille)
-     - latest response at 1.0 ns (cycles)
-     - answered late at 1.0 ns
+     - latest response at 1.0 ns (cycles, bound 85.5)
    * - ``workload``
      - 24
-     - 950
-     - 203.1
-     - 23
-     - 949
-     - 202.1
-     - 24
+     - 946
+     - 80.8
+     - 946
+     - 77.1
    * - splits
      - 48
-     - 949
-     - 753.6
-     - 48
-     - 949
-     - 750.6
-     - 48
+     - 937
+     - 81.0
+     - 937
+     - 77.1
    * - copies
      - 48
-     - 946
-     - 565.0
-     - 48
-     - 946
-     - 560.1
-     - 48
+     - 937
+     - 84.0
+     - 937
+     - 79.6
    * - covering deletes
      - 48
-     - 946
-     - 562.4
-     - 48
-     - 946
-     - 560.6
-     - 48
+     - 937
+     - 84.0
+     - 937
+     - 79.6
    * - inserts without a home
      - 48
-     - 922
-     - 75.0
-     - 0
-     - 922
-     - 72.1
-     - 0
-
-With ``+stream_words=100`` at 833 ps the queue fills the command FIFO. The
-splits schedule then has 45 commands taken late, the last 209 ``mgmt_clk``
-edges after its due cycle, and its last response comes 1,481.1 cycles after
-its due cycle. The copies and the covering deletes each have 27 taken late,
-up to 90 edges, and answered up to 1,084.1 cycles late. The other ten runs of
-``alpm_tb`` pass with this testbench at e655c85 at 833 ps and at 1.0 ns.
-
-Three copies check the checks at 833 ps. In the first the schedule's spacing
-and the sequencer's share of the response bound are both 80 cycles, which
-e655c85's sequencer meets, and both runs pass, with the latest responses at
-96.8 cycles in ``workload`` and 96.0 in ``update_streams`` against a bound of
-105.0. The other two are built from that copy.
-
-.. list-table:: Planted faults of the late checks (833 ps, 80-cycle spacing)
-   :header-rows: 1
-
-   * - fault
-     - ``workload``
-     - ``update_streams``
-   * - the sequencer waits 16 cycles before each response (a copy of
-       ``alpm_sequencer``)
-     - 23 of 24 answered late, up to 221.2 cycles
-     - 48 answered late in each of splits, copies and covering deletes, and
-       none in the inserts without a home (93.0 cycles)
-   * - the take bound set to one edge, the splits schedule expecting
-       SPLIT_PENDING in 3 slots and 49 splits, and a rate goal of 950
-     - every command taken late
-     - every command taken late, 48 wrong statuses, the slot count, the
-       split count, and the rate of the inserts without a home (937)
+     - 921
+     - 66.0
+     - 921
+     - 64.6
 
 Reset phase bench
 -----------------

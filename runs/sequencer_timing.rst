@@ -1,0 +1,206 @@
+Sequencer command timing
+========================
+
+Commands arriving once every 64 core cycles, as the rate target has them,
+were served more slowly than they arrived, so the configuration FIFO filled
+and the responses fell ever further behind. The update sequencer and the
+management link's core port were reworked (Specification, Command timing)
+and the top was laid out anew. The runs below were made in Verilator 5.046
+and with the flow at four threads.
+
+The backlog at e655c85
+----------------------
+
+The testbench of commit cacde3c offers each command of a schedule at its due
+cycle, one every 64 cycles, and fails a command taken after the second
+``mgmt_clk`` edge or answered more than 68 core and 7 ``mgmt_clk`` cycles
+after its due cycle (Verification, Sustained rate). On the RTL of e655c85
+both of its schedule runs failed, every failure a late response, while every
+command was taken in time:
+
+.. list-table:: ``workload`` and ``update_streams`` at e655c85, 833 ps (1.0 ns)
+   :header-rows: 1
+
+   * - schedule
+     - commands
+     - rate (permille)
+     - latest response after its due cycle (cycles)
+     - answered late
+   * - ``workload``
+     - 24
+     - 950 (949)
+     - 203.1 (202.1)
+     - 23 (24)
+   * - splits
+     - 48
+     - 949 (949)
+     - 753.6 (750.6)
+     - 48 (48)
+   * - copies
+     - 48
+     - 946 (946)
+     - 565.0 (560.1)
+     - 48 (48)
+   * - covering deletes
+     - 48
+     - 946 (946)
+     - 562.4 (560.6)
+     - 48 (48)
+   * - inserts without a home
+     - 48
+     - 922 (922)
+     - 75.0 (72.1)
+     - 0 (0)
+
+From 48 to 100 words the latest response grew by 14.0 cycles a split and 10.0
+a copy or covering delete, so e655c85 served them in 78 and 74 cycles. With
+100 words the command FIFO filled: 45 splits were taken late, the last 209
+``mgmt_clk`` edges after its due cycle, and answered up to 1,481.1 cycles
+late. The old workload count, 64 cycles a command less the slots, had printed
+940 permille for 23 commands due over 1,472 cycles while 1,825 keys were
+accepted in the 1,912 cycles up to the last response.
+
+Three copies of the testbench checked the checks at 833 ps. With the spacing
+and the sequencer's share of the bound both set to 80 cycles, which e655c85
+meets, both runs passed (latest response 96.8 cycles against 105.0). Built
+on that copy, a sequencer that waits 16 cycles before each response failed
+23 of 24 workload commands and all 48 of each schedule but the inserts
+without a home, and a take bound of one edge, wrong expected statuses and
+slot counts, and a rate goal of 950 each failed.
+
+Where the cycles went
+---------------------
+
+A trace of e655c85 with splits waiting back to back gave, state by state:
+decode and read slot 2, the index word 7, the home's records 20, decision 1,
+split search 16, classification 3, the pass over the records 10 and its end
+1, the new bucket's four beats 4, a hold of three cycles after its slot and
+the old bucket's beats 7, the index slot 1, the response 5 and idle 1: 78 in
+all. The changes that took time out, with their gains for a split (S) and
+for an insert that writes a copy and the home (C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - S
+     - C
+   * - the next command taken while the response goes out, decoded when its
+       last beat is taken, and its read slot issued from the decode
+     - 4
+     - 4
+   * - the decision taken on the last record's capture, not a cycle later
+     - 1
+     - 2
+   * - the second read taken a cycle ahead of the decision
+     -
+     - 1
+   * - the pass in two steps and one load, with the first beat in its
+       second cycle
+     - 9
+     -
+   * - beats without a gap, the slot on beat 1 and the index slot on beat 2
+     - 4
+     - 4
+   * - the other bucket's first beat in its deciding cycle
+     -
+     - 1
+
+Row beats after the slot
+------------------------
+
+The slot on beat ``M - 3`` rests on the partition's edges: a beat driven in
+cycle ``t`` reaches the staged row at edge ``t + 3``, and a write slot in
+cycle ``s`` writes at edge ``s + 6``. Two copies of the new sequencer,
+each one cycle past that rule, were run on the committed testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - runs that failed
+   * - slot on beat 0, so the last beat reaches the staged row a cycle after
+       the write
+     - ``cases``, ``workload``, ``random`` (seeds 1 and 2), ``directed`` and
+       ``partitions``, with 23 to 52 errors each
+   * - the new bucket's slot on beat 2, so the old bucket's first beat loads
+       at ``s + 5``, before the new bucket's write
+     - ``cases`` (26 errors) and ``directed`` (6); ``random``, ``workload``
+       and ``partitions`` passed, since they write two rows of one
+       partition back to back too seldom
+
+The sequencer as committed passes every run.
+
+Review
+------
+
+The change was reviewed before its RTL was committed (Design review, Review
+of the sequencer's command timing). Its first fault was the core port, which
+offered a command only once the whole previous response had been taken, so
+that the overlap could not happen and two kinds would still take 65 cycles.
+
+Service back to back (seq-service-1)
+------------------------------------
+
+A copy of the testbench with the schedules' spacing set to 24 cycles makes
+every command wait for the one before. With a probe of the sequencer's slots,
+the cycles from each command's read slot to the next one's at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - commands
+     - cycles
+   * - split (workload and splits)
+     - 40
+     - 60 (29) or 61 (11)
+   * - insert or delete that writes a copy and the home
+     - 46
+     - 62
+   * - insert with no home and a copy
+     - 23
+     - 45
+   * - insert into a free lane
+     - 370
+     - 33 (364) or 34 (6)
+   * - delete that empties its home
+     - 23
+     - 32
+   * - insert with no home
+     - 42
+     - 15
+
+The last command of each schedule, which the next one did not wait for, is
+left out.
+
+First placement and route (ts-route-1)
+--------------------------------------
+
+The parallel pass added about 3,600 cells to the top's first synthesis
+(21,802 against 18,200), most of them in the eight 9-way selects of the new
+bucket's lanes and the shifters of the moved suffixes. At placement its
+first version missed by 8.5 ps on the path from the records' marks to their
+response slots, through a population count and an adder. The pass was split
+into a step for each rank and a step for each record, which put 10.7 ps of
+slack on that path at placement; the split took one cycle more for it. The
+route closed on the first pass with no DRC: the router's own timing read
++37.7 ps setup and +8.3 ps hold, and the sign-off command's timing on its
+extraction +38.9 ps and +7.5 ps (release 3.0's top: +40.7 and +7.9).
+
+Mutant proofs
+-------------
+
+The proofs that surviving mutants change no port run the sequencer in a
+miter against a mutated copy, with the bitmap, the split select and the lane
+buffers cut. On the first reworked sequencer two of them did not finish:
+``full_seen_win`` (the ninth FULL_SEEN mutation) was still undecided when its
+1,800 s ran out, against 103 s before, and ``split_valid`` failed its
+induction step at depth 4. The new bucket's first beat now leaves the
+sequencer in the cycle that loads it, so the pass's whole datapath, with its
+nine-way selects and shifters, stood in the cone of ``update_data`` in both
+copies. The loader became a module of its own, ``alpm_split_pass``, which the
+sequencer's proofs cut like the split select. ``full_seen_win`` then passed
+in 179 s. ``split_valid``'s harness named the sequencer's state codes, which
+moved when the read key, read other and send states went; with EVALUATE at
+12 and CLASSIFY at 13 it passed.
