@@ -489,6 +489,65 @@ of commit 26be845.
        /12 is still present
      - ``resets`` fails in the same way
 
+Routes with no home
+-------------------
+
+An insert or a delete of a route with no home takes the word's other pivot
+as the one whose bucket may hold the route's copy (Interface, Update
+commands). Every new pivot takes the lower free slot, so a word whose only
+pivot stands in the lower slot is met only after the upper slot has been
+freed. The ``directed`` run builds one in the word of its /19 pivot in the
+lower slot. Once the /18 under the /10 of the upper slot is deleted, the two
+routes left in the /10 bucket are deleted, which removes that pivot. A /12
+of the same VRF that covers the /19 then has no home. Its insert must take
+five slots and give a new /10 bucket and a copy in the /19 bucket, and keys
+under the /19 that match none of its routes must hit the copy. Its delete
+must take four slots, and a second delete must read the /19 bucket and
+return NOT_FOUND in two slots.
+
+The ``full_seen`` run puts a /10 of VRF 0 into every index word, so all
+1,024 buckets are in use. An insert of another VRF's /10 then has no home
+and a free pivot slot, and must return TABLE_FULL in one slot. A key under
+every /10 and keys under the refused route are then checked against the
+model, one /10 is deleted, and the same insert must take the freed bucket
+in three slots.
+
+Each case was run on copies of the RTL of commit e1fec0a with one change in
+``alpm_sequencer``, in Verilator 5.046 at 833 ps and 1.0 ns. Every copy gave
+the same results at both periods.
+
+.. list-table:: The twelve runs of ``alpm_tb`` on changed copies of the RTL
+   :header-rows: 1
+
+   * - change
+     - testbench of e1fec0a
+     - testbench with these cases
+   * - none
+     - all pass
+     - all pass
+   * - ``other_high`` taken as 1 for a route with no home, so the upper
+       slot is read as the other pivot (mutant 1 of the mutant draw of
+       ``alpm_top_1200``)
+     - all pass
+     - ``directed`` fails with 12 errors: the insert takes three slots and
+       writes no copy, eight keys under the /19 miss, the delete takes three
+       slots and the second delete one
+   * - ``free_found`` taken as 1 in the TABLE_FULL test of an insert with
+       no home, so the insert takes a bucket that is in use
+     - ``cases`` fails with 17 errors and ``full_seen`` with 10
+     - ``cases`` fails with 17 errors and ``full_seen`` with 47, among them
+       keys under the refused route that hit
+   * - ``home_target`` alone loaded from ``free_bucket`` at TABLE_FULL, as
+       mutant 107 of the draw changes it
+     - all pass
+     - all pass
+
+Mutant 107 changes only ``home_target``, which selects the bucket that the
+home row is written to. Every command that reaches the home row's write
+loads ``home_target`` on its way there (in DECIDE or PASS_END), so the value
+left by TABLE_FULL is never used for a write and no port shows it. No proof of this
+was run, so the mutant stays a survivor of the draw.
+
 Testbench faults at 833 ps
 --------------------------
 
