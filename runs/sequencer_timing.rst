@@ -204,3 +204,35 @@ sequencer's proofs cut like the split select. ``full_seen_win`` then passed
 in 179 s. ``split_valid``'s harness named the sequencer's state codes, which
 moved when the read key, read other and send states went; with EVALUATE at
 12 and CLASSIFY at 13 it passed.
+
+Mutant draws on the reworked sequencer
+--------------------------------------
+
+``signoff run signoff/alpm_top_1200.toml --only coverage,mutants -j 8`` on
+26be845 gave 86.7% of the all draw (26 of 30) and 85.0% of the control draw
+(17 of 20), against bars of 85% and 70%, with coverage passing. Two
+survivors were new, both in the sequencer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutation
+     - disposition
+   * - 1 (all)
+     - ``other_high`` takes the high slot for every route with no home
+     - caught by a new case of the ``directed`` run (c208b8f): a /12 with
+       no home that covers a /19 standing alone in the low slot
+   * - 107 (control)
+     - ``home_target`` also loaded by a TABLE_FULL decision for a route
+       with no home
+     - proved to change no port (``home_target``, PASS in 181 s); every path
+       to a home row write loads ``home_target`` again first. Its bad
+       input, the new pivot's bucket loaded one off, fails in 989 s
+       (``home_target_used``)
+   * - 15, 19, 29, 92 (all and control)
+     - known from release 3.0's draws
+     - as recorded in the run record Release 3.0, mutant draws at 833 ps
+   * - 109 (control)
+     - the split search's ``valid_4`` held at 1, release 3.0's mutant 110
+     - proved to change no port (``split_valid``)
