@@ -545,8 +545,8 @@ the same results at both periods.
 Mutant 107 changes only ``home_target``, which selects the bucket that the
 home row is written to. Every command that reaches the home row's write
 loads ``home_target`` on its way there (in DECIDE or PASS_END), so the value
-left by TABLE_FULL is never used for a write and no port shows it. No proof of this
-was run, so the mutant stays a survivor of the draw.
+left by TABLE_FULL is never used for a write and no port shows it. The proof
+``home_target`` of ``make mutant-proofs`` shows that it changes no port.
 
 Testbench faults at 833 ps
 --------------------------
