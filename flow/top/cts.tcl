@@ -50,6 +50,33 @@ set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/common/clock_tree.tcl
 
+# Leaf buffers are raised for their clock pins' slew. The tree builder sizes a leaf on its own wire
+# estimate, which left a BUFx8 on the response FIFO's sixteen word gates at 78 ps at SS once routed,
+# against the limit of 60, so a leaf whose pins read over 35 ps on this estimate takes the next size.
+proc leaf_slew {inst} {
+    set slew 0.0
+    set net [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        foreach property {slew_max_rise slew_max_fall} {
+            set value [get_property $pin $property]
+            if {$value ne "" && $value > $slew} {
+                set slew $value
+            }
+        }
+    }
+    return $slew
+}
+foreach size {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
+    estimate_parasitics -placement
+    foreach inst [get_cells clkbuf_leaf_*] {
+        if {[leaf_slew $inst] > 35.0 && [get_property $inst ref_name] ne $size} {
+            set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+            puts "cts: [get_full_name $inst] [get_property $inst ref_name] to $size, [format %.1f [leaf_slew $inst]] ps"
+            $db_inst swapMaster [[ord::get_db] findMaster $size]
+        }
+    }
+}
+
 # Trunk. The root stands at the clock pin, by the L's inner corner; a tap buffer stands beside each
 # partition's clock pin, one above the index macros and one at the head of the register tree.
 proc place_at {inst x y} {
