@@ -548,6 +548,67 @@ loads ``home_target`` on its way there (in DECIDE or PASS_END), so the value
 left by TABLE_FULL is never used for a write and no port shows it. The proof
 ``home_target`` of ``make mutant-proofs`` shows that it changes no port.
 
+Split responses
+---------------
+
+The testbench keeps the pivot of every bucket in use, a /10 for a bucket
+made by an insert with no home and the chosen candidate for a split's new
+bucket. For an insert whose home bucket is full it applies the split rule of
+Interface, Table rules to the bucket's eight entries and the new route. From
+the rule it predicts the status (WORD_FULL, NO_SPLIT, TABLE_FULL, INSERTED
+or SPLIT_PENDING), the new bucket, the number of record beats in the header
+and every record, with its kind and both indexes, in the order of Interface,
+Response packets. The model then moves the routes and places the copies as
+predicted. A response that splits a home with a free lane fails the run. So
+does a probe after a management reset that finds its route in a bucket that
+the model does not hold, unless the split rule places it there. The
+testbench of 0207101 took the kinds and indexes of a split's records from
+the response and checked only their order in the new bucket, so a moved
+route given as a copy, or an allowed candidate other than the rule's, was
+not seen at the split.
+
+Each change below was made in a copy of the RTL of 0207101, and the twelve
+runs were made in Verilator 5.046 at 833 ps and 1.0 ns. On the RTL itself
+all twelve pass at both periods with this testbench.
+
+.. list-table:: The twelve runs on changed copies of the RTL
+   :header-rows: 1
+
+   * - change in the copy
+     - testbench of 0207101
+     - this testbench
+   * - ``cover_here`` inverted in ``alpm_split_pass`` for every response
+       slot and home lane, so that moved routes are given as copies
+     - nine runs fail, all but ``backpressure``, ``reset_sweep`` and
+       ``full_seen``. ``directed`` passes its first four splits and fails
+       at the fifth.
+     - the same nine runs fail, each first at a split's own response
+   * - the same for response slot 0 and home lane 1 only (mutant 4 of the
+       mutant draw of ``alpm_top_1200``)
+     - passes in the mutant draw, at 833 ps
+     - all pass
+   * - the split search's score ranks the member count above the new
+       route's membership
+     - ``cases`` fails
+     - ``cases`` fails, and ``random`` seed 2 at 833 ps and seed 1 at
+       1.0 ns, with the status of a split that leaves the route out
+   * - a tie between sources kept by the later one
+     - ``cases`` fails
+     - ``cases`` fails
+
+Mutant 4 cannot be seen at the ports, because slot 0 of a split's records
+always holds the new route's record or its copy's, which replace what the
+pass gives that slot. A split that places neither cannot occur. Let L be the
+shorter of the new route's length and 19. If the candidate made of the
+route's first L bits is allowed, the chosen candidate holds the route. If it
+is refused, the bucket's eight entries all lie under it or cover it. An
+entry that covers it is a prefix of the route, so every candidate formed
+from that entry holds the route. A candidate without the route is therefore
+formed from an entry under it and is longer than L, so L is the route's
+length and the route covers the candidate. A route of the home pivot's own
+length is never a member and covers every candidate. No proof of this has
+been run.
+
 Testbench faults at 833 ps
 --------------------------
 
