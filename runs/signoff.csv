@@ -76,38 +76,38 @@ alpm_top-2_1,wire_length_um,202696
 alpm_top_1200,bench_latency_cycles,9
 alpm_top_1200,bench_lookup_rate_permille,1000
 alpm_top_1200,bench_split_count,18
-alpm_top_1200,bench_update_rate_permille,940
-alpm_top_1200,bench_workload_updates_end_ns,33694
-alpm_top_1200,bench_workload_updates_start_ns,32102
-alpm_top_1200,cell_area_um2,4135.69
+alpm_top_1200,bench_update_rate_permille,946
+alpm_top_1200,bench_workload_updates_end_ns,7037
+alpm_top_1200,bench_workload_updates_start_ns,5732
+alpm_top_1200,cell_area_um2,4647.84
 alpm_top_1200,core_area_um2,63437.2
 alpm_top_1200,die_area_um2,63437.2
 alpm_top_1200,excepted_endpoints,660
 alpm_top_1200,exceptions,14
-alpm_top_1200,hold_slack_ns,0.007887
+alpm_top_1200,hold_slack_ns,0.008126
 alpm_top_1200,max_delays_ns,1.833
 alpm_top_1200,period_ns,0.833
-alpm_top_1200,power_mw,203.261
-alpm_top_1200,setup_slack_ns,0.040651
-alpm_top_1200,synth_cells,18200
-alpm_top_1200,timed_endpoints,26100
-alpm_top_1200,wire_length_um,207713
+alpm_top_1200,power_mw,204.274
+alpm_top_1200,setup_slack_ns,0.041309
+alpm_top_1200,synth_cells,21802
+alpm_top_1200,timed_endpoints,26592
+alpm_top_1200,wire_length_um,258622
 alpm_top_wide,bench_latency_cycles,9
 alpm_top_wide,bench_lookup_rate_permille,1000
 alpm_top_wide,bench_split_count,18
-alpm_top_wide,bench_update_rate_permille,940
-alpm_top_wide,bench_workload_updates_end_ns,33694
-alpm_top_wide,bench_workload_updates_start_ns,32102
-alpm_top_wide,cell_area_um2,4135.69
+alpm_top_wide,bench_update_rate_permille,946
+alpm_top_wide,bench_workload_updates_end_ns,7037
+alpm_top_wide,bench_workload_updates_start_ns,5732
+alpm_top_wide,cell_area_um2,4647.84
 alpm_top_wide,core_area_um2,63437.2
 alpm_top_wide,die_area_um2,63437.2
 alpm_top_wide,excepted_endpoints,660
 alpm_top_wide,exceptions,14
-alpm_top_wide,hold_slack_ns,0.007887
+alpm_top_wide,hold_slack_ns,0.008126
 alpm_top_wide,max_delays_ns,1.833
 alpm_top_wide,period_ns,0.833
-alpm_top_wide,power_mw,162.411
-alpm_top_wide,setup_slack_ns,0.040651
-alpm_top_wide,synth_cells,18200
-alpm_top_wide,timed_endpoints,26100
-alpm_top_wide,wire_length_um,207713
+alpm_top_wide,power_mw,163.424
+alpm_top_wide,setup_slack_ns,0.041309
+alpm_top_wide,synth_cells,21802
+alpm_top_wide,timed_endpoints,26592
+alpm_top_wide,wire_length_um,258622
