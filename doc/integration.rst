@@ -667,3 +667,32 @@ What the chip sees:
 with the module's file names (``alpm_partition.lef``,
 ``alpm_partition_slow.lib`` and so on), once the derivative's top has a
 sign-off run.
+
+Reworked update sequencer
+-------------------------
+
+Main's top carries the update sequencer of Specification, Command timing.
+The ports, the function and the partitions are release 3.0's, and the top,
+with the derivative's top built from it, is laid out anew.
+
+What the chip sees:
+
+- The control plane may send one command every 64 core cycles, splits
+  included. Each is taken when offered and answered within 68 core cycles
+  and 7 ``mgmt_clk`` cycles of its arrival, and lookups keep 921 to 946 in
+  a thousand cycles meanwhile (Verification, Sustained rate).
+- A management reset can drop the responses of two commands, the one whose
+  response is going out and the next, which the sequencer has already taken
+  (Interface, Resets). Both take effect, so the recovery of Management
+  stream serves them as any other lost response.
+- The top's GDS, netlists, SPEF and timing views are new, and so are the
+  derivative's top's. The abstracts keep release 1.0's size, pins and
+  obstructions.
+- At 833 ps the top draws 204.3 mW on its workload (ts-signoff-1; 203.3 mW
+  for release 3.0's top) and the derivative's top 163.4 mW
+  (tsw-signoff-1). The static drop at the top is 1.50%, 1.86% with the
+  partition's share, against 2.5%.
+- The mean register clock arrival behind ``core_clk`` is 431.0 ps at SS
+  (ts-signoff-1), and the chip's tree must bring the neighbouring
+  registers' clock to it. The top's ports keep their timing, with setup
+  +41.3 ps and hold +8.1 ps.

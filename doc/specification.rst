@@ -1625,8 +1625,9 @@ partitions' memories from the 256-word by 256-bit single-port macro
 place of four ``fakeram_256x64``, so a slice has 8 macros in place of 20.
 The function, ports, outline, abstract, latency and rates are release
 3.0's, and the partition is closed against release 3.0's budgets, so that
-it drops into release 3.0's routed top as it stands. The standard slice
-keeps release 3.0's layouts.
+it drops into the standard slice's routed top as it stands, now the top of
+the reworked sequencer (Command timing). The standard partition keeps
+release 3.0's layout.
 
 The macro
 ~~~~~~~~~
@@ -1842,9 +1843,10 @@ in ``rtl``, not those of its subfolders, so it does not change.
      - ``make VARIANT=wide``, into ``build/alpm_partition_wide``
    * - ``alpm_top_wide``
      - ``alpm_top`` with the derivative's partitions
-     - release 3.0's routed top, merged with the derivative's partition
+     - the standard routed top, merged with the derivative's partition
        GDS and timed through its views, into ``build/alpm_top_wide``
 
-The top's netlist is release 3.0's, since the partitions are blocks to it.
+The top's netlist is the standard top's, since the partitions are blocks
+to it.
 The derivative's top takes a layout of its own only if a report shows a
 fault that is the top's.

@@ -806,3 +806,58 @@ so. The commit is given where the run record names it.
      - four levels' views, each manifest PASS
      - 64ab093
      - ``release_4_0.rst``
+   * - seq-service-1
+     - alpm_top (RTL)
+     - the schedules of ``workload`` and ``update_streams`` sent 24 cycles apart, with a probe of the sequencer's slots (Verilator, 833 ps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - back to back: split 60 or 61 cycles, copy and home 62
+     - 26be845
+     - ``sequencer_timing.rst``
+   * - ts-route-1
+     - alpm_top
+     - the reworked sequencer's first layout, from synthesis
+     - +38.9 (sign-off, slack only); router +37.7
+     - 0
+     - +7.5
+     - 0
+     - 0 (router)
+     - 21,802 cells at synthesis (18,200 before)
+     - 26be845
+     - ``sequencer_timing.rst``
+   * - seq-signoff-0
+     - both slices
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 4dbb94d, the top as ts-route-1
+     - +42.6, +38.9, +43.9, +38.9 (sign-off)
+     - 0
+     - +12.0, +7.5, +12.6, +7.5
+     - as ts-route-1; partitions byte for byte (215533ff, 3802171f)
+     - 0 (sign-off drc passed)
+     - partitions PASS; both tops FAIL on record (release 3.0's figures), the derivative's top also on mutants (83.3%); clock slew 77.8 ps at SS (limit 60)
+     - 4dbb94d
+     - ``sequencer_timing.rst``
+   * - ts-route-2
+     - alpm_top
+     - ts-route-1 with the leaf clock buffers raised for their clock pins' slew (109 leaves)
+     - router +25.5
+     - 0
+     - router +8.2
+     - 0
+     - 0 (router)
+     - clock pins at most 46.0 ps at SS (``make clock-slew``)
+     - 2e59be9
+     - ``sequencer_timing.rst``
+   * - ps-signoff-1, ts-signoff-1, psw-signoff-1, tsw-signoff-1 (seq-signoff-1)
+     - both slices
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` from a fresh clone of 2e59be9, the top as ts-route-2
+     - +42.6, +41.3, +43.9, +41.3 (sign-off)
+     - 0
+     - +12.0, +8.1, +12.6, +8.1
+     - as ts-route-2 (48589cfc); partitions byte for byte (215533ff, 3802171f)
+     - 0 (sign-off drc passed)
+     - PASS at all four levels; top 204.3 mW, IR drop 1.50%; figures recorded in ``signoff.csv``
+     - 2e59be9
+     - ``sequencer_timing.rst``

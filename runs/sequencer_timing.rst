@@ -236,3 +236,91 @@ survivors were new, both in the sequencer:
    * - 109 (control)
      - the split search's ``valid_4`` held at 1, release 3.0's mutant 110
      - proved to change no port (``split_valid``)
+
+First sign-off (seq-signoff-0)
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 4dbb94d
+rebuilt both partitions byte for byte (215533ff and 3802171f) and the top
+as ts-route-1 (010250f5). Both partitions gave SIGNOFF PASS. Both tops passed
+every check of the sign-off command but ``record``, which holds a level's
+figures to those last recorded in ``runs/signoff.csv``, release 3.0's::
+
+    fail cell_area_um2: 4620.9, recorded as 4135.7 (within 82.7)
+    fail synth_cells: 21802, recorded as 18200 (within 364)
+    fail wire_length_um: 2.5849e+05, recorded as 2.0771e+05 (within 4.15e+03)
+    fail bench_workload_updates_start_ns: 5732, recorded as 32102 (within 642)
+
+The derivative's top also failed ``mutants``, 25 of 30 (83.3%) against 85%,
+with survivors 1 and 4 of its own draw new: 1 is survivor 1 above, and 4 is
+in the pass loader, which wrote a moved route's record as a COPY record
+without the testbench noticing. The project's clock-slew check failed on
+the top::
+
+    check_clock_slew: alpm_top func slow u_mgmt_link.u_rsp_fifo.g_word[12].u_word_gate.u_cell/CLK 77.8 ps over 60 FAIL
+
+The new top had moved the response FIFO's storage into the management band,
+where the tree builder hung its sixteen word gates on one BUFx8 leaf. The
+tree's step now raises each leaf buffer whose clock pins read over 35 ps on
+its placement estimate to BUFx12, then BUFx16f; 109 leaves were raised, and
+the routed top's clock pins then read at most 46.0 ps at SS (``make
+clock-slew`` on the routed top's extraction). The router's own setup fell
+from +37.7 to +25.5 ps and its hold stayed at +8.2 ps.
+
+The run was stopped once these were known. The project checks that had run
+by then passed but clock slew, among them the partition
+budgets (inputs within 234.7 ps of 300, outputs taken 384.6 ps before the
+edge), the view latency (-6.7, -4.5 and -3.9 ps), the IR share (top 1.408%
+VDD and 1.482% VSS, with the partition's 1.646% and 1.731%) and the
+testbench figures.
+
+Sign-off (seq-signoff-1)
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` from a fresh clone of
+2e59be9 rebuilt both partitions byte for byte and the top as ts-route-2
+(48589cfc), and gave SIGNOFF PASS at all four levels. ``--record`` wrote the
+tops' figures into ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0's top (t30-release-3)
+     - ts-signoff-1
+   * - setup at SS, hold at FF
+     - +40.7 ps, +7.9 ps
+     - +41.3 ps, +8.1 ps
+   * - cells at synthesis, logic cells
+     - 18,200, 18,189
+     - 21,802, 21,791
+   * - wire length
+     - 207,713 um
+     - 258,622 um
+   * - SLVT and LVT routed
+     - 3.3%, 5.3%
+     - 14.2%, 8.3%
+   * - power on the workload, leakage at TT
+     - 203.3 mW, 0.530 mW
+     - 204.3 mW, 0.576 mW
+   * - IR drop, with the partition's share
+     - 1.42%, 1.78%
+     - 1.50%, 1.86%
+   * - flat timing against each level alone
+     - within 4.7 ps
+     - within 5.8 ps
+   * - top taps at SS, TT and FF
+     - 17.6, 16.5, 15.1 ps
+     - 9.1, 5.1, 9.8 ps
+   * - partition inputs, outputs (budgets 300 and 500 ps)
+     - 223.2, 395.6 ps
+     - 212.0, 477.7 ps
+   * - mutants, control mutants, lines, branches
+     - 90%, 90%, 99.4%, 98.5%
+     - 90%, 85%, 99.2%, 98.4%
+
+The routed SLVT share was 3.3% on release 3.0's top, 5.8% on ts-route-1 and
+14.2% on ts-route-2: the raised leaf buffers moved the leaves' arrivals, and
+the router's repair met the setup they took with SLVT cells, within the 25%
+limit. The workload's shorter schedule changed the power little. The derivative's top (tsw-signoff-1) has the
+same timing and draws 163.4 mW.
