@@ -6,7 +6,7 @@ HANDOFF_MODES := func shift
 HANDOFF_RUN = $(BUILD)/signoff/$(CONFIG)
 HANDOFF_DIR = $(HANDOFF)/$(CONFIG)
 HANDOFF_PENDING ?= signoff/pending
-# the derivative's top is release 3.0's, under the level's own constraints
+# the derivative's top is the standard top, under the level's own constraints
 HANDOFF_CONSTRAINTS = constraints/$(if $(wildcard constraints/$(CONFIG)_func.sdc),$(CONFIG),$(LEVEL))
 
 # Only a run that passed is handed off. HANDOFF_ACCEPT=OPEN also takes an open run, whose failures

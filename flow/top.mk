@@ -6,7 +6,7 @@ alpm_top_RTL := rtl/alpm_pkg.sv $(filter-out rtl/alpm_pkg.sv $(PARTITION_ONLY),$
 alpm_top_STAGES := flow/top
 alpm_top_MODELS := tb/fakeram_256x64.sv
 
-# The derivative's top is release 3.0's routed top, with the derivative's partitions in it.
+# The derivative's top is the standard routed top, with the derivative's partitions in it.
 alpm_top_wide_MEMORIES := $(alpm_top_MEMORIES)
 alpm_top_wide_RTL := $(alpm_top_RTL)
 alpm_top_wide_STAGES := $(alpm_top_STAGES)

@@ -1,4 +1,4 @@
-# release 3.0's layout timed as the 1.0 GHz part, with that grade's limits
+# the standard top's layout timed as the 1.0 GHz part, with that grade's limits
 include = "signoff/alpm_top.limits.toml"
 design = "designs/alpm_top_1000.json"
 

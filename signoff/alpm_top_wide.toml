@@ -2,7 +2,7 @@ include = "signoff/alpm_top_wide.limits.toml"
 design = "designs/alpm_top_wide.json"
 
 [files]
-# release 3.0's synthesized and routed top, merged with the derivative's partition GDS
+# the standard synthesized and routed top, merged with the derivative's partition GDS
 synth = "build/alpm_top/synth.v"
 def = "build/alpm_top_wide/final.def"
 gds = "build/alpm_top_wide/final.gds"
