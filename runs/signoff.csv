@@ -38,22 +38,22 @@ alpm_partition_wide,wire_length_um,71816.8
 alpm_top,bench_latency_cycles,9
 alpm_top,bench_lookup_rate_permille,1000
 alpm_top,bench_split_count,18
-alpm_top,bench_update_rate_permille,940
-alpm_top,bench_workload_updates_end_ns,11043
-alpm_top,bench_workload_updates_start_ns,9139
-alpm_top,cell_area_um2,4153.86
+alpm_top,bench_update_rate_permille,946
+alpm_top,bench_workload_updates_end_ns,8420
+alpm_top,bench_workload_updates_start_ns,6860
+alpm_top,cell_area_um2,4647.84
 alpm_top,core_area_um2,63437.2
 alpm_top,die_area_um2,63437.2
 alpm_top,excepted_endpoints,660
 alpm_top,exceptions,14
-alpm_top,hold_slack_ns,0.007878
+alpm_top,hold_slack_ns,0.008126
 alpm_top,max_delays_ns,1
 alpm_top,period_ns,1
-alpm_top,power_mw,200.554
-alpm_top,setup_slack_ns,0.223558
-alpm_top,synth_cells,18200
-alpm_top,timed_endpoints,26100
-alpm_top,wire_length_um,211576
+alpm_top,power_mw,201.153
+alpm_top,setup_slack_ns,0.157653
+alpm_top,synth_cells,21802
+alpm_top,timed_endpoints,26592
+alpm_top,wire_length_um,258622
 alpm_top-2_1,bench_latency_cycles,9
 alpm_top-2_1,bench_lookup_rate_permille,1000
 alpm_top-2_1,bench_split_count,18
