@@ -9,8 +9,8 @@ partitions' memories from the 256x256 macro: each partition holds its 256
 buckets in one ``fakeram7_256x256``, one row a bucket, in place of four
 ``fakeram_256x64``, so a slice holds 8 macros in place of 20. The function,
 ports, outline, abstracts, latency and rates are release 3.0's, and the
-standard slice keeps release 3.0's layouts, which main rebuilds byte for
-byte (Specification, Wide-memory derivative).
+standard slice keeps release 3.0's layouts, which release 4.0's commit
+rebuilds byte for byte (Specification, Wide-memory derivative).
 
 The derivative's partition has a layout of its own, closed at 833 ps
 against release 3.0's partition budgets and clock latency. Its top is

@@ -861,3 +861,47 @@ so. The commit is given where the run record names it.
      - PASS at all four levels; top 204.3 mW, IR drop 1.50%; figures recorded in ``signoff.csv``
      - 2e59be9
      - ``sequencer_timing.rst``
+   * - ps-signoff-2, ts-signoff-2, psw-signoff-2, tsw-signoff-2 (seq-signoff-2)
+     - both slices
+     - ``make signoff SIGNOFF_JOBS=6`` from a fresh clone of 179da92 (2 hours 11 minutes)
+     - +42.6, +41.3, +43.9, +41.3 (sign-off)
+     - 0
+     - +12.0, +8.1, +12.6, +8.1
+     - as seq-signoff-1, every DEF byte for byte (215533ff, 3802171f, 48589cfc)
+     - 0 (sign-off drc passed)
+     - PASS at all four levels; every project check of both slices passed
+     - 179da92
+     - ``sequencer_timing.rst``
+   * - ps-1000-2, ts-1000-2, ts-1000-3
+     - alpm_partition, alpm_top
+     - seq-signoff-2's standard layouts as the 1.0 GHz part; ts-1000-3 with ``--record``
+     - +209.6, +157.7 (sign-off)
+     - 0
+     - +12.0, +8.1
+     - as seq-signoff-2
+     - 0 (sign-off drc passed)
+     - PASS; ts-1000-2 FAIL on ``record`` alone (release 3.0's figures); ts-1000-3 PASS, figures recorded in ``signoff.csv``
+     - 179da92
+     - ``sequencer_timing.rst``
+   * - handoff-9
+     - both slices
+     - ``make handoff`` after seq-signoff-2 (19 minutes 7 seconds beside other runs)
+     - as the sign-off runs
+     - 0
+     - as the sign-off runs
+     - n/a
+     - all four LEFs equal to release 1.0's
+     - four levels' views, each manifest PASS
+     - 179da92
+     - ``sequencer_timing.rst``
+   * - ps-release-1, ts-release-1, psw-release-1, tsw-release-1 (seq-release-1)
+     - both slices
+     - the sign-off command with ``--release`` on seq-signoff-2's layouts, each in its own output folder (1 hour 33 minutes, both slices side by side)
+     - +42.6, +41.3, +43.9, +41.3 (sign-off)
+     - 0
+     - +12.0, +8.1, +12.6, +8.1
+     - as seq-signoff-2
+     - 0 (sign-off drc passed)
+     - PASS at all four levels (release bars)
+     - 179da92
+     - ``sequencer_timing.rst``

@@ -654,3 +654,31 @@ passed.
      - 2: a FAIL report, and an OPEN one whose failure is on no pending row
      - refused with ``HANDOFF_ACCEPT=OPEN``; the clean OPEN copy is handed
        off with its pending row in the manifest
+
+Main's reworked top
+-------------------
+
+``make check-faults FAULT_CASES=all`` ran on the build of seq-signoff-2
+(179da92) after ``make handoff``, in 1 hour 33 minutes beside the
+release-bar runs, and ended with ``plant_faults: 61 faults caught, 1 runs
+wrong FAIL``. Every clean copy of the 28 cases passed. The run that was
+wrong was a planted fault that could not be planted, since the reworked
+sequencer moved the lines that its patch edits::
+
+    plant_faults: bench-stats lookup_plus_one: cannot plant (tests/faults/stats_lookup_plus_one.patch does not apply: 1 out of 1 hunk FAILED -- saving rejects to file rtl/alpm_sequencer.sv.rej ) FAIL
+
+The snapshot fault's patch no longer applied either. Both were rebased onto
+the present sequencer (e648afb), the snapshot fault again sampling the
+counts one edge after the decode, where the header is loaded. The run
+above took the rebased snapshot patch, which was in place before its turn.
+``plant_faults.py --cases bench-stats`` then ran alone on the same build
+with both rebased patches, and its clean copy passed and each of the three
+faults was caught::
+
+    plant_faults: bench-stats clean: clean copy; passes in 655 s: bench-faults: full_seen at 0.833 ns PASS PASS
+    plant_faults: bench-stats lookup_plus_one: tests/faults/stats_lookup_plus_one.patch applied; fails (exit 2) in 758 s: ERROR 464.100 ns: STATS gave 1 lookups and 0 hits; no edge from 531 to 551 has them PASS
+    plant_faults: bench-stats hit_late: tests/faults/stats_hit_late.patch applied; fails (exit 2) in 714 s: ERROR 559.100 ns: STATS gave 60 lookups and 30 hits; no edge from 645 to 665 has them PASS
+    plant_faults: bench-stats snapshot_late: tests/faults/stats_snapshot_late.patch applied; fails (exit 2) in 751 s: ERROR 559.100 ns: STATS gave 0 lookups and 30 hits; no edge from 645 to 665 has them PASS
+    plant_faults: 3 faults caught, 0 runs wrong PASS
+
+That run took 48 minutes beside CI, most of it in four builds of the top's testbench.

@@ -324,3 +324,90 @@ The routed SLVT share was 3.3% on release 3.0's top, 5.8% on ts-route-1 and
 the router's repair met the setup they took with SLVT cells, within the 25%
 limit. The workload's shorter schedule changed the power little. The derivative's top (tsw-signoff-1) has the
 same timing and draws 163.4 mW.
+
+Sign-off of main (seq-signoff-2)
+--------------------------------
+
+``make signoff SIGNOFF_JOBS=6`` from a fresh clone of 179da92, with an
+empty ``build/``, took 2 hours 10 minutes 46 seconds and exited 0. It
+rebuilt every DEF byte for byte as seq-signoff-1 (partitions 215533ff and
+3802171f, top 48589cfc) and gave SIGNOFF PASS at all four levels
+(ps-signoff-2, ts-signoff-2, psw-signoff-2, tsw-signoff-2), each within
+``record`` of the figures that seq-signoff-1 wrote. The testbench of
+c4cbbdc gave the same mutant figures and survivors as the testbench of
+2e59be9 (top 90% and 85% control, survivors 4, 16, 20, 92, 107 and 109).
+
+Every project check of both slices passed in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - partition 1026 bits, top 3590 bits over nine chains, both slices
+   * - floorplan and SLVT, placed
+     - clean; partition 8.6% (derivative 5.5%), top 0.4%
+   * - flat timing, worst slack
+     - setup +42.0 ps (derivative +43.1), hold +8.1 ps, every class within
+       10 ps of each level alone
+   * - clock tree, clock slew, partition budgets, IR share
+     - as seq-signoff-1
+   * - testbench figures
+     - latency 9, lookups 1000, updates 946 permille, 18 splits
+   * - withdrawn macro, notch
+     - 20 files clean; no shape in the notch
+   * - mutant proofs
+     - nine of nine PASS (``key_stage_slot``, ``sequencer_reset``,
+       ``link_reset``, ``full_seen_win``, ``core_reset_length``,
+       ``sort_reset``, ``sort_input``, ``split_valid``, ``home_target``)
+   * - reset phase bench
+     - 1008 of 1008 timed writes in the simulator and in Verilator, 1008
+       of 1008 writes after ``#0`` in the simulator, and the minimal case
+       in the simulator and in Icarus Verilog. Verilator's writes after
+       ``#0`` (672 of 1008) and its minimal case are not judged
+       (Verification, Reset phase bench)
+   * - abstracts against release 1.0's
+     - all four equal
+   * - spares, placed and routed
+     - clean at both levels of both slices
+
+``make handoff`` then collected all four levels in 19 minutes 7 seconds
+beside other runs (handoff-9). Each manifest names 179da92 and PASS, and
+the hand-off SDC of each mode times within 1.1 ps of the working
+constraints.
+
+The 1.0 GHz part
+~~~~~~~~~~~~~~~~
+
+On the same build the partition passed as the 1.0 GHz part (ps-1000-2,
+setup +209.6 ps, 13 minutes). The top (ts-1000-2, 75 minutes) passed every
+check but ``record``, whose figures for ``alpm_top`` were still release
+3.0's top at 1.0 GHz::
+
+    fail cell_area_um2: 4647.8, recorded as 4153.9 (within 83.1)
+    fail setup_slack_ns: 0.15765, recorded as 0.22356 (within 0.02)
+    fail synth_cells: 21802, recorded as 18200 (within 364)
+    fail wire_length_um: 2.5862e+05, recorded as 2.1158e+05 (within 4.23e+03)
+    fail bench_workload_updates_start_ns: 6860, recorded as 9139 (within 183)
+    fail bench_workload_updates_end_ns: 8420, recorded as 11043 (within 221)
+
+The new figures follow from the new top: the larger sequencer, and the
+workload's schedule of one command every 64 cycles. Setup at 1.0 GHz fell
+from +223.6 to +157.7 ps, and hold stays +8.1 ps. A second run with
+``--record`` (ts-1000-3) wrote them into ``runs/signoff.csv``.
+
+Release bars and planted faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-runs SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4
+SIGNOFF_OUT=build/signoff_release`` ran the command on the same build with
+the release bars, both slices side by side, in 1 hour 33 minutes. All four
+levels gave SIGNOFF PASS (seq-release-1), with ``record`` passing against
+seq-signoff-1's figures.
+
+``make check-faults FAULT_CASES=all`` on the same build caught 61 of 62
+planted faults. The one it missed could not be planted, since its patch no
+longer applied to the reworked sequencer. That patch and the snapshot
+fault's were rebased, and the STATS case then caught all three of its
+faults (Planted faults in the project's own checks, Main's reworked top).
